@@ -1,4 +1,4 @@
-include = "signoff/spitfire.limits.toml"
+include = ["signoff/spitfire.limits.toml", "signoff/spitfire.power.toml"]
 design = "designs/spitfire.json"
 patience = 4
 
@@ -47,6 +47,37 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Outline at RTL freeze: the die that 62% utilization gives from the first full
+# pass's placed area (3712.80 x 2362.50 um). The 7.0 mm2 allocation stays open.
+[[goal]]
+figure = "die_area_um2"
+max = 8771490
+
+# CLOCK-DOMAIN CROSSINGS
+# link_clk and core_clk are asynchronous. Every crossing goes through one of the
+# four link receive FIFOs or the track FIFO, or is a reset pin.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx_seed.u_fifo.read_bin[3]", "u_link_rx_seed.u_fifo.read_gray_low", "u_link_rx_seed.u_fifo.write_bin[3]", "u_link_rx_seed.u_fifo.write_gray_low", "u_link_rx_strip*.u_fifo.read_bin", "u_link_rx_strip*.u_fifo.read_gray_low", "u_link_rx_strip*.u_fifo.write_bin", "u_link_rx_strip*.u_fifo.write_gray_low", "u_track_fifo.read_bin[8]", "u_track_fifo.read_gray_low", "u_track_fifo.write_bin[8]", "u_track_fifo.write_gray_low"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; the top bit of each Gray pointer is the binary pointer's top bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx_strip*.u_fifo.g_word[*].word", "u_link_rx_seed.u_fifo.g_word[*].word"]
+reason = "FIFO words are read only once the synchronized write pointer has passed them, and are not written again until the synchronized read pointer has"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "the link reset pin asserts and releases through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset pin asserts and releases through a synchronizer in each domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

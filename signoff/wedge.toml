@@ -20,6 +20,10 @@ sdc = ["constraints/wedge_func.sdc"]
 name = "shift"
 sdc = ["constraints/wedge_shift.sdc"]
 
+# Sustained fits at the full rate give the activity for power.
+[power]
+workload = "test=fit_rate"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
