@@ -17,6 +17,31 @@ layout.read(def_file, options)
 # A hardened block's layout is not taken from the macro layouts, and its cell
 # stays empty. Such a layout is merged by name afterwards. The kit cells that
 # it also holds are the same drawings, so they simply replace their copies.
+# An empty cell has no extent, so the reader places a turned or mirrored block
+# as if it had none. Its instances are moved by the LEF outline first, so that
+# the outline's lower-left corner lands on the DEF location.
+sizes = {}
+for path in lefdef.lef_files:
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+for cell in layout.each_cell():
+    if not cell.is_empty() or cell.name not in sizes:
+        continue
+    width, height = sizes[cell.name]
+    outline = db.DBox(0, 0, width, height)
+    for parent in cell.each_parent_inst():
+        inst = parent.child_inst()
+        trans = inst.dcplx_trans
+        corner = (db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(), 0, 0) * outline).p1
+        inst.dcplx_trans = db.DCplxTrans(trans.mag, trans.angle, trans.is_mirror(),
+                                         trans.disp.x - corner.x, trans.disp.y - corner.y)
+
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in layouts.split():
