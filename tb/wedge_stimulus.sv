@@ -195,6 +195,24 @@ package wedge_stimulus_pkg;
       return placed;
     endfunction
 
+    // Places a run of strips whose centroid lies inside the window of centre p, and returns whether it fitted.
+    // Half of the runs get charges below 8, so that every strip weight changes the centroid.
+    function bit plan_window_run(int layer, logic [13:0] p, int width, int strips);
+      int first;
+      int candidates[$];
+      int last;
+      first = int'(p[13:9]) * 64;
+      for (int s = first; s + strips <= first + 64; s++)
+        if (8 * s >= int'(p) - width && 8 * (s + strips - 1) <= int'(p) + width && plan_free(layer, s, strips))
+          candidates.push_back(s);
+      if (candidates.size() == 0) return 0;
+      plan_add(layer, candidates[random_range(0, candidates.size() - 1)], strips);
+      last = plan_runs.size() - 1;
+      if (chance(50))
+        for (int i = 0; i < strips; i++) plan_runs[last].charge[i] = 8'(random_range(1, 7));
+      return 1;
+    endfunction
+
     function void plan_noise(int runs, int longest = 6);
       int tries;
       int layer;
@@ -221,18 +239,19 @@ package wedge_stimulus_pkg;
       return {kind, 22'b0, number};
     endfunction
 
-    // Sends the planned runs in random order. ending: 0 end word, 1 end word with a wrong number,
-    // 2 abort in mid-event, 3 no end word.
-    function void plan_send(logic [7:0] number, int ending = 0, bit bad_layers = 0);
+    // Sends the planned runs in random order, or in the order planned. ending: 0 end word, 1 end word with a
+    // wrong number, 2 abort in mid-event, 3 no end word.
+    function void plan_send(logic [7:0] number, int ending = 0, bit bad_layers = 0, bit in_order = 0);
       run_t run;
       int cut;
       int j;
-      for (int i = plan_runs.size() - 1; i > 0; i--) begin
-        j = random_range(0, i);
-        run = plan_runs[i];
-        plan_runs[i] = plan_runs[j];
-        plan_runs[j] = run;
-      end
+      if (!in_order)
+        for (int i = plan_runs.size() - 1; i > 0; i--) begin
+          j = random_range(0, i);
+          run = plan_runs[i];
+          plan_runs[i] = plan_runs[j];
+          plan_runs[j] = run;
+        end
       cut = random_range(0, plan_runs.size());
       strip_queue.push_back(strip_event_word(STRIP_BEGIN, number));
       if (bad_layers)

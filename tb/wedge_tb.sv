@@ -350,6 +350,22 @@ module wedge_tb;
       stim.plan_send(8'(e + 1));
       stim.send_seed_event(8'(e + 1), seeds);
     end
+
+    // roads over clusters of two to four strips, some with a second hit
+    stim.plan_clear();
+    seeds.delete();
+    for (int r = 0; r < 6; r++) begin
+      track = stim.centred_track(4 * r + 2);
+      for (int l = 0; l < LAYERS; l++) begin
+        if (!stim.plan_window_run(l, stim.centre(l, track), stim.param_w[l], stim.random_range(2, 4)))
+          fail("stimulus: no room for a cluster in the window");
+        if (stim.chance(25)) void'(stim.plan_window_hits(l, stim.centre(l, track), stim.param_w[l], 1));
+      end
+      seeds.push_back(stim.seed_word(stim.random_range(0, 39), track));
+    end
+    stim.plan_noise(10);
+    stim.plan_send(8'd4);
+    stim.send_seed_event(8'd4, seeds);
     wait_drained();
     if (fits_checked == 0) fail("no fits seen");
   endtask
@@ -417,6 +433,7 @@ module wedge_tb;
     int counts [LAYERS];
     logic [47:0] seeds[$];
     int pick;
+    int first;
     longint span;
     longint latency;
     string sector_kind;
@@ -447,6 +464,19 @@ module wedge_tb;
       if (span > 16 * 40) fail($sformatf("short roads take %0.2f cycles each, more than 16", span / 40.0));
     end
 
+    // one-combination roads in two sectors, two roads each, so that both banks hold their sectors
+    first = road_end_edges.size();
+    for (int r = 0; r < 40; r++) begin
+      pick = stim.random_range(0, 15);
+      stim.seed_queue.push_back(stim.seed_word(20 + (r / 2) % 2, tracks[pick]));
+    end
+    wait_idle();
+    span = road_end_edges[first + 35] - road_end_edges[first + 5];
+    $display("short roads in held sectors: %0d cycles for 30 roads (%0.2f per road)", span, span / 30.0);
+
+    // Without a load a road costs at most its 8 cycles of hit reads. A load alone takes 12.
+    if (span > 8 * 30) fail($sformatf("roads in held sectors take %0.2f cycles each, more than 8", span / 30.0));
+
     // latency of a lone road, new sector and then the same sector again
     for (int n = 0; n < 2; n++) begin
       wait_cycles(40);
@@ -456,7 +486,9 @@ module wedge_tb;
       latency = first_last_cycle - last_seed_edge;
       sector_kind = (n == 0) ? "new" : "same";
       $display("latency of a one-combination road (%s sector): %0d cycles", sector_kind, latency);
-      if (watch_latency || latency > 34) fail($sformatf("latency %0d cycles, more than 34", latency));
+
+      // The design takes 24 of the partition's 34 cycles. Holding it to 24 catches a single lost cycle.
+      if (watch_latency || latency > 24) fail($sformatf("latency %0d cycles, more than 24", latency));
     end
     stim.seed_queue.push_back(stim.seed_event_word(SEED_END, 8'd7));
     wait_drained();
@@ -649,6 +681,28 @@ module wedge_tb;
     stim.plan_send(8'd31);
     stim.send_seed_event(8'd31, seeds);
     wait_drained();
+
+    // Every superstrip of both buffers is filled to eight hits, sent in strip order, and a road per superstrip
+    // keeps only the last hit. The second strip event fills while the first is read.
+    stim.simple_road_params(16);
+    wait_configured();
+    for (int e = 0; e < 2; e++) begin
+      stim.plan_clear();
+      for (int l = 0; l < LAYERS; l++)
+        for (int s = 0; s < SUPERSTRIPS; s++)
+          for (int j = 0; j < SLOTS; j++) stim.plan_add(l, 64 * s + 8 * j + 3, 1);
+      stim.plan_send(8'(32 + e), 0, 0, 1);
+    end
+    for (int e = 0; e < 2; e++) begin
+      seeds.delete();
+      for (int s = 0; s < SUPERSTRIPS; s++) begin
+        track.curvature = '0;
+        track.azimuth = 16'(32 * (64 * s + 59));
+        seeds.push_back(stim.seed_word(stim.random_range(0, 39), track));
+      end
+      stim.send_seed_event(8'(32 + e), seeds);
+    end
+    wait_drained();
   endtask
 
   task automatic test_const_rewrite();
@@ -656,6 +710,7 @@ module wedge_tb;
     int counts [LAYERS];
     track_t track_a;
     track_t track_b;
+    string order = "arbabrab";
     stim.simple_road_params(40);
     stim.load_constants();
     wait_configured();
@@ -686,6 +741,20 @@ module wedge_tb;
     wait_idle();
     stim.seed_queue.push_back(stim.seed_word(3, track_a));
     wait_idle();
+
+    // Single roads with both sectors rewritten twice. In this order some road asks for a rewritten sector after
+    // a load into the other bank, whichever banks the two sectors start in.
+    for (int i = 0; i < order.len(); i++) begin
+      case (order[i])
+        "a": stim.seed_queue.push_back(stim.seed_word(3, track_a));
+        "b": stim.seed_queue.push_back(stim.seed_word(17, track_b));
+        default: begin
+          stim.load_sector(3);
+          stim.load_sector(17);
+        end
+      endcase
+      wait_idle();
+    end
 
     // a write past the road parameters is ignored, then the window narrows
     stim.write_cfg(527, 64'hffff_ffff_ffff_0000);
