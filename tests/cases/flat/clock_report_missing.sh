@@ -1,0 +1,3 @@
+damage() {
+    rm -f "$FLAT_OUT/clocks.txt"
+}
