@@ -29,3 +29,40 @@ xprop-selftest:
 	    > check.log 2>&1; grep -q "^XPROP FAIL" check.log \
 	    && echo "PASS xprop-selftest: the lost reset leaves a control output unknown" \
 	    || { echo "FAIL xprop-selftest: the planted fault was not seen"; tail -5 check.log; exit 1; }
+
+# SCAN SHIFT
+# The routed netlist of the level, with the partition's netlist at the top,
+# flushes a random pattern through every chain that the stitching lists. The
+# selftest runs each bad netlist of tests/cases/scan and must see exactly one
+# chain fail.
+SCAN_DIR = $(BUILD)/scan_shift/$(LEVEL)
+SCAN_NETLISTS = $(foreach b,$(BLOCKS),$(BUILD)/$(b)/final.v)
+SCAN_SEED ?= 1
+SCAN_CASES := $(sort $(wildcard tests/cases/scan/*.sed))
+SCAN_SIM = $(POPPY) sim $(SIM_MODELS) $(SCAN_NETLISTS) $(if $(BLOCKS),+define+SCAN_TOP) tb/scan_shift_tb.sv \
+    -f $(SCAN_DIR)/lengths.f --top scan_shift_tb --seed $(SCAN_SEED) -nospecify
+
+.PHONY: scan-shift scan-shift-selftest scan-lengths
+
+scan-lengths:
+	@mkdir -p $(SCAN_DIR) && rm -f $(SCAN_DIR)/lengths.f
+	@tclsh scripts/scan_lengths.tcl $(LEVEL) $(BUILD) $(SCAN_DIR)/lengths.f
+
+scan-shift: scan-lengths
+	@rm -f $(SCAN_DIR)/shift.log
+	@test -f $(RESULTS)/final.v || { echo "FAIL scan-shift: no netlist $(RESULTS)/final.v"; exit 1; }
+	$(SCAN_SIM) $(RESULTS)/final.v > $(SCAN_DIR)/shift.log 2>&1 || { tail -12 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log || { tail -12 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep "^chain\|^SCAN" $(SCAN_DIR)/shift.log
+
+scan-shift-selftest: scan-lengths
+	@test -n "$(SCAN_CASES)" || { echo "FAIL scan-shift-selftest: no cases in tests/cases/scan"; exit 1; }
+	@for case in $(SCAN_CASES); do \
+	    name=$$(basename $$case .sed); bad=$(SCAN_DIR)/selftest/$$name; rm -rf $$bad && mkdir -p $$bad; \
+	    sed -f $$case $(RESULTS)/final.v > $$bad/final.v || exit 1; \
+	    if cmp -s $(RESULTS)/final.v $$bad/final.v; then echo "FAIL $$name: the netlist is unchanged"; exit 1; fi; \
+	    if $(SCAN_SIM) $$bad/final.v > $$bad/shift.log 2>&1; then echo "FAIL $$name: the bad netlist passed"; exit 1; fi; \
+	    grep -q "SCAN SHIFT FAIL: 1 of" $$bad/shift.log \
+	        || { echo "FAIL $$name: no single chain failed"; tail -12 $$bad/shift.log; exit 1; }; \
+	    echo "PASS $$name: $$(grep '[0-9] wrong' $$bad/shift.log)"; \
+	done
