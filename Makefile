@@ -136,10 +136,49 @@ $$(BUILD)/$(1)/$(1).lef $$(foreach c,slow typ fast,$$(BUILD)/$(1)/$(1)_$$(c).lib
 endef
 $(foreach b,$(BLOCKS),$(eval $(call block_views,$(b))))
 
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command at each
+# level (the partition first, since the top's levels check reads its run), and
+# the project's own checks. A failure is reported and the rest still runs.
+SIGNOFF_CHECKS := xprop \
+    LEVEL=wedge scan-shift LEVEL=spitfire scan-shift flat-timing \
+    LEVEL=wedge equiv LEVEL=spitfire equiv
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) all
+	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) finish
+	python3 scripts/bump_sources.py --def $(BUILD)/spitfire/final.def --out $(BUILD)/spitfire/power.toml
+	@cmp -s $(BUILD)/spitfire/power.toml signoff/spitfire.power.toml \
+	    || { echo "FAIL signoff: the supply straps moved; rewrite signoff/spitfire.power.toml"; exit 1; }
+	@failed=""; \
+	for level in wedge spitfire; do \
+	    signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
+	    tail -1 $(BUILD)/signoff_$$level.log; \
+	    grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || failed="$$failed signoff:$$level"; \
+	done; \
+	for level in wedge spitfire; do \
+	    for stage in place final; do \
+	        $(MAKE) -s LEVEL=$$level BUILD=$(BUILD) STAGE=$$stage check-floorplan > $(BUILD)/check_$${level}_$$stage.log 2>&1 \
+	            || failed="$$failed check-floorplan:$$level:$$stage"; \
+	    done; \
+	    python3 scripts/check_flow.py --level $$level --results $(BUILD)/$$level --pending signoff/pending \
+	        > $(BUILD)/check_flow_$$level.log 2>&1 || failed="$$failed check-flow:$$level"; \
+	done; \
+	set -- $(SIGNOFF_CHECKS); level=""; \
+	for word; do \
+	    case $$word in LEVEL=*) level=$$word; continue ;; esac; \
+	    $(MAKE) -s $$level BUILD=$(BUILD) THREADS=$(THREADS) $$word > $(BUILD)/check_$${level#LEVEL=}_$$word.log 2>&1 \
+	        || failed="$$failed $$word$${level:+:$${level#LEVEL=}}"; \
+	    level=""; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level signed off and every own check passed"
+
 # PROJECT CHECKS
 include scripts/checks.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 clean:
 	rm -rf $(RESULTS)

@@ -623,6 +623,52 @@ all bits of the bit mask. DOUT goes straight into a flop with no logic in
 front, because clock to DOUT at the slow corner is about 6.4 ns (512 words)
 and 5.3 ns (256 x 32).
 
+Floorplan
+---------
+
+The top is a spine between two columns of partitions. The link pins are on
+the spine's south edge, and the top's SRAMs stand in a column inside the spine.
+Each partition faces the spine with its pin edge, so the east column is
+mirrored (MY) and the west column is not (R0). A 25 um channel separates the
+two rows.
+
+Both outlines are sized from the placed cell area of the first full pass at
+62% utilization of the area that macros, halos and channels leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+     - aspect
+   * - partition core
+     - 1610.40
+     - 1149.12
+     - 1.851
+     - 1.40
+   * - partition
+     - 1618.08
+     - 1156.68
+     - 1.872
+     - 1.40
+   * - spine
+     - 456.48
+     - 2339.82
+     - 1.068
+     -
+   * - die
+     - 3712.80
+     - 2362.50
+     - 8.771
+     - 1.57
+
+The die is 1.77 mm2 over the 7.0 mm2 allocation, because each partition
+synthesizes to about 35,300 cells against the 28,000 planned, and the four
+partitions alone take 7.49 mm2. The sign-off configuration holds the die area
+of 8,771,490 um2 as a goal, and the allocation stays an open item.
+
 Test
 ----
 
