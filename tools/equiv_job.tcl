@@ -16,26 +16,30 @@ foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)] {
 
 # REFERENCE
 # The RTL ties scan_out off while the netlist drives it from the stitched
-# chains, so the port is taken off both sides. The job holds scan_en low.
+# chains, so the port is taken off every design. The jobs hold scan_en low.
 read_rtl -top $top {*}$::env(RTL_FILES)
 remove_ports scan_out
 write_reference -findings $input_dir/findings.txt $input_dir/ref.v
 
-# NETLIST
-set source [open $::env(EQUIV_NETLIST)]
-set netlist [read $source]
-close $source
-if {![regsub {(module\s+\S+\s*\([^;]*?)\s*scan_out,} $netlist {\1} netlist]
-    && ![regsub {(module\s+\S+\s*\([^;]*?),\s*scan_out\s*\)} $netlist {\1)} netlist]} {
-    error "no scan_out in the port list of $::env(EQUIV_NETLIST)"
+# NETLISTS
+proc copy_without_scan_out {source_path target_path} {
+    set source [open $source_path]
+    set netlist [read $source]
+    close $source
+    if {![regsub {(module\s+\S+\s*\([^;]*?)\s*scan_out,} $netlist {\1} netlist]
+        && ![regsub {(module\s+\S+\s*\([^;]*?),\s*scan_out\s*\)} $netlist {\1)} netlist]} {
+        error "no scan_out in the port list of $source_path"
+    }
+    if {![regsub {\n\s*output\s+(\[[0-9]+:[0-9]+\]\s*)?scan_out\s*;} $netlist "\n wire \\1scan_out;" netlist]} {
+        error "no scan_out declaration in $source_path"
+    }
+    set target [open $target_path w]
+    puts -nonewline $target $netlist
+    close $target
 }
-if {![regsub {\n\s*output\s+(\[[0-9]+:[0-9]+\]\s*)?scan_out\s*;} $netlist "\n wire \\1scan_out;" netlist]} {
-    error "no scan_out declaration in $::env(EQUIV_NETLIST)"
-}
-set target [open $input_dir/net.v w]
-puts -nonewline $target $netlist
-close $target
-unset netlist
+
+copy_without_scan_out $::env(EQUIV_SYNTH) $input_dir/synth.v
+copy_without_scan_out $::env(EQUIV_NETLIST) $input_dir/net.v
 
 # SYNTHESIS STAGES
 file delete -force $input_dir/stages
@@ -70,29 +74,39 @@ if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
     set golden_x dont_care
 }
 
-# JOB
-set job [open $run_dir/job.yaml w]
-puts $job "input_paths:"
-puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$top'"
-puts $job "verilog_design2_top: '$top'"
-puts $job "liberty_files: \[[join $libraries {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: $golden_x"
-puts $job "coarse_cells: true"
-puts $job "clock: \[[join $clocks {, }]\]"
-puts $job "constants: {scan_en: 0}"
-puts $job "reset: {[join $resets {, }]}"
-puts $job "reset_cycles: 2"
-# The control rule cannot follow the crossings between asynchronous clocks.
-# Crossings are covered by the sign-off clock-domain check instead.
-if {[llength $clocks] > 1} {
-    puts $job "control_rule: off"
+# JOBS
+# The proof runs in two steps with the same reset and constants, RTL against
+# the synthesis netlist and that netlist against the routed one. Timing repair
+# remaps gates inside the multiplier and adder cones, and a direct proof of the
+# routed netlist against the RTL ended undecided there.
+proc write_job {name golden candidate keys} {
+    global run_dir top libraries clocks resets
+    set job [open $run_dir/$name.yaml w]
+    puts $job "input_paths:"
+    puts $job "  - \['$golden', 'in/ref.v.boxes'\]"
+    puts $job "  - \['$candidate', 'in/ref.v.boxes'\]"
+    puts $job "verilog_design1_top: '$top'"
+    puts $job "verilog_design2_top: '$top'"
+    puts $job "liberty_files: \[[join $libraries {, }]\]"
+    puts $job "mode: replace"
+    foreach line $keys {
+        puts $job $line
+    }
+    puts $job "clock: \[[join $clocks {, }]\]"
+    puts $job "constants: {scan_en: 0}"
+    puts $job "reset: {[join $resets {, }]}"
+    puts $job "reset_cycles: 2"
+    # The control rule cannot follow the crossings between asynchronous clocks.
+    # Crossings are covered by the sign-off clock-domain check instead.
+    if {[llength $clocks] > 1} {
+        puts $job "control_rule: off"
+    }
+    puts $job "budget_wall_s: $::env(EQUIV_BUDGET)"
+    puts $job "threads: $::env(THREADS)"
+    puts $job "report_json: '$name.json'"
+    puts $job "log_file: '$name.log'"
+    close $job
 }
-puts $job "hints: \['in/stages'\]"
-puts $job "budget_wall_s: $::env(EQUIV_BUDGET)"
-puts $job "threads: $::env(THREADS)"
-puts $job "report_json: 'report.json'"
-puts $job "log_file: 'eqcheck.log'"
-close $job
+
+write_job synthesis in/ref.v in/synth.v [list "golden_x: $golden_x" "coarse_cells: true" "hints: \['in/stages'\]"]
+write_job layout in/synth.v in/net.v {}
