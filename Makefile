@@ -31,7 +31,10 @@ MACRO_LIB_TYP := $(foreach m,$(MACRO_MASTERS),$(SRAMS)/lib/$(m)_typ_1p20V_25C.li
 # which the block's own run writes under $(BUILD)/<block>/.
 BLOCK_VIEWS := $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(b).lef $(foreach c,slow typ fast,$(BUILD)/$(b)/$(b)_$(c).lib))
 MACRO_LEF += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(b).lef)
-MACRO_GDS += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/final.gds)
+# A block's layout is its filled GDS, or with BLOCK_LAYOUT=merged the GDS before
+# fill, which is enough for a run that stops short of sign-off.
+BLOCK_LAYOUT ?= final
+MACRO_GDS += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(BLOCK_LAYOUT).gds)
 MACRO_LIB_SLOW += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib)
 MACRO_LIB_FAST += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(b)_fast.lib)
 MACRO_LIB_TYP += $(foreach b,$(BLOCKS),$(BUILD)/$(b)/$(b)_typ.lib)
@@ -53,10 +56,10 @@ COMMON := flow/common.tcl $(TECH_FILES) $(VIEWS) $(wildcard $(TOOL_HOOKS)/*.tcl)
 # settings does, so a stage reruns on content and not on dates.
 STAMP := flow/stamp.sh
 
-.PHONY: all tech synth floorplan place cts route finish abstract clean FORCE
+.PHONY: all tech synth floorplan place cts route finish fill abstract clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish abstract
+all: fill abstract
 
 # TECHNOLOGY SET-UP
 tech: $(TECH_DIR)/rc.tcl
@@ -106,14 +109,34 @@ $(eval $(call layout_stage,cts,cts,place.odb,flow/utilization.tcl $(LEVEL_CTS) $
 $(eval $(call layout_stage,route,route,cts.odb,flow/correlation.tcl $(SDC_FUNC)))
 $(eval $(call layout_stage,finish,final,route.odb,flow/correlation.tcl flow/utilization.tcl flow/spef_scale.py $(SDC_FUNC) $(SDC_SHIFT)))
 
-# GDS AND PICTURE
-finish: $(RESULTS)/final.gds
+# GDS, FILL AND PICTURE
+# The merged GDS holds the routed database with every cell's layout. Fill for
+# the density rules is added to the GDS alone, in the level's top cell.
+finish: $(RESULTS)/merged.gds
 
-$(RESULTS)/final.gds: $(RESULTS)/final.odb flow/gds.py
+$(RESULTS)/merged.gds: $(RESULTS)/final.odb flow/gds.py $(MACRO_GDS)
 	klayout -zz -r flow/gds.py -rd def_file=$(RESULTS)/final.def -rd gds_file=$@ \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd layouts="$(CELL_GDS) $(MACRO_GDS)" \
 	    -rd map=$(KIT)/libs.tech/klayout/tech/sg13g2.map > $(RESULTS)/logs/gds.log 2>&1 \
 	    || (tail -20 $(RESULTS)/logs/gds.log; exit 1)
+
+fill: $(RESULTS)/final.gds
+
+# Each group of layers is filled in a process of its own, and the fill shapes
+# of all groups are then copied into one layout. Activ and GatPoly share a
+# group, since GatPoly fill keeps clear of Activ fill.
+FILL_PARTS = $(foreach group,$(FILL_GROUPS),$(RESULTS)/fill/$(group).gds)
+
+$(RESULTS)/final.gds: $(RESULTS)/merged.gds flow/fill.py flow/fill_merge.py
+	rm -rf $(RESULTS)/fill && mkdir -p $(RESULTS)/fill
+	for group in $(FILL_GROUPS); do \
+	    klayout -zz -r flow/fill.py -rd gds_in=$< -rd gds_out=$(RESULTS)/fill/$$group.gds -rd threads=1 \
+	        -rd layers="$$(echo $$group | tr , ' ')" -rd macros="RM_IHPSG13_* $(BLOCKS)" \
+	        > $(RESULTS)/logs/fill_$$group.log 2>&1 & \
+	done; wait
+	klayout -zz -r flow/fill_merge.py -rd gds_in=$< -rd parts="$(FILL_PARTS)" -rd gds_out=$@ \
+	    > $(RESULTS)/logs/fill.log 2>&1 || (tail -5 $(RESULTS)/logs/fill_*.log $(RESULTS)/logs/fill.log; exit 1)
+	@tail -q -n 2 $(RESULTS)/logs/fill_*.log | grep -v "wrote"
 
 picture-%: $(RESULTS)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$(RESULTS)/$*.png \
@@ -131,8 +154,8 @@ $(RESULTS)/$(TOP)_%.lib: $(RESULTS)/final.odb
 	ABSTRACT_CORNER=$* $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) $(RESULTS)/logs/abstract_$*.log > /dev/null 2>&1
 
 define block_views
-$$(BUILD)/$(1)/$(1).lef $$(foreach c,slow typ fast,$$(BUILD)/$(1)/$(1)_$$(c).lib) $$(BUILD)/$(1)/final.gds &:
-	$$(MAKE) LEVEL=$(1) BUILD=$$(BUILD) THREADS=$$(THREADS) finish abstract
+$$(BUILD)/$(1)/$(1).lef $$(foreach c,slow typ fast,$$(BUILD)/$(1)/$(1)_$$(c).lib) $$(BUILD)/$(1)/$$(BLOCK_LAYOUT).gds &:
+	$$(MAKE) LEVEL=$(1) BUILD=$$(BUILD) THREADS=$$(THREADS) $$(if $$(filter final,$$(BLOCK_LAYOUT)),fill,finish) abstract
 endef
 $(foreach b,$(BLOCKS),$(eval $(call block_views,$(b))))
 
@@ -146,7 +169,7 @@ SIGNOFF_CHECKS := xprop \
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) all
-	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) finish
+	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) fill
 	python3 scripts/bump_sources.py --def $(BUILD)/spitfire/final.def --out $(BUILD)/spitfire/power.toml
 	@cmp -s $(BUILD)/spitfire/power.toml signoff/spitfire.power.toml \
 	    || { echo "FAIL signoff: the supply straps moved; rewrite signoff/spitfire.power.toml"; exit 1; }

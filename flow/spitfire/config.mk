@@ -40,3 +40,6 @@ SCAN_STRIP_UM := 40
 # Regular expressions for the first stage of a synchronizer (sync_2ff,
 # reset_sync), which no chain may end on.
 SCAN_NO_END ?= {\.meta(\\?\[[0-9]+\\?\])?\$$}
+
+# FILL
+FILL_GROUPS := Activ,GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
