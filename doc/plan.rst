@@ -669,6 +669,13 @@ synthesizes to about 35,300 cells against the 28,000 planned, and the four
 partitions alone take 7.49 mm2. The sign-off configuration holds the die area
 of 8,771,490 um2 as a goal, and the allocation stays an open item.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5f27339``, the RTL of the first full pass at both
+levels. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit message names that reason.
+
 Test
 ----
 
