@@ -4,8 +4,8 @@ Spitfire-SVT integration notes
 Spitfire-SVT is delivered as one hard block, ``spitfire``, on IHP SG13G2. It
 contains four hardened partitions (``wedge``, instances ``u_wedge0`` to
 ``u_wedge3``) and a spine of top logic between them that holds the link
-interface, the crossings and three SRAMs. In top run 11 the die is 3810.24 x
-2445.66 um and each partition 1674.72 x 1198.26 um. Every signal pin is on the
+interface, the crossings and three SRAMs. The die is 3712.80 x 2362.50 um and
+each partition 1618.08 x 1156.68 um. Every signal pin is on the
 south edge, and the supply is taken from TopMetal2.
 
 Ports, word formats and the reset rules are given in the specification
@@ -59,7 +59,7 @@ Note the following about these views:
 - ``final.sdc`` is the flow's copy, in which ``scan_en`` and the scan inputs
   are freed for hold repair. The mode constraints for sign-off are
   ``constraints/<level>_func.sdc`` and ``constraints/<level>_shift.sdc``.
-- The top's own LEF and Liberty were not built in top run 11.
+- The top's own LEF and Liberty are not built yet.
 
 Partitions in the top
 ---------------------
@@ -158,9 +158,9 @@ Antenna diodes
 Top nets run several hundred microns to the partition pins, some of them up
 the 15 um gap between the spine's SRAM column and the east partitions. Every
 connected partition input therefore has an ``sg13g2_antennanp`` diode beside
-its pin inside the partition (149 in partition run 7), and the abstract
+its pin inside the partition (149), and the abstract
 declares diffusion on those pins. The top also places a diode on the net of
-every partition input just outside the keep-out (656 in top run 11). The 15
+every partition input just outside the keep-out (656). The 15
 reserved input bits of each partition are not read inside, so their 60 pins
 carry no antenna area in the abstract.
 
@@ -185,8 +185,9 @@ Clocks and resets
 
 The clocks are asynchronous to each other and have no generated clocks. Each
 partition builds its own tree behind its ``core_clk`` pin, with leaf
-latencies up to 1.48 ns in partition run 7, and its timing views carry that
-latency. In top run 11 the top's tree reaches ``u_wedge3/core_clk`` at 0.87 ns.
+registers at 2.14 to 2.31 ns from the chip's ``core_clk`` pin at the slow
+corner in flat timing, against 2.34 to 2.48 ns for the top's own registers.
+The partition's timing views carry its own latency.
 
 ``core_rst_n`` and ``link_rst_n`` are active low and asynchronous at the pins.
 Each enters a reset synchronizer in its own domain and another in the other
@@ -216,15 +217,15 @@ during shift.
    * - 0 to 15
      - partition chains, four per partition
      - ``core_clk``
-     - 1,655 to 1,656 (partition run 7)
+     - 1,520 to 1,521
    * - 16 to 18
      - top core chains
      - ``core_clk``
-     - 842, 843, 843 (top run 11)
+     - 842, 843, 843
    * - 19
      - top link chain
      - ``link_clk``
-     - 2,085 (top run 11)
+     - 2,085
 
 In functional mode the scan inputs must be held at 0, as the functional
 constraints assume.
@@ -233,15 +234,16 @@ Pin order
 ---------
 
 The pin order is the one in the interface notes (Spitfire-SVT interface,
-section Pin order), west to east along the south edge. In top run 11 the 298
-pins stand within the spine from x = 1689.80 um to 2120.44 um at a 1.445 um
-pitch, on Metal2 and Metal4 in turn. The floorplan check found none of them
+section Pin order), west to east along the south edge. The 298 signal pins
+stand within the spine from x = 1633.92 um to 2078.88 um at a pitch of about
+1.5 um, on Metal2 and Metal4 in turn. The floorplan check found none of them
 out of order.
 
 Open items
 ----------
 
-These are the open items as listed for sign-off:
+Both levels pass the whole sign-off (first full pass, round 2). These items of
+the specification stay open and are listed for sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -249,29 +251,23 @@ These are the open items as listed for sign-off:
    * - item
      - figure
      - cause
-   * - ``wedge:bench:run/test=fit_rate``
-     - 3,014 cycles per 1,000 fits against 3,000
-     - four-combination roads with four hits in one layer take 13 cycles
-       where the constant load of a new sector allows 12
+   * - ``die_area``
+     - 8.77 mm2 against the 7.0 mm2 allocation
+     - each partition synthesizes to about 35,300 cells against the 28,000
+       planned, and the four partitions alone take 7.49 mm2
+   * - ``floorplan_spitfire_port_registers``
+     - 11 port-register pairs at 101 to 242 um from their pins against 100 um
+     - the ready outputs of ``strip2``, ``strip3`` and ``seed`` are gated by
+       one shared copy of the core reset, and ``track_ready`` loads all 64
+       track output registers and the FIFO read logic
+   * - ``global_route_overflow_spitfire``
+     - 7,129 tracks of overflow in 3,317 global-route cells of the spine
+     - the spine is too narrow for the link FIFOs' wiring to the partitions;
+       detailed routing clears it
    * - ``rc_correlation_nets``
      - 54% of nets over 100 um within 10% of extraction against 90%
      - global routes differ from the detailed routes in layer and detour,
        which per-layer values cannot correct
-   * - ``floorplan_spitfire_port_registers``
-     - 12 port-register pairs at 101 to 332 um from their pins against 100 um
-     - the ready outputs of ``strip2``, ``strip3`` and ``seed`` are gated by
-       one shared copy of the core reset, and ``track_ready`` loads all 64
-       track output registers and the FIFO read logic
-
-The runs also show these items:
-
-- The die is 9.32 mm2 against the 7.0 mm2 allocation (top run 11). The four
-  partitions alone take 8.03 mm2.
-- The worst-200 endpoint figure of the RC correlation is +0.460 ns at the top
-  (top run 11) and is not reliably within 0.25 ns on the partition.
-- The sign-off command has not been run on the builds of partition run 7 and
-  top run 11. Top timing rests on the partition's abstract views, so its
-  figures are estimates until flat timing across the hierarchy is run.
-- No equivalence, power or IR-drop result at sign-off is recorded for these
-  two builds. An early equivalence attempt on partition run 5 ended
-  inconclusive.
+   * - ``rc_correlation_endpoints``
+     - 0.46 ns at the top against 0.25 ns
+     - as above

@@ -7,10 +7,11 @@ and hold figures at the fast corner. Unless a cell says sign-off, they come from
 the flow's own report of the last stage that the run reached. A WNS of 0 means
 that no endpoint failed, and the worst slack then follows in parentheses.
 Cell area is the standard-cell area of the level's own logic, without SRAMs
-and partitions. Top timing rests on the partition's abstract timing views, so
-the top's figures are estimates until flat timing across the hierarchy is
-run. "Not run" marks a stage that the run did not reach, and "not
-recorded" a figure that was not kept.
+and partitions. Top timing rests on the partition's abstract timing views,
+except where a cell says flat. "Not run" marks a stage that the run did not reach, and "not
+recorded" a figure that was not kept. ``runs/signoff.csv`` holds the main
+figures of the last whole sign-off runs, as ``signoff run --record`` wrote
+them.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +169,22 @@ recorded" a figure that was not kept.
      - 11,016 tracks, 11,004 after repair
      - 0
      - 458,807
+   * - partition, first full pass
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+0.471 sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 751,896
+   * - top, first full pass
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+0.490 sign-off, +0.247 flat)
+     - 0
+     - +0.082 (sign-off), +0.057 flat
+     - 7,129 tracks in 3,317 cells
+     - 0
+     - 458,063
 
 Partition runs
 --------------
@@ -219,3 +236,11 @@ See *Top antenna diodes, shift resets and scan inputs*.
 Top run 11 is the build of the committed flow. It set the channels to
 exactly 25 um, timed the reset pins in the flow and left 12 port-register pairs
 beyond 100 um. See *Top run 11, committed flow*.
+
+First full pass
+---------------
+
+The first full pass built both levels of the frozen RTL to a filled GDS and
+ran the whole sign-off at each. Round 1 found the mirrored partitions misplaced
+in the top's GDS and the missing fill. Round 2 gave SIGNOFF PASS at both
+levels. See *First full pass*.

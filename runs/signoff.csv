@@ -1,0 +1,35 @@
+name,figure,value
+spitfire,bench_chip_cycles_per_1000_fits,764
+spitfire,bench_cycles,11644
+spitfire,bench_latency_bound_core_cycles,67
+spitfire,bench_latency_core_cycles,46
+spitfire,bench_workload_end_ns,85636
+spitfire,bench_workload_fits,9984
+spitfire,bench_workload_start_ns,26017
+spitfire,cell_area_um2,458063
+spitfire,core_area_um2,1.04337e+06
+spitfire,die_area_um2,8.77149e+06
+spitfire,excepted_endpoints,5204
+spitfire,exceptions,16
+spitfire,hold_slack_ns,0.082205
+spitfire,max_delays_ns,7.8
+spitfire,period_ns,7.8125
+spitfire,power_mw,142.82
+spitfire,setup_slack_ns,0.489797
+spitfire,synth_cells,16134
+spitfire,timed_endpoints,20589
+spitfire,wire_length_um,1.95173e+06
+wedge,bench_cycles_per_1000_fits,3000
+wedge,bench_cycles_per_1000_strips,1000
+wedge,cell_area_um2,751896
+wedge,core_area_um2,1.85054e+06
+wedge,die_area_um2,1.8716e+06
+wedge,excepted_endpoints,0
+wedge,exceptions,2
+wedge,hold_slack_ns,0.058341
+wedge,period_ns,7.8125
+wedge,power_mw,31.472
+wedge,setup_slack_ns,0.470701
+wedge,synth_cells,35319
+wedge,timed_endpoints,27368
+wedge,wire_length_um,2.11574e+06
