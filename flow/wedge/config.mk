@@ -32,7 +32,7 @@ HOLD_MARGIN := 0.10
 # SCAN
 SCAN_CHAINS := 4
 SCAN_FIRST_PORT := 0
-SCAN_SKIP ?=
+SCAN_SKIP :=
 SCAN_STRIP_UM := 40
 # Regular expressions for the first stage of a synchronizer (sync_2ff,
 # reset_sync), which no chain may end on.
