@@ -256,7 +256,8 @@ the specification stay open and are listed for sign-off:
      - each partition synthesizes to about 35,300 cells against the 28,000
        planned, and the four partitions alone take 7.49 mm2
    * - ``floorplan_spitfire_port_registers``
-     - 11 port-register pairs at 101 to 242 um from their pins against 100 um
+     - 13 port-register pairs beyond 100 um from their pins, the farthest 246.4
+       um, against 100 um
      - the ready outputs of ``strip2``, ``strip3`` and ``seed`` are gated by
        one shared copy of the core reset, and ``track_ready`` loads all 64
        track output registers and the FIFO read logic

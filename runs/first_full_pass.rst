@@ -121,3 +121,24 @@ Not covered by these runs:
   black-boxed partitions in them was not looked into.
 - The global route at the top overflowed in 3,317 cells (7,129 tracks) in the
   spine, which the detailed router cleared. This is open.
+
+make signoff
+------------
+
+``make signoff`` at commit ``2958f4e`` ran on the build folder of round 2,
+whose stages matched the committed files, so no stage was rebuilt. It gave
+SIGNOFF PASS at the partition (30 checks, the record check now included) and
+at the top (31), and every own check passed (four-state check, scan shift at
+both levels, flat timing, equivalence at both levels, flow check, partition
+floorplan check) except the floorplan check at the top:
+
+.. code-block:: text
+
+   SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
+   FAIL port registers: 254 registers behind 252 link ports, 13 pairs beyond 100 um, farthest 246.4 um (seed_ready to u_core_reset_in_link.sync$_DFF_P_)
+   make signoff: failed: check-floorplan:spitfire:place check-floorplan:spitfire:final
+
+Its first attempt stopped in the top's synthesis: the partition's exported
+file list had taken the place of the top's conditional one, which commit
+``2958f4e`` mended. It has not been run from a clean checkout.

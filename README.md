@@ -12,9 +12,12 @@ and the track FIFO. The core runs at 128 MHz on IHP SG13G2.
 
 ![Routed top: four partitions around the spine](doc/images/spitfire_final.png)
 
-**Status: both levels give SIGNOFF PASS in whole sign-off runs**, and the
-project's own checks pass, but `make signoff` has not yet been run end to end
-from a clean checkout, and five open items remain (below). The RTL is frozen
+**Status: both levels give SIGNOFF PASS, but the design is not signed off.**
+`make signoff` at commit `2958f4e` gave SIGNOFF PASS at the partition (30
+checks) and the top (31), and every own check passed except the floorplan check
+at the top, whose port registers stand beyond 100 um (listed). It ran on this
+machine's build folder, whose stages matched the committed files, and not yet
+from a clean checkout. Five open items remain (below). The RTL is frozen
 at commit `5f27339` (Spitfire-SVT specification, section RTL freeze). Run
 records are in `runs/`, and the sign-off excerpts in
 `runs/signoff_excerpts.rst`.
@@ -86,7 +89,8 @@ Open, each in `signoff/pending` with its figure:
 - Die area is 8.77 mm2 against the 7.0 mm2 allocation, because the partition
   synthesizes to about 35,300 cells against the 28,000 planned. The outline of
   this pass stands as the goal on `die_area_um2`.
-- Eleven port registers at the top lie 101 to 242 um from their pins.
+- Thirteen port-register pairs at the top lie beyond 100 um from their pins,
+  the farthest 246.4 um.
 - RC correlation of long nets is 54% against 90%, and the top's endpoint
   figure misses by 0.21 ns.
 
