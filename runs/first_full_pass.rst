@@ -122,6 +122,40 @@ Not covered by these runs:
 - The global route at the top overflowed in 3,317 cells (7,129 tracks) in the
   spine, which the detailed router cleared. This is open.
 
+Fill was also checked with the kit's own decks outside the sign-off command,
+on a copy of the top with the partitions at their DEF places and the filled
+partition merged in. Global densities after fill, against 35 to 60% on Metal1
+to Metal5 and 25 to 70% on the top metals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partition, before / after
+     - top, before / after
+   * - Activ
+     - 36.2 / 37.6%
+     - 35.1 / 37.8%
+   * - Metal1
+     - 31.4 / 42.3%
+     - 30.5 / 42.2%
+   * - Metal2
+     - 18.2 / 38.6%
+     - 17.8 / 39.2%
+   * - Metal5
+     - 12.2 / 45.6%
+     - 12.2 / 44.6%
+   * - TopMetal1
+     - 8.7 / 32.4%
+     - 11.1 / 32.7%
+   * - TopMetal2
+     - not filled
+     - 27.7 / 47.0%
+
+The main rules gave the same markers with and without fill (metal1_pin_Offgrid
+inside the kit's 512 x 64 and 256 x 32 SRAMs, which the sign-off command
+reads as black boxes), and the extra deck on the fill shapes alone gave none.
+
 make signoff
 ------------
 
