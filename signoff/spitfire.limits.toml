@@ -49,3 +49,10 @@ output_ns = [0.0, 5.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 against = "mean"
+
+# Outline at RTL freeze: the die that 62% utilization gives for the frozen
+# netlist (3712.80 x 2362.50 um). It lies above the 7.0 mm2 die allocation,
+# which the project tracks as its own figure.
+[[goal]]
+figure = "die_area_um2"
+max = 8771490

@@ -48,12 +48,6 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Outline at RTL freeze: the die that 62% utilization gives from the first full
-# pass's placed area (3712.80 x 2362.50 um). The 7.0 mm2 allocation stays open.
-[[goal]]
-figure = "die_area_um2"
-max = 8771490
-
 # CLOCK-DOMAIN CROSSINGS
 # link_clk and core_clk are asynchronous. Every crossing goes through one of the
 # four link receive FIFOs or the track FIFO, or is a reset pin.
