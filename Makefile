@@ -159,6 +159,13 @@ $$(BUILD)/$(1)/$(1).lef $$(foreach c,slow typ fast,$$(BUILD)/$(1)/$(1)_$$(c).lib
 endef
 $(foreach b,$(BLOCKS),$(eval $(call block_views,$(b))))
 
+# SESSIONS
+# A script of one's own in a layout session with the level's settings, for
+# analysis or a scripted change to a saved database.
+.PHONY: session
+session:
+	$(LAYOUT) $(SCRIPT)
+
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each
 # level (the partition first, since the top's levels check reads its run), and
