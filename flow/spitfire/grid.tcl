@@ -30,7 +30,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal5 -width 2.0 -pitch 37.8 -offset 9.45
-add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0
+# The stacked vias from the rails to each TopMetal1 strap close the upright tracks of Metal2 and
+# Metal4 under it, and the spine needs those for its north-south wiring, so the straps are narrow.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.0 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid top -layer TopMetal2 -width 14.0 -pitch 100.0 -offset 25.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}

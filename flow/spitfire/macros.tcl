@@ -2,7 +2,9 @@
 # The track FIFO and the table stand upright on the east side of the spine, stacked from the south
 # above the pin band, with the figures of floorplan.tcl. R270 turns the pin edge to the west, toward
 # the free part of the spine. The band under the stack keeps the track output register and the test
-# pins within reach of their pins.
+# pins within reach of their pins. The table stands between the two FIFO SRAMs, at the height where
+# the tracks of the south and north partitions meet, so that beam correction sits there too and no
+# track word runs north and back.
 proc find_macro {block pattern} {
   set found [lmap inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
@@ -16,8 +18,8 @@ proc find_macro {block pattern} {
 
 set column [list \
   [find_macro $block "u_track_fifo*u_sram_fifo_lo*u_macro"] \
-  [find_macro $block "u_track_fifo*u_sram_fifo_hi*u_macro"] \
-  [find_macro $block "u_beam_correct*u_sram_table*u_macro"]]
+  [find_macro $block "u_beam_correct*u_sram_table*u_macro"] \
+  [find_macro $block "u_track_fifo*u_sram_fifo_hi*u_macro"]]
 
 set column_x0 $spine_x1
 set y [expr {$margin_y + $pin_band}]

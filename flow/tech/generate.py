@@ -58,8 +58,16 @@ ROLES = {
 CORNER_CAPACITANCE = {"slow": 1.12, "fast": 0.88}
 
 # Global-route capacity kept back per layer. Metal2 holds the SRAM and cell pin
-# escapes, so it is derated hardest to spread congestion before detailed routing.
-ROUTE_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5}
+# escapes, so it is derated hardest in a partition to spread congestion before
+# detailed routing. In the top, every path between the south pins and the
+# north partitions runs upright through the spine, and all of its global-route
+# overflow lay on Metal2 and Metal4 while their tracks were free. Its detailed
+# routes fill about a third of the Metal2 tracks beside the SRAM column, so the
+# top keeps back less of the upright layers.
+ROUTE_ADJUSTMENT = {
+    "block": {"Metal2": 0.65, "Metal3": 0.5},
+    "top": {"Metal2": 0.3, "Metal3": 0.5, "Metal4": 0.1, "TopMetal1": 0.1},
+}
 ROUTE_ADJUSTMENT_ABOVE = 0.15
 
 
@@ -203,7 +211,7 @@ def main():
         span = names[names.index(low):names.index(high) + 1]
         adjustments = []
         for layer in span:
-            value = ROUTE_ADJUSTMENT.get(layer, ROUTE_ADJUSTMENT_ABOVE)
+            value = ROUTE_ADJUSTMENT[role].get(layer, ROUTE_ADJUSTMENT_ABOVE)
             adjustments.append(f"set_global_routing_layer_adjustment {layer} {value}")
         text = [
             f"set_routing_layers -signal {low}-{high} -clock {clock_low}-{high}",
