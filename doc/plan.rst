@@ -669,6 +669,70 @@ synthesizes to about 35,300 cells against the 28,000 planned, and the four
 partitions alone take 7.49 mm2. The sign-off configuration holds the die area
 of 8,771,490 um2 as a goal, and the allocation stays an open item.
 
+Die allocation
+~~~~~~~~~~~~~~
+
+We derive what a die of 7.0 mm2 leaves for each partition. The top keeps its
+measured content, every fixed area of the present floorplan stays, the
+partitions keep their aspect of 1.40 and both levels are held at 62%.
+
+- The spine is the top's own area. It needs 0.739 mm2 of free core for the
+  top's 458,063 um2 of routed cells at 62%, and 0.306 mm2 for the SRAM column
+  with its halos and the gap to the east partitions. The keep-outs along the
+  partition edges add about 6 um of width over the core height.
+- The two 25 um channels run across the partition columns, and the die margin
+  is 10.08 um at the sides and 11.34 um at the top and bottom.
+- The four partitions share the rest in two columns of two. Each partition
+  loses 0.651 mm2 of its core to the SRAMs with their halos and channels, and
+  its outline adds 3.84 um at the sides and 3.78 um at the top and bottom.
+
+The same arithmetic gives 8.81 mm2 for the measured partition cell area at
+exactly 62%, against the 8.77 mm2 that was built at 62.7%. At 7.0 mm2 it gives
+the outline below. Cells are counted at the measured 21.3 um2 of routed cell
+area per synthesized cell, which includes the scan flops, the clock tree and
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass
+     - at 7.0 mm2
+   * - die (um)
+     - 3712.80 x 2362.50
+     - 3374 x 2075
+   * - spine width (um)
+     - 456.48
+     - 515
+   * - partition outline (um)
+     - 1618.08 x 1156.68
+     - 1419 x 1014
+   * - partition outline (mm2)
+     - 1.872
+     - 1.438
+   * - free core for cells, per partition (mm2)
+     - 1.200
+     - 0.769
+   * - routed cell area, per partition (mm2)
+     - 0.752 (62.7%)
+     - 0.477 (62%)
+   * - synthesized cells, per partition
+     - 35,319
+     - about 22,400
+
+The SRAMs still fit this outline. The partition's SRAM rows need 1,260 x 866
+um of its 1,411 x 1,006 um core, and the spine's SRAM column, with the pin
+band below it and its halo, needs 1,955 um of the 2,052 um core height.
+
+A partition must therefore lose 37% of its routed cell area, about 275,000
+um2, to meet the allocation with the top as it is. Its 6,082 scan flops alone
+take 0.386 mm2, which is 81% of what 7.0 mm2 leaves. The planned 28,000 cells
+would give 7.78 mm2 at the measured area per cell. Around the present
+outline, 10,000 um2 of routed cells taken out of every partition saves 0.066
+mm2 of die, 10,000 um2 of fixed area taken out of every partition (halos,
+margins) saves 0.041 mm2, and 10,000 um2 of the top's cells saves 0.016 mm2.
+The run record *Area of the frozen netlist* gives the area of each unit.
+
 RTL freeze
 ----------
 
