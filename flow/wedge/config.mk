@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/wedge_shift.sdc
 SETUP_UNCERTAINTY := 0.2344
 
 # SYNTHESIS
-SYNTH_EFFORT := medium
+SYNTH_EFFORT := high
 RESET_INPUTS := rst_n
 
 # LAYOUT
