@@ -586,3 +586,74 @@ Not checked
   the flow's reports count them. The two differ for sg13g2_sdfrbpq_2 (10%)
   and sg13g2_a22oi_1 (0.4%).
 - No synthesis, layout or sign-off run was made for this record.
+
+Recovery attempts
+-----------------
+
+We made three attempts at the area, each at a different cause that the
+breakdown shows, and judged each at placement against the build of commit
+``09da10c``. Each ran in a build folder of its own, from the same partition
+and top databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - figure
+     - before
+     - after
+   * - 1, synthesis of the partition at high effort
+     - placed cell area (um2)
+     - 720,876
+     - 713,099 (-1.1%)
+   * -
+     - worst setup slack at placement (ns)
+     - +0.401
+     - +0.486
+   * - 2, setup repair on failing paths alone
+     - placed cell area (um2)
+     - 720,876
+     - 717,726 (-0.4%)
+   * -
+     - cell and SRAM area after repair on global routes (um2)
+     - 1,344,407
+     - 1,335,458 (-0.7%)
+   * -
+     - worst setup slack after repair on global routes (ns)
+     - +0.516
+     - +0.295
+   * - 3, fixed margins of both outlines
+     - die (um)
+     - 3712.80 x 2362.50
+     - 3698.40 x 2324.70
+   * -
+     - die (mm2)
+     - 8.771
+     - 8.598 (-2.0%)
+   * -
+     - worst setup slack at the top's placement (ns)
+     - +0.349
+     - +0.257
+
+- Attempt 1 synthesized 35,002 cells against 35,325. It also met placement
+  with more slack, so we kept it. Carried through routing together with
+  attempt 3, the partition's routed cell area fell from 751,896 to 740,549
+  um2 (62.7% to 61.7%).
+- Attempt 2 kept the cells of met paths at their sizes in the setup repairs
+  at placement, after the clock tree and on global routes. Before, each of
+  those repairs resized about 1,500 cells upward on paths that met. A pass of
+  power recovery at placement was tried with it and changed nothing. The
+  attempt saved 1.2% of the partition's cells but cost 0.22 ns of slack on
+  global routes, and at the present outline it saves no die area, so we did
+  not keep it.
+- Attempt 3 keeps a partition margin only on the pin edge (the outline goes
+  from 1618.08 x 1156.68 to 1614.24 x 1149.12 um), narrows the channels
+  between the partition rows from 25 to 10 um, and keeps one row of die
+  margin on the north and eight sites at the sides, with the south margin
+  kept for the link pins. We kept it.
+
+Smaller SRAM halos were not tried, since the floorplan check holds 10 um
+round every SRAM and the partition's halos are 12 um. The storage that the
+breakdown lists is what the function needs, as given above. The die of the
+kept attempts is 8.597 mm2, 1.60 mm2 above the allocation, and the partition's
+scan flops alone still take 81% of what a 7.0 mm2 die leaves a partition.
