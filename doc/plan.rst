@@ -100,9 +100,10 @@ What each reset does:
 - No port accepts a transfer while the logic behind it is in reset.
   ``stripN_ready`` and ``seed_ready`` are low while either reset or either
   seen copy is asserted. Because the pins pass a synchronizer and a ready
-  register, a port may still accept a word on the first 3 link edges after a
-  reset pin falls. Ready returns at most 16 link cycles after the last reset
-  pin rises.
+  register, a port may still accept a word on the first 3 link edges after
+  ``link_rst_n`` falls. The core reset also passes the receiver's own copy of
+  it (see link_rx), so after ``core_rst_n`` falls the window is 4 link edges.
+  Ready returns at most 16 link cycles after the last reset pin rises.
 - A track already offered on the track port (``track_valid`` high) when the
   core resets stays offered, with the same data, until ``track_ready`` takes
   it. No new track follows until the core has restarted and produced one. A
@@ -120,12 +121,13 @@ cycles). The figure is derived from the slowest clock:
 - own synchronizer: 2 cycles of the own clock to assert, up to 3 link cycles
 - the other side's copy: 2 cycles of the other clock plus one for metastability,
   3 link cycles at most
+- the link receivers' own copy of the core reset, 1 link cycle
 - the crossing flush: pointers clear on the cycle after assertion in each
   domain, 1 link cycle
 - the abort words: one core cycle after the seen link reset
 - margin for the release order of the two domains, 4 link cycles
 
-The sum is 11 link cycles, and the specification rounds it to 16. A reset
+The sum is 12 link cycles, and the specification rounds it to 16. A reset
 shorter than 16 link cycles has no defined outcome. The top bench applies each
 reset at exactly this length.
 
@@ -353,7 +355,10 @@ link_rx
 
 One per input stream (``strip0`` to ``strip3`` and ``seed``) on link_clk: an
 input register on data and valid at the pins, a skid register behind it so that
-ready leaves a flop, then an asynchronous FIFO into core_clk. The FIFO is 8
+ready leaves a flop, then an asynchronous FIFO into core_clk. Each receiver
+registers its own copy of the core reset seen in link, and that copy flushes
+every link-side register of the receiver, its FIFO write side included. Ready
+is thus formed from two flops of the receiver, which stand beside its pins. The FIFO is 8
 words deep in flops, with binary and Gray pointers, and each Gray pointer
 crosses through ``sync_2ff`` wrappers. Depth 8 sustains one word per link
 cycle, since the pointer round trip is 2 link cycles plus 3 core cycles, about

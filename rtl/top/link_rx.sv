@@ -35,10 +35,15 @@ module link_rx #(
   logic             input_valid_next;
   logic             skid_valid_next;
 
-  assign flush = !core_reset_in_link_n;
+  // LOCAL RESET COPY
+  // Each receiver takes its own registered copy of the core reset seen in the link domain, so that its ready pin
+  // is driven from registers beside the pins alone. Like the synchronizer stages, the copy has no reset of its own.
+  always_ff @(posedge link_clk) begin
+    flush <= !core_reset_in_link_n;
+  end
 
   // PIN HANDSHAKE
-  // Ready is gated with the synchronized core reset as well as registered, so that no word is taken in the cycle in which the flush starts.
+  // Ready is gated with the flush as well as registered, so that no word is taken in the cycle in which the flush starts.
   assign pin_ready = ready && !flush;
   assign accept = pin_valid && pin_ready;
 
