@@ -453,6 +453,7 @@ module spitfire (
 
   // TRACK OUTPUT
   track_fifo u_track_fifo (
+    .scan_en              (scan_en),
     .core_clk             (core_clk),
     .core_rst_n           (core_reset_n),
     .link_reset_in_core_n (link_reset_in_core_n),

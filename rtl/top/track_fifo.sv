@@ -1,5 +1,7 @@
 // Track FIFO of two SRAMs, written on the core clock and read on the link clock into the track port.
 module track_fifo (
+  input  logic        scan_en,
+
   // CORE SIDE
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -33,8 +35,10 @@ module track_fifo (
   logic [63:0] read_data;
   logic        dequeue;
   logic        out_free;
-  logic [2:0]  held;           // words read but not yet on the port
-  logic        read_pending;   // read issued in the last cycle
+  logic [2:0]  held;           // words read but not yet taken from the port
+  logic        sram_valid;     // word on the SRAM output not yet in the output register
+  logic        dout_load;
+  logic        dout_clk;
   logic        dout_valid;
   logic [63:0] dout_data;
   logic        skid_valid;
@@ -101,11 +105,12 @@ module track_fifo (
   );
 
   // READ POINTER
-  // Reads are issued against three holding places (SRAM output register, skid and port register), counting the word that leaves the port in this cycle.
+  // Reads are issued against four holding places (SRAM output, output register, skid and port register) from
+  // registers alone, so that track_ready loads nothing but the port stage. A word taken at the port reaches this
+  // count one cycle late, and the fourth place keeps one read per cycle through that delay.
   assign link_flush = !core_reset_in_link_n;
-  assign dequeue = track_valid && track_ready;
-  assign held = 3'(read_pending) + 3'(dout_valid) + 3'(skid_valid) + 3'(track_valid);
-  assign read = (read_gray != write_gray_synced) && !link_flush && ((held < 3'd3) || dequeue);
+  assign held = 3'(sram_valid) + 3'(dout_valid) + 3'(skid_valid) + 3'(track_valid);
+  assign read = (read_gray != write_gray_synced) && !link_flush && (held < 3'd4);
   assign read_bin_next = read_bin + 9'd1;
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -124,38 +129,57 @@ module track_fifo (
   assign read_gray = {read_bin[8], read_gray_low};
 
   // OUTPUT STAGES
-  // The SRAM holds its output until the next read, so the output register keeps a word for as long as no read follows it.
-  assign out_free = !track_valid || dequeue;
-  assign dout_move = dout_valid && !(skid_valid && !out_free);
+  // The SRAM holds its output until the next read. The output register has its own clock gate in place of a load
+  // multiplexer, so that DOUT still goes straight into a flop while a word waits there.
+  assign dout_move = dout_valid && !skid_valid;
+  assign dout_load = sram_valid && (!dout_valid || dout_move);
 
-  always_ff @(posedge link_clk) begin
+  clock_gate u_dout_gate (
+    .clk       (link_clk),
+    .enable    (dout_load),
+    .scan_en   (scan_en),
+    .gated_clk (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     dout_data <= read_data;
   end
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      read_pending <= 1'b0;
+      sram_valid <= 1'b0;
       dout_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else if (link_flush) begin
-      read_pending <= 1'b0;
+      sram_valid <= 1'b0;
       dout_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      read_pending <= read;
-      dout_valid <= read_pending || (dout_valid && !dout_move);
-      skid_valid <= out_free ? (skid_valid && dout_valid) : (skid_valid || dout_valid);
+      sram_valid <= read || (sram_valid && !dout_load);
+      dout_valid <= dout_load || (dout_valid && !dout_move);
     end
   end
 
+  // The skid copies every word that leaves the output register, so that its load does not wait for track_ready.
+  // Its valid flag alone says whether the port took the word instead.
   always_ff @(posedge link_clk) begin
-    if (dout_move && (skid_valid || !out_free)) begin
+    if (dout_move) begin
       skid_data <= dout_data;
     end
   end
 
   // TRACK PORT
+  // track_ready loads only this stage: the port register and the skid's valid flag.
   // A core reset seen here flushes the stages behind the port register but leaves an offered track in place.
+  assign dequeue = track_valid && track_ready;
+  assign out_free = !track_valid || dequeue;
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !link_flush && !out_free && (skid_valid || dout_valid);
+    end
+  end
+
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       track_valid <= 1'b0;
