@@ -84,8 +84,11 @@ module link_rx #(
     end
   end
 
+  // The data register loads on the ready flop alone, so that the valid pin loads only input_valid and the ready pin
+  // drives no enables. A word already in it always leaves in a cycle with ready high, because ready is low while the
+  // skid is full. In the first cycle of a flush it may take an idle word, which the flush discards.
   always_ff @(posedge link_clk) begin
-    if (accept) begin
+    if (ready) begin
       input_data <= pin_data;
     end
     if (skid_valid_next && !(skid_valid && !write)) begin
