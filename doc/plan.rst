@@ -43,8 +43,9 @@ own ports). Capture runs with ``scan_en`` = 0 at or below functional speed, so
 ``func`` covers its timing.
 
 Besides the gates named under Test, each word of the five input crossing FIFOs
-and of the configuration packet buffer has its own clock gate, so storage flops
-need no hold multiplexer.
+and of the configuration packet buffer has its own clock gate, as do the track
+FIFO's output register and its ``track_data`` register, so storage flops need
+no hold multiplexer.
 
 Resets
 ------
@@ -358,11 +359,11 @@ input register on data and valid at the pins, a skid register behind it so that
 ready leaves a flop, then an asynchronous FIFO into core_clk. Each receiver
 registers its own copy of the core reset seen in link, and that copy flushes
 every link-side register of the receiver, its FIFO write side included. Ready
-is thus formed from two flops of the receiver, which stand beside its pins. The FIFO is 8
-words deep in flops, with binary and Gray pointers, and each Gray pointer
-crosses through ``sync_2ff`` wrappers. Depth 8 sustains one word per link
-cycle, since the pointer round trip is 2 link cycles plus 3 core cycles, about
-4.4 link cycles.
+is thus formed from two flops of the receiver, which can stand beside its pins.
+The FIFO is 8 words deep in flops, with binary and Gray pointers, and each Gray
+pointer crosses through ``sync_2ff`` wrappers. Depth 8 sustains one word per
+link cycle, since the pointer round trip is 2 link cycles plus 3 core cycles,
+about 4.4 link cycles.
 
 strip_route
 ~~~~~~~~~~~
@@ -463,10 +464,16 @@ track_fifo
 Two 256 x 32 two-port SRAMs side by side form a 256 x 64 asynchronous FIFO,
 written on core_clk (port A) and read on link_clk (port B), with Gray pointers
 in flops. A link-side output register drives ``track_data`` and
-``track_valid``. When the FIFO is full, beam correction, the arbiter and the
-wedges' fit ports stall. While either reset is asserted the FIFO reads as
-full, so beam correction stalls instead of dropping tracks. Tracks already in
-the FIFO when a reset arrives are lost in the flush.
+``track_valid``, with a skid register behind it. Reads are issued from
+registered state alone, against four holding places (SRAM output, the SRAM's
+output register, skid and port register), so ``track_ready`` loads only
+``track_valid``, the skid's valid flag and the clock gate of ``track_data``.
+These can stand by the ready pin, while each ``track_data`` flop stands by its
+own pin. The fourth holding place keeps one word per link cycle. When the FIFO
+is full, beam correction, the arbiter and the wedges' fit ports stall. While
+either reset is asserted the FIFO reads as full, so beam correction stalls
+instead of dropping tracks. Tracks already in the FIFO when a reset arrives are
+lost in the flush.
 
 Partition pipeline
 ------------------

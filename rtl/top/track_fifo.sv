@@ -44,6 +44,8 @@ module track_fifo (
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        dout_move;
+  logic        track_load;
+  logic        track_clk;
 
   // WRITE POINTER
   // The FIFO reads as full while the link side is in reset, so that tracks wait in beam correction.
@@ -167,10 +169,12 @@ module track_fifo (
   end
 
   // TRACK PORT
-  // track_ready loads only this stage: the port register and the skid's valid flag.
+  // track_ready loads only track_valid, the skid's valid flag and the clock gate of track_data. The 64 data flops
+  // spread over the width of the stream, so their load goes through the gate, which can stand by the ready pin.
   // A core reset seen here flushes the stages behind the port register but leaves an offered track in place.
   assign dequeue = track_valid && track_ready;
   assign out_free = !track_valid || dequeue;
+  assign track_load = out_free && (skid_valid || dout_valid);
 
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -188,12 +192,15 @@ module track_fifo (
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (out_free && skid_valid) begin
-      track_data <= skid_data;
-    end else if (out_free && dout_valid) begin
-      track_data <= dout_data;
-    end
+  clock_gate u_track_gate (
+    .clk       (link_clk),
+    .enable    (track_load),
+    .scan_en   (scan_en),
+    .gated_clk (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    track_data <= skid_valid ? skid_data : dout_data;
   end
 
 endmodule
