@@ -37,7 +37,7 @@ module link_rx #(
 
   // LOCAL RESET COPY
   // Each receiver takes its own registered copy of the core reset seen in the link domain, so that its ready pin
-  // is driven from registers beside the pins alone. Like the synchronizer stages, the copy has no reset of its own.
+  // is driven from the receiver's own registers alone. Like the synchronizer stages, the copy has no reset of its own.
   always_ff @(posedge link_clk) begin
     flush <= !core_reset_in_link_n;
   end
