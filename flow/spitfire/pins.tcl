@@ -119,6 +119,14 @@ proc pin_x {block name} {
 set core_y0 $margin_y
 set y1 [expr {$core_y0 + 72.0}]
 set grouped {}
+
+# The valid and ready registers and each receiver's copy of the core reset sit behind buffers and
+# handshake logic, deeper than the trace reaches, and the track port's clock gate is no register. They
+# are held by name in the box at the end of their stream.
+set held_by_name [dict create track {^u_track_fifo\.(track_valid\$|skid_valid\$|u_track_gate\.)}]
+foreach stream {strip0 strip1 strip2 strip3 seed} {
+  dict set held_by_name $stream "^u_link_rx_${stream}\\.(input_valid|ready|flush)\\$"
+}
 set x0 $start
 foreach stream {strip0 strip1 strip2 strip3 seed track} {
   set names [concat [bus_bits $block ${stream}_data] ${stream}_valid ${stream}_ready]
@@ -132,10 +140,9 @@ foreach stream {strip0 strip1 strip2 strip3 seed track} {
       dict set grouped $inst 1
       set inst
     }]
-    # The valid register sits behind the handshake logic, deeper than the trace reaches.
     if {[lindex $part end] eq "${stream}_ready"} {
       foreach inst [$block getInsts] {
-        if {[string match "u_link_rx_${stream}.input_valid*" [$inst getName]] && ![dict exists $grouped $inst]} {
+        if {[regexp [dict get $held_by_name $stream] [$inst getName]] && ![dict exists $grouped $inst]} {
           dict set grouped $inst 1
           lappend registers $inst
         }
