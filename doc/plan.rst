@@ -641,8 +641,10 @@ Floorplan
 The top is a spine between two columns of partitions. The link pins are on
 the spine's south edge, and the top's SRAMs stand in a column inside the spine.
 Each partition faces the spine with its pin edge, so the east column is
-mirrored (MY) and the west column is not (R0). A 25 um channel separates the
-two rows.
+mirrored (MY) and the west column is not (R0). A 10 um channel separates the
+two rows. The partition keeps a margin of eight sites on its pin edge only,
+and the die keeps one row on the north, eight sites at the sides and three
+rows on the south for the link pins.
 
 Both outlines are sized from the placed cell area of the first full pass at
 62% utilization of the area that macros, halos and channels leave.
@@ -661,39 +663,43 @@ Both outlines are sized from the placed cell area of the first full pass at
      - 1.851
      - 1.40
    * - partition
-     - 1618.08
-     - 1156.68
-     - 1.872
+     - 1614.24
+     - 1149.12
+     - 1.855
      - 1.40
    * - spine
-     - 456.48
-     - 2339.82
-     - 1.068
+     - 460.80
+     - 2309.58
+     - 1.064
      -
    * - die
-     - 3712.80
-     - 2362.50
-     - 8.771
-     - 1.57
+     - 3696.96
+     - 2324.70
+     - 8.594
+     - 1.59
 
-The die is 1.77 mm2 over the 7.0 mm2 allocation, because each partition
-synthesizes to about 35,300 cells against the 28,000 planned, and the four
-partitions alone take 7.49 mm2. The sign-off configuration holds the die area
-of 8,771,490 um2 as a goal, and the allocation stays an open item.
+The die is 1.59 mm2 over the 7.0 mm2 allocation, because each partition
+synthesizes to about 35,000 cells against the 28,000 planned, and the four
+partitions alone take 7.42 mm2. The first full pass had 25 um channels and
+wider margins, which gave 3712.80 x 2362.50 um (8.771 mm2). The locked limits
+hold that outline as a goal (die area at most 8,771,490 um2), and the
+allocation stays an open item. The run record *Area of the frozen netlist*
+gives the attempts that narrowed the margins.
 
 Die allocation
 ~~~~~~~~~~~~~~
 
 We derive what a die of 7.0 mm2 leaves for each partition. The top keeps its
-measured content, every fixed area of the present floorplan stays, the
+measured content, every fixed area of the first full pass's floorplan stays, the
 partitions keep their aspect of 1.40 and both levels are held at 62%.
 
 - The spine is the top's own area. It needs 0.739 mm2 of free core for the
   top's 458,063 um2 of routed cells at 62%, and 0.306 mm2 for the SRAM column
   with its halos and the gap to the east partitions. The keep-outs along the
   partition edges add about 6 um of width over the core height.
-- The two 25 um channels run across the partition columns, and the die margin
-  is 10.08 um at the sides and 11.34 um at the top and bottom.
+- The two 25 um channels of the first full pass run across the partition
+  columns, and its die margin is 10.08 um at the sides and 11.34 um at the
+  top and bottom.
 - The four partitions share the rest in two columns of two. Each partition
   loses 0.651 mm2 of its core to the SRAMs with their halos and channels, and
   its outline adds 3.84 um at the sides and 3.78 um at the top and bottom.
