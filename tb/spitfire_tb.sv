@@ -48,7 +48,9 @@ module spitfire_tb;
   string test_name;
   int unsigned seed = 1;
   random_source stimulus;
-  random_source driver;
+  random_source lane_source [4];  // idle cycles of each strip lane
+  random_source seed_source;      // idle cycles of the seed stream
+  random_source ready_source;     // track_ready
   int errors = 0;
   bit started = 0;
   bit checking = 0;
@@ -171,9 +173,14 @@ module spitfire_tb;
   int idle_percent = 0;
   longint seed_count = 0;
   longint lane_words [4] = '{default: 0};  // words taken on each strip lane since the last reset
+  longint unsigned input_hash = 64'hcbf2_9ce4_8422_2325;  // every word taken at the pins, to compare runs across simulators
   realtime last_transfer = 0;
 
   top_model model;
+
+  function automatic void hash_input(logic [63:0] word);
+    input_hash = (input_hash ^ word) * 64'h0000_0100_0000_01b3;
+  endfunction
 
   always @(posedge link_clk) begin : drive_inputs
     if (started) begin
@@ -181,11 +188,12 @@ module spitfire_tb;
         if (strip_valid[lane] && strip_ready[lane] === 1'b1) begin
           if (inputs_blocked()) fail($sformatf("strip lane %0d took a word during reset", lane));
           lane_words[lane]++;
+          hash_input({24'd0, 8'(lane), strip_data[lane]});
           last_transfer = $realtime;
           model.strip_word(lane, strip_data[lane]);
         end
         if (!strip_valid[lane] || strip_ready[lane] === 1'b1) begin
-          if (strip_queue[lane].size() > 0 && !driver.chance(idle_percent)) begin
+          if (strip_queue[lane].size() > 0 && !lane_source[lane].chance(idle_percent)) begin
             strip_data[lane] <= strip_queue[lane].pop_front();
             strip_valid[lane] <= 1'b1;
           end else begin
@@ -197,11 +205,12 @@ module spitfire_tb;
       if (seed_valid && seed_ready === 1'b1) begin
         if (inputs_blocked()) fail("seed stream took a word during reset");
         seed_count++;
+        hash_input({16'd4, seed_data});
         last_transfer = $realtime;
         model.seed_word(seed_data, $realtime);
       end
       if (!seed_valid || seed_ready === 1'b1) begin
-        if (seed_queue.size() > 0 && !driver.chance(idle_percent)) begin
+        if (seed_queue.size() > 0 && !seed_source.chance(idle_percent)) begin
           seed_data <= seed_queue.pop_front();
           seed_valid <= 1'b1;
         end else begin
@@ -391,7 +400,7 @@ module spitfire_tb;
     if (!started) track_ready <= 1'b0;
     else if (ready_low) track_ready <= 1'b0;
     else if (ready_alternate) track_ready <= !track_ready;
-    else track_ready <= driver.chance(ready_percent);
+    else track_ready <= ready_source.chance(ready_percent);
   end
 
   // WATCHDOG
@@ -483,6 +492,15 @@ module spitfire_tb;
     send_packet(3, 0, 0, data);
   endfunction
 
+  // One draw per statement, because simulators evaluate call arguments in different orders.
+  function automatic void random_beam(int x_low, int x_high, int y_low, int y_high);
+    int x;
+    int y;
+    y = stimulus.range(y_low, y_high);
+    x = stimulus.range(x_low, x_high);
+    configure_beam(x, y);
+  endfunction
+
   function automatic void configure_map(logic [7:0] map);
     logic [31:0] data [$];
     data.push_back({24'b0, map});
@@ -554,7 +572,7 @@ module spitfire_tb;
 
   function automatic void configure_all(int sectors, int width_low, int width_high);
     configure_table(0);
-    configure_beam(stimulus.range(-3000, 3000), stimulus.range(-3000, 3000));
+    random_beam(-3000, 3000, -3000, 3000);
     for (int w = 0; w < 4; w++) configure_roads(w, width_low, width_high);
     for (int w = 0; w < 4; w++)
       for (int s = 0; s < sectors; s++) configure_sector(w, s, 0);
@@ -1029,7 +1047,7 @@ module spitfire_tb;
     event_seeds.sort(x) with (x[15:0]);
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     seed_queue.push_back(probe);
-    configure_beam(stimulus.range(5000, 9000), stimulus.range(-9000, -5000));
+    random_beam(5000, 9000, -9000, -5000);
     seed_queue.push_back(probe);
     configure_table(1);
     seed_queue.push_back(probe);
@@ -1077,7 +1095,7 @@ module spitfire_tb;
 
     // beam packet cut by a second one, which is then applied
     seed_queue.push_back(header_word(3, 0, 0, 1));
-    configure_beam(stimulus.range(-3000, 3000), stimulus.range(-3000, 3000));
+    random_beam(-3000, 3000, -3000, 3000);
     flagged_event(1);
 
     // nothing refused
@@ -1173,7 +1191,7 @@ module spitfire_tb;
   // packet has been applied carries the switch.
   task automatic restore_configuration(logic [7:0] map);
     int number;
-    configure_beam(stimulus.range(-3000, 3000), stimulus.range(-3000, 3000));
+    random_beam(-3000, 3000, -3000, 3000);
     for (int w = 0; w < 4; w++) configure_roads(w, 24, 40);
     configure_map(map);
     wait_inputs_idle();
@@ -1398,7 +1416,7 @@ module spitfire_tb;
     new_event();
     for (int w = 0; w < 4; w++) void'(add_road(w, 1, '{1, 1, 1, 1, 1}, 0, 65535, 0));
     seed_queue.push_back(seed_word(1, 1, 0, 1000));
-    configure_beam(stimulus.range(-3000, 3000), stimulus.range(-3000, 3000));
+    random_beam(-3000, 3000, -3000, 3000);
     seed_queue.push_back({3'b101, 45'h0});
     seed_queue.push_back({3'b110, 45'h1});
     seed_queue.push_back(seed_begin(number));
@@ -1454,6 +1472,8 @@ module spitfire_tb;
     logic [31:0] data [$];
     int number;
     int dense;
+    int curvature;
+    int sector;
     wait_drained();
     for (int w = 0; w < 4; w++) begin
       data.delete();
@@ -1477,8 +1497,9 @@ module spitfire_tb;
           for (int l = 0; l < 5; l++)
             if (l == dense) for (int i = 0; i < 8; i++) raw_hits(w, l, 64 * superstrip + 4 + 7 * i, 1, 1);
             else raw_hits(w, l, 64 * superstrip + 30, 1, 1);
-          event_seeds.push_back(seed_word(w, stimulus.range(0, 3), stimulus.range(-2000, 2000),
-                                          2048 * superstrip + 1024));
+          curvature = stimulus.range(-2000, 2000);
+          sector = stimulus.range(0, 3);
+          event_seeds.push_back(seed_word(w, sector, curvature, 2048 * superstrip + 1024));
         end
       send_event(number);
     end
@@ -1601,6 +1622,8 @@ module spitfire_tb;
   task automatic run_random();
     int shape [5];
     int number;
+    int wedge;
+    int sector;
     logic [31:0] data [$];
     power_on();
     configure_all(4, 24, 48);
@@ -1616,8 +1639,12 @@ module spitfire_tb;
         end
       send_event(number);
       case (stimulus.range(0, 5))
-        0: configure_beam(stimulus.range(-3000, 3000), stimulus.range(-3000, 3000));
-        1: configure_sector(stimulus.range(0, 3), stimulus.range(0, 3), 0);
+        0: random_beam(-3000, 3000, -3000, 3000);
+        1: begin
+          sector = stimulus.range(0, 3);
+          wedge = stimulus.range(0, 3);
+          configure_sector(wedge, sector, 0);
+        end
         2: configure_roads(stimulus.range(0, 3), 24, 48);
         3: begin
           data.delete();
@@ -1634,7 +1661,10 @@ module spitfire_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     stimulus = new(longint'(seed));
-    driver = new(longint'(seed) + 1000);
+    // Each port draws from its own generator, because the port processes run in no fixed order on one edge.
+    for (int lane = 0; lane < 4; lane++) lane_source[lane] = new(longint'(seed) + 1000 + lane);
+    seed_source = new(longint'(seed) + 1004);
+    ready_source = new(longint'(seed) + 1005);
     model = new();
     bench_map = IDENTITY_MAP;
     default_roads();
@@ -1677,6 +1707,7 @@ module spitfire_tb;
     if (held_pending) fail("the track held through the core reset was never taken");
     $display("tracks %0d, end words %0d, words dropped after resets %0d, worst seed-to-track %0.1f ns",
              observed_tracks, observed_ends, discarded, max_latency);
+    $display("input words hash to %h", input_hash);
     $display("FIGURE cycles %0d", core_cycles);
     if (errors > 0) finish_failed("run failed");
     else finish_passed();

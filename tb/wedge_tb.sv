@@ -67,9 +67,14 @@ module wedge_tb;
   wedge_model model;
   wedge_stimulus stim;
   int errors;
+  longint unsigned input_hash;  // every word taken at the input ports, to compare runs across simulators
   int fits_checked;
   int words_checked;
   int ends_checked;
+
+  function automatic void hash_input(logic [63:0] word);
+    input_hash = (input_hash ^ word) * 64'h0000_0100_0000_01b3;
+  endfunction
 
   task automatic fail(string message);
     errors++;
@@ -206,6 +211,7 @@ module wedge_tb;
       strip_valid = 1'b1;
     end
     if (strip_valid && strip_ready === 1'b1) begin
+      hash_input({32'd1, strip_data});
       model.strip_word(strip_data);
       strip_taken = 1;
       strip_edges.push_back(cycle + 1);
@@ -218,6 +224,7 @@ module wedge_tb;
       seed_valid = 1'b1;
     end
     if (seed_valid && seed_ready === 1'b1) begin
+      hash_input({16'd2, seed_data});
       model.seed_word(seed_data);
       seed_taken = 1;
       last_seed_edge = cycle + 1;
@@ -232,6 +239,8 @@ module wedge_tb;
       cfg_valid = 1'b1;
     end
     if (cfg_valid && cfg_ready === 1'b1) begin
+      hash_input({54'd3, cfg_addr});
+      hash_input(cfg_data);
       model.cfg_write(cfg_addr, cfg_data);
       cfg_taken = 1;
       if (rst_n && first_cfg_edge < 0) first_cfg_edge = cycle + 1;
@@ -270,6 +279,7 @@ module wedge_tb;
   task automatic finish_run();
     $display("%s: %0d words checked (%0d fits, %0d end words), %0d strip words sent, %0d cycles",
              test_name, words_checked, fits_checked, ends_checked, strip_edges.size(), cycle);
+    $display("input words hash to %h", input_hash);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -771,6 +781,9 @@ module wedge_tb;
 
   task automatic test_random(int events, int stalls);
     logic [47:0] seeds[$];
+    int roads;
+    int largest;
+    int noise;
     int ending;
     logic [7:0] number;
     stim.random_params();
@@ -781,7 +794,11 @@ module wedge_tb;
     fit_ready_percent = 100 - stalls;
     number = 8'(stim.random_range(0, 255));
     for (int e = 0; e < events; e++) begin
-      stim.random_event(stim.random_range(0, 10), stim.random_range(1, 4), stim.random_range(0, 60), seeds);
+      // One draw per statement, because simulators evaluate call arguments in different orders.
+      noise = stim.random_range(0, 60);
+      largest = stim.random_range(1, 4);
+      roads = stim.random_range(0, 10);
+      stim.random_event(roads, largest, noise, seeds);
       ending = stim.chance(85) ? 0 : stim.random_range(1, 3);
       stim.plan_send(number, ending, stim.chance(20));
       if (ending != 0) stim.plan_send(number);
@@ -876,6 +893,7 @@ module wedge_tb;
   initial begin
     model = new();
     errors = 0;
+    input_hash = 64'hcbf2_9ce4_8422_2325;
     fits_checked = 0;
     words_checked = 0;
     ends_checked = 0;
