@@ -34,9 +34,9 @@
       "+test=smoke",
       "+test=fit_rate",
       "+test=strip_rate",
+      "+test=full_slots",
       "+test=short_road",
-      "+test=pairing",
-      "+test=abort",
+      "+test=events",
       "+test=limits",
       "+test=const_rewrite",
       "+test=backpressure",

@@ -231,6 +231,15 @@ package wedge_stimulus_pkg;
       end
     endfunction
 
+    // Eight single-strip hits in every superstrip of every layer, 8 strips apart, so that every slot row is
+    // full. Slot j of superstrip s holds hit 512 * s + 64 * j + 24.
+    function void plan_full_slots();
+      plan_clear();
+      for (int l = 0; l < LAYERS; l++)
+        for (int s = 0; s < SUPERSTRIPS; s++)
+          for (int j = 0; j < SLOTS; j++) plan_add(l, 64 * s + 8 * j + 3, 1);
+    endfunction
+
     function logic [31:0] hit_word(int layer, int strip, logic [7:0] charge);
       return {STRIP_HIT, 3'(layer), 11'(strip), 8'h00, charge};
     endfunction

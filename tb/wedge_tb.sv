@@ -697,10 +697,7 @@ module wedge_tb;
     stim.simple_road_params(16);
     wait_configured();
     for (int e = 0; e < 2; e++) begin
-      stim.plan_clear();
-      for (int l = 0; l < LAYERS; l++)
-        for (int s = 0; s < SUPERSTRIPS; s++)
-          for (int j = 0; j < SLOTS; j++) stim.plan_add(l, 64 * s + 8 * j + 3, 1);
+      stim.plan_full_slots();
       stim.plan_send(8'(32 + e), 0, 0, 1);
     end
     for (int e = 0; e < 2; e++) begin
@@ -712,6 +709,105 @@ module wedge_tb;
       end
       stim.send_seed_event(8'(32 + e), seeds);
     end
+    wait_drained();
+  endtask
+
+  // A seed whose window centre is on slot j of the superstrip, or half-way to slot j + 1.
+  function automatic logic [47:0] slot_seed(int sector, int superstrip, int slot, bit between);
+    track_t track;
+    track.curvature = '0;
+    track.azimuth = 16'(4 * (512 * superstrip + 64 * slot + 24 + 32 * int'(between)));
+    return stim.seed_word(sector, track);
+  endfunction
+
+  // Strip and fit rates with every slot row full, so that each road reads eight slots on every layer.
+  task automatic test_full_slots();
+    int b [LAYERS] = '{32, 32, 0, 0, 0};
+    int k [LAYERS] = '{0, 0, 0, 0, 0};
+    int w [LAYERS] = '{40, 40, 40, 40, 40};
+    logic [47:0] none[$];
+    logic [47:0] seeds[$];
+    int first;
+    int sector;
+    int superstrip;
+    int slot;
+    int fits_before;
+    longint span;
+    stim.set_road_params(b, k, w);
+    stim.load_constants();
+    wait_configured();
+
+    // strip rate: four full events, each with an empty seed event
+    first = strip_edges.size();
+    for (int e = 0; e < 4; e++) begin
+      stim.plan_full_slots();
+      stim.plan_send(8'(80 + e));
+      stim.send_seed_event(8'(80 + e), none);
+    end
+    wait_drained();
+    span = (strip_edges[first + 4000] - strip_edges[first]) / 4;
+    $display("FIGURE cycles_per_1000_strips %0d", span);
+    if (span > 1000) fail($sformatf("%0d cycles per 1000 strip words with full slots, more than 1000", span));
+
+    // Fit rate over roads of 4 and 8 combinations, each in a new sector. A centre on a slot keeps 2, 2, 1, 1
+    // and 1 hits on the five layers, and a centre half-way keeps 1, 1, 2, 2 and 2. With four combinations the
+    // combiner's hit reads and the eight slot reads fill hit port B.
+    stim.plan_full_slots();
+    stim.plan_send(8'd84);
+    sector = 0;
+    for (int r = 0; r < 240; r++) begin
+      sector = (sector + stim.random_range(1, 39)) % 40;
+      superstrip = stim.random_range(0, 31);
+      slot = stim.random_range(1, 6);
+      seeds.push_back(slot_seed(sector, superstrip, slot, stim.chance(50)));
+    end
+    fits_before = fit_edges.size();
+    stim.send_seed_event(8'd84, seeds);
+    wait_drained();
+    if (fit_edges.size() - fits_before < 1300) begin
+      fail($sformatf("only %0d fits with full slots", fit_edges.size() - fits_before));
+    end else begin
+      span = fit_edges[fits_before + 1200] - fit_edges[fits_before + 200];
+      $display("FIGURE cycles_per_1000_fits %0d", span);
+      if (span > 3000) fail($sformatf("%0d cycles per 1000 fits with full slots, more than 3000", span));
+    end
+
+    // one-combination roads: the window keeps only the hit under its centre, and the reader still reads all
+    // eight slots
+    foreach (b[l]) begin
+      b[l] = 0;
+      w[l] = 8;
+    end
+    stim.set_road_params(b, k, w);
+    wait_configured();
+    stim.plan_full_slots();
+    stim.plan_send(8'd85);
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, 8'd85));
+    first = road_end_edges.size();
+    for (int r = 0; r < 70; r++) begin
+      superstrip = stim.random_range(0, 31);
+      slot = stim.random_range(0, 7);
+      stim.seed_queue.push_back(slot_seed((7 * r) % 40, superstrip, slot, 0));
+    end
+    wait_idle();
+    span = road_end_edges[first + 60] - road_end_edges[first + 20];
+    $display("short roads with full slots: %0d cycles for 40 roads (%0.2f per road)", span, span / 40.0);
+    if (span > 16 * 40) fail($sformatf("short roads with full slots take %0.2f cycles each, more than 16", span / 40.0));
+
+    // the same in two held sectors, where only the slot reads remain
+    first = road_end_edges.size();
+    for (int r = 0; r < 40; r++) begin
+      superstrip = stim.random_range(0, 31);
+      slot = stim.random_range(0, 7);
+      stim.seed_queue.push_back(slot_seed(20 + (r / 2) % 2, superstrip, slot, 0));
+    end
+    wait_idle();
+    span = road_end_edges[first + 35] - road_end_edges[first + 5];
+    $display("short roads with full slots in held sectors: %0d cycles for 30 roads (%0.2f per road)", span,
+             span / 30.0);
+    if (span > 16 * 30) fail($sformatf("short roads in held sectors take %0.2f cycles each, more than 16",
+                                       span / 30.0));
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_END, 8'd85));
     wait_drained();
   endtask
 
@@ -904,9 +1000,12 @@ module wedge_tb;
       "smoke": test_smoke();
       "fit_rate": test_fit_rate();
       "strip_rate": test_strip_rate();
+      "full_slots": test_full_slots();
       "short_road": test_short_road();
-      "pairing": test_pairing();
-      "abort": test_abort();
+      "events": begin
+        test_pairing();
+        test_abort();
+      end
       "limits": test_limits();
       "const_rewrite": test_const_rewrite();
       "backpressure": test_random(12, 50);
