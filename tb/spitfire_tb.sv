@@ -530,8 +530,9 @@ module spitfire_tb;
 
   // Rows are d0, phi, curvature and three residuals. Residual coefficients on the hits sum to zero, as in a
   // linearized fit, so that chi-square stays small and tells combinations apart. A tied sector gives every
-  // combination the same saturated chi-square.
-  function automatic void configure_sector(int wedge, int sector, bit tied);
+  // combination the same saturated chi-square. An exact azimuth row passes the seed azimuth to phi unchanged, so
+  // that a seed chooses the table word of its track.
+  function automatic void configure_sector(int wedge, int sector, bit tied, bit exact_azimuth = 0);
     logic [15:0] coefficient [7];
     logic [15:0] offset;
     logic [31:0] data [$];
@@ -542,6 +543,7 @@ module spitfire_tb;
       case (row)
         0: for (int i = 0; i < 5; i++) coefficient[i] = 16'(stimulus.range(-300, 300));
         1: begin
+          if (exact_azimuth) for (int i = 0; i < 6; i++) coefficient[i] = '0;
           coefficient[6] = 16'd4096;
           offset = '0;
         end
@@ -1203,6 +1205,58 @@ module spitfire_tb;
     wait_drained();
   endtask
 
+  // TABLE WORDS AFTER A CORE RESET
+  // Each step sends a small event and, right behind it, a table packet that rewrites 24 words with their own
+  // values. The packet waits until the event's tracks have left beam correction, so a core reset swept across
+  // the step meets table reads first and then the writes. A write that the reset meets may take place or not,
+  // but no word may change. After the reset every word of the packet and word 0 are read again by seeds of a
+  // sector with an exact azimuth row, with the beam position set again (it is zero after a core reset).
+  localparam int PROBE_SECTOR = 3;
+
+  function automatic void add_table_probe(int address);
+    int azimuth;
+    azimuth = (address ^ 128) << 8;
+    void'(add_road(address % 4, PROBE_SECTOR, '{1, 1, 1, 1, 1}, azimuth, azimuth + 255, 0));
+  endfunction
+
+  task automatic table_reset_sweep(int steps, real first_ns, real step_ns);
+    logic [31:0] data [$];
+    int start;
+    longint target;
+    for (int w = 0; w < 4; w++) configure_sector(w, PROBE_SECTOR, 0, 1);
+    for (int step = 0; step < steps; step++) begin
+      wait_drained();
+      random_beam(-3000, 3000, -3000, 3000);
+      light_event(3, 2);
+      start = stimulus.range(1, 232);
+      data.delete();
+      for (int address = start; address < start + 24; address++) data.push_back(model.sincos[address]);
+      send_packet(2, 0, start, data);
+
+      // the reset time counts from the header's transfer at the pins
+      target = seed_count + seed_queue.size() + int'(seed_valid) - 24;
+      while (seed_count < target) @(negedge link_clk);
+      #(first_ns + step * step_ns);
+      core_rst_n = 1'b0;
+      reset_asserted(1, 0);
+      for (int lane = 0; lane < 4; lane++) strip_queue[lane].delete();
+      seed_queue.delete();
+      default_roads();
+      bench_map = IDENTITY_MAP;
+      #(16 * link_period);
+      core_rst_n = 1'b1;
+      reset_released(1, 0);
+
+      wait_link(20);
+      random_beam(-3000, 3000, -3000, 3000);
+      new_event();
+      add_table_probe(0);
+      for (int address = start; address < start + 24; address++) add_table_probe(address);
+      send_event(take_event());
+    end
+    wait_drained();
+  endtask
+
   task automatic run_reset_core();
     logic [63:0] word;
     idle_percent = 10;
@@ -1238,6 +1292,7 @@ module spitfire_tb;
     quiet_core_reset();
     sweep_input_crossing(1, 0, 8);
     sweep_output_crossing(1, 0, 6);
+    table_reset_sweep(40, 200.0, 12.0);
   endtask
 
   task automatic run_reset_link();

@@ -983,6 +983,67 @@ module wedge_tb;
     wait_configured();
     stim.send_seed_event(8'd72, seeds);
     wait_drained();
+
+    sram_reset_sweep(40);
+  endtask
+
+  // Road parameters are zero after a reset, and the stimulus must know it.
+  function automatic void forget_road_params();
+    foreach (stim.param_b[l]) begin
+      stim.param_b[l] = '0;
+      stim.param_k[l] = '0;
+      stim.param_w[l] = '0;
+    end
+  endfunction
+
+  // SRAM words after a reset in mid-access. On each step the reset lands one cycle later in the same kind of
+  // traffic: roads of a stored event loading constants and reading hits, the next strip event being written,
+  // and a rewrite of one of the roads' sectors with its own words. A constant write that the reset meets may
+  // take place or not, but no other word may change, so the sector and sector 0 (address 0) are used again
+  // after the reset, by roads over a new event that also fills superstrip 0 (hit address 0).
+  task automatic sram_reset_sweep(int steps);
+    logic [47:0] seeds[$];
+    logic [47:0] next_seeds[$];
+    int counts [LAYERS];
+    track_t track;
+    int sector;
+    for (int step = 0; step < steps; step++) begin
+      stim.simple_road_params(40);
+      wait_configured();
+      stim.random_event(6, 3, 30, seeds);
+      stim.plan_send(8'(100 + 2 * step));
+      do @(negedge core_clk);
+      while (stim.strip_queue.size() != 0 || strip_valid);
+      wait_cycles(20);
+
+      // the rewrite follows the first road's constant load
+      sector = int'(seeds[1][42:37]);
+      stim.send_seed_event(8'(100 + 2 * step), seeds);
+      stim.random_event(4, 3, 40, next_seeds);
+      stim.plan_send(8'(101 + 2 * step));
+      wait_cycles(12);
+      for (int k = 0; k < SECTOR_WORDS; k++)
+        stim.write_cfg(SECTOR_WORDS * sector + k, model.const_memory[SECTOR_WORDS * sector + k]);
+      wait_cycles(step);
+      start_reset(RESET_CYCLES);
+      forget_road_params();
+      wait_reset_done();
+
+      stim.simple_road_params(40);
+      wait_configured();
+      stim.random_event(3, 3, 20, seeds);
+      counts_of(counts, 2, 1, 1, 1, 1);
+      track = stim.centred_track(0);
+      stim.plan_road(track, counts);
+      seeds.push_back(stim.seed_word(0, track));
+      track = stim.centred_track(stim.random_range(8, 31));
+      stim.plan_road(track, counts);
+      seeds.push_back(stim.seed_word(sector, track));
+      stim.plan_send(8'(200 + step));
+      stim.send_seed_event(8'(200 + step), seeds);
+      wait_idle();
+    end
+    wait_drained();
   endtask
 
   // RUN SELECTION
