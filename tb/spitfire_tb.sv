@@ -679,8 +679,14 @@ module spitfire_tb;
     end
   endfunction
 
+  // Seeds go out in azimuth order. Seeds of equal azimuth are ordered by the rest of the word, because the
+  // order of equal keys differs between simulators.
+  function automatic void sort_seeds();
+    event_seeds.sort(x) with ({x[15:0], x[47:16]});
+  endfunction
+
   function automatic void push_seed_body(int number);
-    event_seeds.sort(x) with (x[15:0]);
+    sort_seeds();
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     seed_queue.push_back(seed_end(number));
   endfunction
@@ -915,7 +921,7 @@ module spitfire_tb;
     push_strip_begins(number);
     push_strip_body(number);
     seed_queue.push_back(seed_begin(number));
-    event_seeds.sort(x) with (x[15:0]);
+    sort_seeds();
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     wait_drained();
     wait_link(50);
@@ -1046,7 +1052,7 @@ module spitfire_tb;
     push_strip_begins(number);
     push_strip_body(number);
     seed_queue.push_back(seed_begin(number));
-    event_seeds.sort(x) with (x[15:0]);
+    sort_seeds();
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     seed_queue.push_back(probe);
     random_beam(5000, 9000, -9000, -5000);
@@ -1476,7 +1482,7 @@ module spitfire_tb;
     seed_queue.push_back({3'b110, 45'h1});
     seed_queue.push_back(seed_begin(number));
     seed_queue.push_back({3'b111, 45'h2});
-    event_seeds.sort(x) with (x[15:0]);
+    sort_seeds();
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     seed_queue.push_back(seed_end(number + 1));
     send_event_strips_only(number);
@@ -1484,7 +1490,7 @@ module spitfire_tb;
     new_event();
     for (int w = 0; w < 4; w++) void'(add_road(w, 1, '{1, 1, 1, 1, 1}, 0, 65535, 0));
     seed_queue.push_back(seed_begin(number));
-    event_seeds.sort(x) with (x[15:0]);
+    sort_seeds();
     foreach (event_seeds[i]) seed_queue.push_back(event_seeds[i]);
     send_event_strips_only(number);
     number = take_event();
@@ -1597,7 +1603,7 @@ module spitfire_tb;
         else repeat_road(seeds[w], '{1, 1, 1, 1, 1});
       push_strip_begins(numbers[e]);
       push_strip_body(numbers[e]);
-      event_seeds.sort(x) with (x[15:0]);
+      sort_seeds();
       event_words[e] = event_seeds;
     end
 
