@@ -48,7 +48,7 @@ First review
        seed events by number, a link reset closes open events through abort
        words.
      - ``spitfire_tb`` runs ``reset_core``, ``reset_link`` and ``reset_both``;
-       ``wedge_tb`` runs ``pairing`` and ``abort`` (all pass)
+       ``wedge_tb`` run ``events`` (all pass)
    * - 4
      - The lane map has no switch point, and a map that is not a permutation
        deadlocks the chip.
@@ -74,21 +74,25 @@ First review
      - The load is skipped when the sector repeats. The specification states
        the per-road floor and measures the fit rate on roads of four or more
        combinations.
-     - ``wedge_tb`` runs ``fit_rate`` (fails, 3,014 against 3,000, listed as
-       open) and ``short_road`` (passes, 12 cycles per road)
+     - ``wedge_tb`` runs ``fit_rate`` (3,000 cycles per 1,000 fits),
+       ``short_road`` (12 cycles per road) and ``full_slots`` (the same
+       figures with every slot row full), all passing
    * - 8
      - Metal5 straps cannot join an upright SRAM, whose supply stripes turn
        horizontal.
      - medium
      - Upright SRAMs are joined from TopMetal1 straps with stacked vias.
-     - sign-off grid and macros checks, passed at the partition; the top's
-       own whole run has not been made
+     - sign-off grid and macros checks at both levels, passed in the whole
+       sign-off runs of round 2 (First full pass), and again at the
+       partition (Bench work)
    * - 9
      - The top's IR share was too small for its own cells.
      - medium
      - 1.5% in the partition and 1.5% in the top, spine grid sized for it, fed
        at a 200 um grid on TopMetal2.
-     - sign-off ir at both levels, not run yet (open)
+     - sign-off ir at both levels, passed in the whole sign-off runs of round
+       2 (First full pass) with 0.05% in the partition and 0.04% in the top,
+       and again at the partition with 0.05% (Bench work)
    * - 10
      - Tracks of two events interleave on the track stream.
      - medium
@@ -138,13 +142,13 @@ Second review
      - high
      - Every seed-stream event returns exactly one end word from every wedge,
        paired or not.
-     - ``wedge_tb`` run ``pairing``; ``spitfire_tb`` reset runs (all pass)
+     - ``wedge_tb`` run ``events``; ``spitfire_tb`` reset runs (all pass)
    * - 16
      - The seed event's number arrives after the seeds that it qualifies.
      - high
      - Every event starts with a begin word that carries its number, and
        pairing is decided before the first seed.
-     - ``wedge_tb`` run ``pairing`` (passes)
+     - ``wedge_tb`` run ``events`` (passes)
    * - 17
      - Four-layer combinations have no defined fit input for the missing
        layer.
@@ -156,6 +160,8 @@ Second review
      - medium
      - Both resets assert and release synchronously, so clearing the SRAM
        address, data and enable flops is a timed path.
-     - sign-off slack of the reset paths (partition passes); ``spitfire_tb``
-       run ``reset_link`` checks that configuration is kept; no run checks
-       SRAM words after a core reset in mid-access
+     - sign-off slack of the reset paths at both levels; ``spitfire_tb`` run
+       ``reset_link`` checks that configuration is kept; ``wedge_tb`` run
+       ``reset`` sweeps a reset over constant writes and loads and hit writes
+       and reads, and ``spitfire_tb`` run ``reset_core`` over table reads and
+       writes, each then reading the words again (both pass)
