@@ -173,7 +173,7 @@ module spitfire_tb;
   int idle_percent = 0;
   longint seed_count = 0;
   longint lane_words [4] = '{default: 0};  // words taken on each strip lane since the last reset
-  longint unsigned input_hash = 64'hcbf2_9ce4_8422_2325;  // every word taken at the pins, to compare runs across simulators
+  longint unsigned input_hash = 64'hcbf2_9ce4_8422_2325;  // every word taken at the pins
   realtime last_transfer = 0;
 
   top_model model;

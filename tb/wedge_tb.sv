@@ -792,7 +792,8 @@ module wedge_tb;
     wait_idle();
     span = road_end_edges[first + 60] - road_end_edges[first + 20];
     $display("short roads with full slots: %0d cycles for 40 roads (%0.2f per road)", span, span / 40.0);
-    if (span > 16 * 40) fail($sformatf("short roads with full slots take %0.2f cycles each, more than 16", span / 40.0));
+    if (span > 16 * 40)
+      fail($sformatf("short roads with full slots take %0.2f cycles each, more than 16", span / 40.0));
 
     // the same in two held sectors, where only the slot reads remain
     first = road_end_edges.size();
