@@ -1,0 +1,278 @@
+Bench work
+==========
+
+This round of bench work made both benches draw the same stimulus in every
+simulator, added a saturating partition run over full slot rows, added the
+missing check of SRAM words after a reset in mid-access, and looked again at
+the three surviving mutants. The RTL was not changed.
+
+Same stimulus in every simulator
+--------------------------------
+
+Partition random run seed 1 took 2,832 words in the team's simulator and
+1,541 in the sign-off simulator, although the bench draws from its own
+xorshift generator. We found three causes:
+
+- The sign-off simulator evaluates call arguments last to first, so a call
+  with several draws in its arguments (``random_event`` in the partition's
+  random runs, the beam position and sector packets at the top) got its values
+  in another order.
+- At the top, the strip lanes, the seed stream and ``track_ready`` drew from
+  one generator in two processes that run in no fixed order on the same link
+  edge.
+- The top sorts each event's seeds by azimuth, and the simulators order equal
+  keys differently. The limits run sends one seed per wedge at each azimuth of
+  its full-superstrip events.
+
+Every draw now stands in its own statement, in the order that the sign-off
+simulator already used, each top port has its own generator, and seeds of equal
+azimuth are ordered by the rest of the word. Both benches print a hash of every
+word taken at their inputs. The partition runs and the top's workload, latency
+and figure runs are unchanged in the sign-off simulator, so the recorded
+figures stand. The partition's power workload (``fit_rate``) gave 31.472 mW
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before, team's simulator
+     - before, sign-off simulator
+     - after, both
+   * - partition ``random``, seed 1
+     - 2,832 words, 14,605 cycles
+     - 1,541 words, 10,692 cycles
+     - 1,541 words, 10,692 cycles
+   * - partition ``random``, seed 2
+     - 2,173 words, 11,019 cycles
+     - 1,779 words, 10,164 cycles
+     - 1,779 words, 10,164 cycles
+   * - partition ``backpressure``
+     - 776 words, 6,684 cycles
+     - 717 words, 5,981 cycles
+     - 717 words, 5,981 cycles
+   * - top ``random``, seed 12
+     - 91 tracks, 4,108 cycles
+     - 91 tracks, 4,137 cycles
+     - 91 tracks, 4,116 cycles
+   * - top ``backpressure``, seed 8
+     - 580 tracks, 4,602 cycles
+     - 580 tracks, 4,586 cycles
+     - 580 tracks, 4,642 cycles
+
+After the change all twelve runs of each bench print the same word counts,
+cycle counts, figures and input hash in both simulators, for example:
+
+.. code-block:: text
+
+   random: 1541 words checked (1501 fits, 30 end words), 5329 strip words sent, 10692 cycles
+   input words hash to c22f5639424b4c80
+
+Full slot rows
+--------------
+
+The new partition run ``full_slots`` fills every superstrip of every layer with
+eight single-strip hits, so each road reads all eight slots on every layer,
+which the fit-rate and strip-rate runs never reach. It measures the strip rate
+over four full events, the fit rate over 240 roads of four and eight
+combinations in changing sectors, and one-combination roads over full slots.
+With four combinations the combiner's hit reads and the eight slot reads fill
+hit port B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - earlier runs
+     - ``full_slots``
+   * - cycles per 1,000 strip words
+     - at most 1,000
+     - 1,000 (``strip_rate``)
+     - 1,000
+   * - cycles per 1,000 fits, four or more combinations
+     - at most 3,000
+     - 3,000 (``fit_rate``)
+     - 3,000
+   * - cycles per one-combination road, changing sectors
+     - at most 16
+     - 12.0 (``short_road``)
+     - 12.0
+   * - cycles per one-combination road, held sectors
+     - not stated
+     - 6.0 (``short_road``)
+     - 9.0
+
+The held-sector figure rises to 9 because each road then takes eight slot
+reads and one combiner read on port B. The specification's per-road cost
+counts "up to 8 cycles of hit reads", which leaves out the combiner's read.
+The run checks the stated 16 cycles there, and the wording is left to the
+specification's owner.
+
+The partition bench may hold twelve runs, so ``pairing`` and ``abort``, both of
+the event protocol, now form the single run ``events``.
+
+To see the new checks fail, we ran ``full_slots`` alone on each of the 150
+candidate mutants of the partition's mutant netlist. It failed on 115. The
+fit-rate check failed on candidate 69 (3,996 cycles per 1,000 fits) and the
+strip-rate check on candidate 110 (1,002 cycles per 1,000 strip words).
+
+SRAM words after a reset in mid-access
+--------------------------------------
+
+The specification keeps SRAM contents through a reset, and asserts resets
+synchronously so that a write in progress cannot land on a wrong word. No run
+read the words back after such a reset.
+
+- Partition run ``reset``: on each of 40 steps the reset lands one cycle later
+  in the same traffic. Roads of a stored event load constants and read hits,
+  the next strip event is written, and one of the roads' sectors is rewritten
+  with its own words. After the reset, roads over a new event that also fills
+  superstrip 0 use that sector and sector 0.
+- Top run ``reset_core``: on each of 40 steps a core reset lands 12 ns later
+  after the header of a table packet that rewrites 24 words with their own
+  values, behind a small event whose tracks read the table first. After the
+  reset the beam position is set again (it is zero after a core reset), and
+  seeds of a sector whose azimuth row passes the azimuth unchanged read word 0
+  and every word of the packet.
+
+A write that the reset meets may or may not take place, and no word may
+change. A probe of the internal enables in a scratch copy of the benches (not
+committed, because a bench may not reach inside the design) showed where the
+resets fell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access at the reset
+     - steps of 40
+   * - constant write
+     - 8
+   * - constant load (23 of them with a write waiting)
+     - 24
+   * - hit write
+     - 19
+   * - road reader slot read
+     - 9
+   * - combiner hit read
+     - 12
+   * - table write (top)
+     - 16
+   * - table read (top)
+     - 8
+
+Two planted faults in ``tests/cases`` keep a pending write alive through the
+reset with its address cleared, so that it lands on word 0. Applied to a copy
+of the RTL, each fails its level's new sweep and passes the earlier reset run:
+
+.. code-block:: text
+
+   bench_const_write_after_reset.patch, partition run reset:
+   ERROR at cycle 3649: got fit road 3 capped 0 four 0 d0 fc71 phi 3397 ..., expected fit road 3 capped 0 four 0 d0 f9b0 phi 3397 ...
+   bench_table_write_after_reset.patch, top run reset_core:
+   BENCH FAIL at 92565.610 ns: got track wedge 0 road 0 capped 0 four 0 d0 f998 phi 00e0 ..., expected track wedge 0 road 0 capped 0 four 0 d0 f5d6 phi 00e0 ...
+
+The two runs grew from 1.5 s to 2.5 s (top) and from 2,381 to 29,650 cycles
+(partition). The twelve runs take 12.5 s at the top and 2.1 s at the
+partition.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``
+at each level, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+     - survivors
+   * - partition, before
+     - 29 of 30
+     - 19 of 20
+     - 99.874%
+     - 97.987%
+     - 13, 108
+   * - partition, after
+     - 29 of 30
+     - 19 of 20
+     - 99.874%
+     - 97.987%
+     - 13, 108
+   * - top, before
+     - 29 of 30
+     - 20 of 20
+     - 99.750%
+     - 98.312%
+     - 9
+   * - top, after
+     - 29 of 30
+     - 20 of 20
+     - 99.750%
+     - 98.312%
+     - 9
+
+The lock check found no locked copies to compare from this work tree. Run from
+an export of the branch with the locked copies beside it, it passed at both
+levels.
+
+No stimulus at the ports can show the three survivors:
+
+- Partition mutant 13 (``u_road_reader.reading`` never reset). With the
+  reader's slot and count registers in reset, its own next-state logic clears
+  the flag at the first clock edge of a reset. It differs only for a reset
+  with no clock edge, which the partition never sees, since the top asserts
+  and releases its reset synchronously and for at least 16 link cycles.
+- Partition mutant 108 (a younger road asks for its constant bank only once
+  it is the older entry). It changes only timing. Bursts of one to four short
+  roads gave the same cycle counts with and without it. Streams of roads of
+  four to six combinations, with a new sector on every road, on every third
+  road, alternating between two sectors or held, and full-slot streams of four
+  and eight combinations, all gave 3,000 cycles per 1,000 fits with and
+  without it. It shows with roads of fewer than
+  four combinations, for example two-combination roads with a new sector every
+  third road (6.0 cycles per road without it, 6.7 with it), and as a road 2
+  cycles late in the smoke run. The specification states no figure for these
+  cases, so a check would hold the design to its own timing rather than to the
+  specification.
+- Top mutant 9 (the aborted bit of wedges 0 to 2 left out of the end word).
+  The aborted flag of a wedge's end word follows only from the begin, end and
+  abort words, which every wedge receives together, and a core reset resets all
+  wedges. The four aborted bits are therefore equal whatever the pins do.
+
+Partition layout checks
+-----------------------
+
+For the design review table we ran the grid, macros, power and IR checks of
+the partition on the routed layout of the main build folder, copied into this
+work's build folder (``signoff run signoff/wedge.toml --only
+grid,macros,power,ir``). All four passed in 3 minutes. Power on the
+``fit_rate`` workload was 31.47 mW, as recorded before.
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 28 s
+   PASS  macros       11 of 11 items passed, 30 s
+   PASS  power        3 of 3 items passed, 129 s
+   PASS  ir           2 of 2 items passed, 190 s
+           drop/VDD 0.044417 % (at most 1.5), 0.533 mV
+           drop/VSS 0.0515 % (at most 1.5), 0.618 mV
+
+The main build folder holds no finished top layout, so the top's checks were not
+run again.
+
+Not covered
+-----------
+
+- The sweeps rewrite words with their own values, so a write that the reset
+  stops is not told apart from one that completes. They catch a write to a
+  wrong word or with wrong data.
+- After a reset every hit buffer is empty, so a stray hit write into a slot
+  that the next event writes first cannot be seen at the ports.
+- The planted faults have no make target. They were applied by hand to a
+  copy of the RTL.
+- Gate-level simulation was not run.
