@@ -14,7 +14,9 @@ report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+# Sign-off times the slow corner with 12% more capacitance than the nominal
+# estimates, so repair keeps 15% of each capacitance limit in hand.
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_GRT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
