@@ -28,9 +28,9 @@ estimate_parasitics -placement
 # DESIGN RULES
 # The scan enable is free in the flow, so it gets a buffer tree like any
 # high-fanout net. Sign-off times the slow corner with 12% more capacitance
-# than the nominal estimates, so repair keeps 15% of each capacitance limit
-# in hand.
-repair_design -cap_margin 15
+# than the nominal estimates, so repair keeps 15% of each capacitance and slew
+# limit in hand.
+repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 optimize_mirroring
 

@@ -15,10 +15,13 @@ report_stage global_route
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 # Sign-off times the slow corner with 12% more capacitance than the nominal
-# estimates, so repair keeps 15% of each capacitance limit in hand.
-repair_design -cap_margin 15
+# estimates, so repair keeps 15% of each capacitance and slew limit in hand.
+# Timing repair can leave a long wire ahead of a buffer that it adds, so the
+# limits are repaired once more after it.
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_GRT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
