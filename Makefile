@@ -206,6 +206,7 @@ signoff:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/handoff.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/flat.mk

@@ -1,0 +1,82 @@
+# STAGE MARGINS
+# Endpoint slack at each stage comes from a layout session on that stage's
+# database, and sign-off's from a timing run of the sign-off command in a
+# folder of its own. That run is repeated only when the final DEF has changed.
+MARGIN_DIR = $(RESULTS)/margins
+MARGIN_SIGNOFF = $(BUILD)/so-$(LEVEL)
+MARGIN_STAGES := place cts global_route
+MARGIN_CHECK = python3 scripts/stage_margins.py
+
+.PHONY: stage-margins stage-margins-level stage-margins-signoff stage-margins-selftest
+
+stage-margins:
+	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) stage-margins-level
+	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) stage-margins-level
+
+$(MARGIN_DIR)/%.txt: $(RESULTS)/final.odb scripts/stage_margins.tcl
+	@mkdir -p $(MARGIN_DIR)
+	MARGIN_STAGE=$* MARGIN_OUT=$@ $(LAYOUT) scripts/stage_margins.tcl $(LAYOUT_LOG) $(MARGIN_DIR)/$*.log \
+	    > /dev/null 2>&1 || (tail -20 $(MARGIN_DIR)/$*.log; exit 1)
+
+# The run's verdict is not judged here: an endpoint that fails at sign-off is
+# what the check looks for, so only the run's own slack files are read.
+stage-margins-signoff: $(RESULTS)/final.odb
+	@mkdir -p $(MARGIN_DIR)
+	@if cmp -s $(RESULTS)/final.def $(MARGIN_SIGNOFF)/layout/final.def; then \
+	    echo "stage margins: sign-off timing of $(LEVEL) is current"; \
+	else \
+	    signoff run signoff/$(LEVEL).toml --only slack -j $(THREADS) --out $(MARGIN_SIGNOFF) \
+	        > $(MARGIN_DIR)/signoff.log 2>&1; \
+	    tail -n 3 $(MARGIN_DIR)/signoff.log; \
+	fi
+
+stage-margins-level: $(foreach stage,$(MARGIN_STAGES),$(MARGIN_DIR)/$(stage).txt) stage-margins-signoff
+	$(MARGIN_CHECK) changes --level $(LEVEL) --settings $(LEVEL_DIR)/config.mk --signoff $(MARGIN_SIGNOFF) \
+	    --layout $(RESULTS)/final.def --synthesis $(RESULTS)/reports/synth_paths.txt --report $(MARGIN_DIR)/changes.tsv \
+	    $(foreach stage,$(MARGIN_STAGES),$(MARGIN_DIR)/$(stage).txt)
+	$(MARGIN_CHECK) check --level $(LEVEL) --settings $(LEVEL_DIR)/config.mk --global-route $(MARGIN_DIR)/global_route.txt \
+	    --signoff $(MARGIN_SIGNOFF) --layout $(RESULTS)/final.def --report $(MARGIN_DIR)/check.txt
+
+# BAD INPUTS
+# Each case in tests/cases/margins is a shell fragment with a function named
+# damage, which edits the inputs of the level's check in a scratch folder:
+# settings.mk, global_route.txt, final.def and the sign-off folder signoff/,
+# where an unchanged file is a link to the real one. The check must pass on
+# the undamaged folder and fail on every case with the line that expected.txt
+# gives for it.
+MARGIN_CASE_DIR := tests/cases/margins
+MARGIN_SELFTEST_DIR = $(BUILD)/margins-selftest
+MARGIN_CASES := $(sort $(basename $(notdir $(wildcard $(MARGIN_CASE_DIR)/*.sh))))
+
+stage-margins-selftest: $(MARGIN_DIR)/global_route.txt stage-margins-signoff
+	@test -n "$(MARGIN_CASES)" || { echo "FAIL stage-margins-selftest: no cases in $(MARGIN_CASE_DIR)"; exit 1; }
+	@rm -rf $(MARGIN_SELFTEST_DIR) && mkdir -p $(MARGIN_SELFTEST_DIR)
+	@for case in good $(MARGIN_CASES); do \
+	    folder=$(MARGIN_SELFTEST_DIR)/$$case; \
+	    mkdir -p $$folder/signoff/layout; \
+	    cp $(LEVEL_DIR)/config.mk $$folder/settings.mk; \
+	    cp $(MARGIN_DIR)/global_route.txt $$folder/global_route.txt; \
+	    ln -s $(abspath $(RESULTS)/final.def) $$folder/final.def; \
+	    ln -s $(abspath $(MARGIN_SIGNOFF)/layout/final.def) $$folder/signoff/layout/final.def; \
+	    for facts in $(MARGIN_SIGNOFF)/timing/*/*/sta.tsv; do \
+	        target=$$folder/signoff/$${facts#$(MARGIN_SIGNOFF)/}; \
+	        mkdir -p $$(dirname $$target); ln -s $(abspath .)/$$facts $$target; \
+	    done; \
+	    if [ $$case != good ]; then \
+	        ( cd $$folder && damage() { :; } && . $(abspath $(MARGIN_CASE_DIR))/$$case.sh && damage ) \
+	            || { echo "FAIL $$case: the damage could not be applied"; exit 1; }; \
+	    fi; \
+	    if $(MARGIN_CHECK) check --level $(LEVEL) --settings $$folder/settings.mk --global-route $$folder/global_route.txt \
+	        --signoff $$folder/signoff --layout $$folder/final.def > $$folder/check.log 2>&1; then \
+	        [ $$case = good ] || { echo "FAIL $$case: the check passed"; exit 1; }; \
+	    elif [ $$case = good ]; then \
+	        cat $$folder/check.log; echo "FAIL stage-margins-selftest: the undamaged inputs failed"; exit 1; \
+	    else \
+	        expected=$$(sed -n "s/^$$case //p" $(MARGIN_CASE_DIR)/expected.txt); \
+	        test -n "$$expected" || { echo "FAIL $$case: no expected line in $(MARGIN_CASE_DIR)/expected.txt"; exit 1; }; \
+	        grep -q -F -- "$$expected" $$folder/check.log \
+	            || { echo "FAIL $$case: no line '$$expected' in $$folder/check.log"; exit 1; }; \
+	        echo "PASS $$case: $$(grep -m 1 -F -- "$$expected" $$folder/check.log | cut -c 1-160)"; \
+	    fi; \
+	done
+	@echo "PASS stage-margins-selftest: $(words $(MARGIN_CASES)) bad inputs failed as expected"
