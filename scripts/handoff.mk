@@ -80,3 +80,12 @@ stage-margins-selftest: $(MARGIN_DIR)/global_route.txt stage-margins-signoff
 	    fi; \
 	done
 	@echo "PASS stage-margins-selftest: $(words $(MARGIN_CASES)) bad inputs failed as expected"
+
+# TIMING VIEW ARCS
+# Every signal pin of the LEF must have an arc in each timing view, except an
+# input that the sign-off configuration lists as unread.
+.PHONY: view-arcs
+
+view-arcs: abstract
+	python3 scripts/view_arcs.py --level $(LEVEL) --lef $(RESULTS)/$(TOP).lef --config signoff/$(LEVEL).toml \
+	    --report $(RESULTS)/reports/view_arcs.txt $(foreach c,slow typ fast,$(c)=$(RESULTS)/$(TOP)_$(c).lib)

@@ -10,6 +10,13 @@ set_input_delay {*}[at_mean_arrival link_clk] -min 0.2 -add_delay [get_ports sca
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks link_clk]
 set_false_path -from [get_clocks link_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
+# The partitions' timing views carry the scan_en arc of their own buffer tree, which the partition
+# closed against a 5.0 ns budget at its pin. Added to the 5.0 ns at the chip pin, that cannot fit one
+# core cycle, and scan_en only changes while the clocks are stopped. Its setup into the partitions
+# gets 5 core cycles (39.1 ns, within the 40 ns shift period), and hold stays at the usual edge.
+set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_pins u_wedge*/scan_en]
+set_multicycle_path 4 -hold -from [get_ports scan_en] -to [get_pins u_wedge*/scan_en]
+
 # The scan inputs need only their hold here. The long way to the chains of the north partitions is
 # left to the shift budget, 10 ns of a 40 ns cycle.
 set core_scan_inputs {}
