@@ -4,7 +4,7 @@
 # folder of its own. That run is repeated only when the final DEF has changed.
 MARGIN_DIR = $(RESULTS)/margins
 MARGIN_SIGNOFF = $(BUILD)/so-$(LEVEL)
-MARGIN_STAGES := place cts global_route
+MARGIN_STAGES := place cts global_route final
 MARGIN_CHECK = python3 scripts/stage_margins.py
 
 .PHONY: stage-margins stage-margins-level stage-margins-signoff stage-margins-selftest
@@ -22,7 +22,7 @@ $(MARGIN_DIR)/%.txt: $(RESULTS)/final.odb scripts/stage_margins.tcl
 # what the check looks for, so only the run's own slack files are read.
 stage-margins-signoff: $(RESULTS)/final.odb
 	@mkdir -p $(MARGIN_DIR)
-	@if cmp -s $(RESULTS)/final.def $(MARGIN_SIGNOFF)/layout/final.def; then \
+	@if $(MARGIN_CHECK) current --signoff $(MARGIN_SIGNOFF) --layout $(RESULTS)/final.def; then \
 	    echo "stage margins: sign-off timing of $(LEVEL) is current"; \
 	else \
 	    signoff run signoff/$(LEVEL).toml --only slack -j $(THREADS) --out $(MARGIN_SIGNOFF) \

@@ -61,6 +61,26 @@ def read_stage(path):
     return slacks
 
 
+# Sign-off writes its own copy of the DEF, in which the members of each group
+# may stand in another order. Groups are compared as sets, the rest as text.
+def layout_parts(path):
+    text = path.read_text()
+    match = re.search(r"^GROUPS \d+ ;\n(.*?)^END GROUPS\n", text, re.S | re.M)
+    if not match:
+        return text, {}
+    groups = {}
+    for entry in re.split(r"^\s*- ", match.group(1), flags=re.M)[1:]:
+        words = entry.replace(";", " ").split()
+        groups[words[0]] = frozenset(words[1:])
+    return text[:match.start(1)] + text[match.end(1):], groups
+
+
+def same_layout(copy, layout):
+    if filecmp.cmp(copy, layout, shallow=False):
+        return True
+    return layout_parts(copy) == layout_parts(layout)
+
+
 # The sign-off run's own facts for each mode and corner: one slack line per
 # endpoint and path group, tab-separated as side, role, port flag, slack in ns,
 # endpoint and startpoint. An endpoint takes its worst slack over the modes.
@@ -71,7 +91,7 @@ def read_signoff(folder, layout):
     copy = folder / "layout" / layout.name
     if not copy.exists():
         raise InputError(f"the sign-off run {folder} holds no copy of {layout.name}")
-    if not layout.exists() or not filecmp.cmp(copy, layout, shallow=False):
+    if not layout.exists() or not same_layout(copy, layout):
         raise InputError(f"the sign-off run {folder} timed another layout than {layout}")
     slacks = {"max": {}, "min": {}}
     modes = sorted(path.name for path in timing.iterdir() if path.is_dir())
@@ -183,8 +203,9 @@ def read_synthesis(path, synthesis_margin):
 
 # STAGE-TO-SIGN-OFF CHANGES
 # For each stage, how far endpoint slack falls from that stage to sign-off:
-# over every endpoint, over the endpoints within --near ns of the stage's
-# worst slack, and over the worst endpoints at sign-off.
+# over every endpoint, and over the worst endpoints at that stage, which its
+# repair leaves nearest the margin. The final stage has no margin, because
+# nothing is repaired after global routing.
 def changes(args):
     try:
         signoff, _ = read_signoff(args.signoff, args.layout)
@@ -203,20 +224,25 @@ def changes(args):
                 if not compared:
                     raise InputError(f"no {check_name} endpoint of stage {name} is timed at sign-off")
                 loss = {pin: stage[side][pin] - signoff[side][pin] for pin in compared}
-                worst_stage = min(stage[side][pin] for pin in compared)
-                near = [pin for pin in compared if stage[side][pin] < worst_stage + args.near]
-                worst = sorted(compared, key=lambda pin: signoff[side][pin])[:args.worst]
-                name_margin = MARGIN_NAMES[name] if side == "max" else "HOLD_MARGIN"
-                rows.append([name, check_name, str(len(compared)), f"{worst_stage:.3f}",
+                largest = max(compared, key=lambda pin: loss[pin])
+                worst = sorted(compared, key=lambda pin: stage[side][pin])[:args.worst]
+                worst_largest = max(worst, key=lambda pin: loss[pin])
+                if name not in MARGIN_NAMES:
+                    setting = "0"
+                elif side == "min":
+                    setting = settings.get("HOLD_MARGIN", "-")
+                else:
+                    setting = settings.get(MARGIN_NAMES[name], "-")
+                rows.append([name, check_name, str(len(compared)), f"{stage[side][worst[0]]:.3f}",
                              f"{min(signoff[side][pin] for pin in compared):.3f}",
-                             f"{max(loss.values()):.3f}", str(len(near)), f"{max(loss[pin] for pin in near):.3f}",
-                             f"{sum(loss[pin] for pin in worst) / len(worst):.3f}", settings.get(name_margin, "-")])
+                             f"{loss[largest]:.3f}", largest, f"{loss[worst_largest]:.3f}", worst_largest,
+                             f"{sum(loss[pin] for pin in worst) / len(worst):.3f}", setting])
     except InputError as error:
         print(f"FAIL {args.level}: {error}")
         return 1
-    header = ["stage", "check", "endpoints", "worst_stage", "worst_signoff", "largest_loss",
-              "near", "largest_loss_near", f"mean_loss_worst{args.worst}", "margin"]
-    text = f"# loss = stage slack - sign-off slack in ns; near = within {args.near} ns of the stage's worst slack\n"
+    header = ["stage", "check", "endpoints", "worst_stage", "worst_signoff", "largest_loss", "at",
+              f"largest_loss_worst{args.worst}", "at", f"mean_loss_worst{args.worst}", "margin"]
+    text = f"# loss = stage slack - sign-off slack in ns; worst{args.worst} = the {args.worst} worst endpoints at the stage\n"
     text += "\t".join(header) + "\n" + "".join("\t".join(row) + "\n" for row in rows)
     if args.report:
         args.report.write_text(text)
@@ -246,6 +272,14 @@ def table(args):
     return 0
 
 
+# CURRENT SIGN-OFF RUN
+def current(args):
+    copy = args.signoff / "layout" / args.layout.name
+    if copy.exists() and args.layout.exists() and same_layout(copy, args.layout):
+        return 0
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -264,17 +298,20 @@ def main():
     moves.add_argument("--signoff", required=True, type=Path)
     moves.add_argument("--layout", required=True, type=Path)
     moves.add_argument("--synthesis", type=Path)
-    moves.add_argument("--near", type=float, default=0.5)
     moves.add_argument("--worst", type=int, default=200)
     moves.add_argument("--report", type=Path)
     moves.add_argument("stages", nargs="+", type=Path)
+
+    fresh = commands.add_parser("current")
+    fresh.add_argument("--signoff", required=True, type=Path)
+    fresh.add_argument("--layout", required=True, type=Path)
 
     margins = commands.add_parser("table")
     margins.add_argument("--out", required=True, type=Path)
     margins.add_argument("settings", nargs="+", type=Path)
 
     args = parser.parse_args()
-    return {"check": check, "changes": changes, "table": table}[args.command](args)
+    return {"check": check, "changes": changes, "current": current, "table": table}[args.command](args)
 
 
 if __name__ == "__main__":
