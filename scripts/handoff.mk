@@ -89,3 +89,50 @@ stage-margins-selftest: $(MARGIN_DIR)/global_route.txt stage-margins-signoff
 view-arcs: abstract
 	python3 scripts/view_arcs.py --level $(LEVEL) --lef $(RESULTS)/$(TOP).lef --config signoff/$(LEVEL).toml \
 	    --report $(RESULTS)/reports/view_arcs.txt $(foreach c,slow typ fast,$(c)=$(RESULTS)/$(TOP)_$(c).lib)
+
+# HAND-OFF VIEWS
+# Each level's views, technology set-up and reports go to
+# $(BUILD)/handoff/<level>/, each level from a make call of its own.
+HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-level
+
+handoff:
+	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) handoff-level
+	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) handoff-level
+	@echo "handoff: views of wedge and spitfire in $(BUILD)/handoff"
+
+$(RESULTS)/$(TOP)_scan.v: $(RESULTS)/final.odb flow/abstract.tcl
+	ABSTRACT_CORNER=none ABSTRACT_VIEW=scan $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) $(RESULTS)/logs/abstract_scan.log \
+	    > /dev/null 2>&1 || (tail -20 $(RESULTS)/logs/abstract_scan.log; exit 1)
+
+$(foreach mode,$(HANDOFF_MODES),$(RESULTS)/$(TOP)_$(mode).sdc): $(RESULTS)/$(TOP)_%.sdc: \
+    $(RESULTS)/final.odb flow/abstract.tcl constraints/$(TOP)_%.sdc
+	ABSTRACT_CORNER=slow ABSTRACT_VIEW=$* $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) $(RESULTS)/logs/abstract_$*_sdc.log \
+	    > /dev/null 2>&1 || (tail -20 $(RESULTS)/logs/abstract_$*_sdc.log; exit 1)
+
+HANDOFF_VIEWS = final.gds $(TOP).lef $(foreach c,slow typ fast,$(TOP)_$(c).lib) final.v $(TOP)_scan.v \
+    scan_chains.txt $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+HANDOFF_SPEF := typ:final.spef slow:final_slow.spef fast:final_fast.spef
+HANDOFF_REPORTS := correlation.txt correlation_ratios.txt view_arcs.txt
+
+# The two checks are run and their reports handed over whatever they find, so
+# that a miss shows in the hand-off rather than stopping it. A check that
+# cannot run writes no report, and the copy then fails.
+handoff-level: fill abstract $(RESULTS)/$(TOP)_scan.v $(foreach mode,$(HANDOFF_MODES),$(RESULTS)/$(TOP)_$(mode).sdc)
+	rm -f $(RESULTS)/reports/view_arcs.txt $(MARGIN_DIR)/check.txt $(MARGIN_DIR)/changes.tsv
+	-$(MAKE) -s BUILD=$(BUILD) THREADS=$(THREADS) view-arcs
+	-$(MAKE) -s BUILD=$(BUILD) THREADS=$(THREADS) stage-margins-level
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tech $(HANDOFF_DIR)/reports
+	cp $(addprefix $(RESULTS)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	$(foreach entry,$(HANDOFF_SPEF),cp $(RESULTS)/$(lastword $(subst :, ,$(entry))) \
+	    $(HANDOFF_DIR)/$(TOP)_$(firstword $(subst :, ,$(entry))).spef &&) true
+	cp $(TECH_DIR)/*.tcl $(TECH_DIR)/dont_use.tsv $(HANDOFF_DIR)/tech/
+	$(MARGIN_CHECK) table --out $(HANDOFF_DIR)/stage_margins.tsv flow/wedge/config.mk flow/spitfire/config.mk
+	cp $(addprefix $(RESULTS)/reports/,$(HANDOFF_REPORTS)) $(HANDOFF_DIR)/reports/
+	cp $(MARGIN_DIR)/check.txt $(HANDOFF_DIR)/reports/stage_margins.txt
+	cp $(MARGIN_DIR)/changes.tsv $(HANDOFF_DIR)/reports/stage_margin_changes.tsv
+	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
+	@echo "handoff $(LEVEL): $$(find $(HANDOFF_DIR) -type f | wc -l) files in $(HANDOFF_DIR)"
+	@grep -h -E "^(view arcs|stage margins) " $(HANDOFF_DIR)/reports/view_arcs.txt $(HANDOFF_DIR)/reports/stage_margins.txt
