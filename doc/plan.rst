@@ -751,6 +751,146 @@ mm2 of die, 10,000 um2 of fixed area taken out of every partition (halos,
 margins) saves 0.041 mm2, and 10,000 um2 of the top's cells saves 0.016 mm2.
 The run record *Area of the frozen netlist* gives the area of each unit.
 
+Stage margins
+-------------
+
+Synthesis and every repair before detailed routing work to the sign-off
+setup uncertainty (3% of the period, 0.2344 ns) plus a setup margin of
+their own, and repair hold to a margin of 0.10 ns. Detailed routing and
+extraction repair nothing, so the global-route margin must cover all that is
+lost from global routing to sign-off. The rule is:
+
+- An endpoint whose setup slack at global routing, at the slow corner, less
+  the global-route margin, is positive must not fail setup at sign-off.
+- An endpoint whose hold slack at global routing, at the fast corner, less
+  the hold margin, is positive must not fail hold at sign-off.
+
+``make stage-margins`` checks the rule at both levels. It times the route
+database on its global routes in a layout session, and takes the sign-off
+slacks from the sign-off command's own per-endpoint figures of a timing run,
+the worst over the functional and shift modes. An endpoint timed at sign-off
+but not at global routing fails the check. Endpoints that only the flow
+times are counted and left out. These are the scan-enable pins of flops and
+clock gates and the partitions' ``scan_en`` pins, which sign-off holds
+constant in both modes.
+
+Derivation
+~~~~~~~~~~
+
+A stage's repair leaves its worst endpoints nearest its margin, so the margin
+must cover what those endpoints can still lose before sign-off. For each
+stage we take the largest slack loss, from that stage to sign-off, among the
+200 worst endpoints at that stage (the endpoints of the correlation
+requirement), round it up to 0.05 ns, and keep every margin at least as
+large as the next stage's. Synthesis reports its 20 worst paths only, and
+all of them gained slack by sign-off, so its margin is that of placement.
+
+The losses below were measured on the partition and on the top rebuilt
+with the merged partition views, each against a sign-off timing run of the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition: loss of 200 worst (ns)
+     - partition: loss of any (ns)
+     - top: loss of 200 worst (ns)
+     - top: loss of any (ns)
+   * - synthesis
+     - gain of 1.47 or more
+     - gain of 1.47 or more
+     - gain of 2.03 or more
+     - gain of 2.03 or more
+   * - placement
+     - 0.345
+     - 2.385
+     - 0.789
+     - 3.623
+   * - clock tree
+     - 0.039
+     - 0.936
+     - 0.656
+     - 1.824
+   * - global route
+     - 0.195
+     - 0.857
+     - 0.447
+     - 1.347
+   * - final timing, extracted
+     - 0.045
+     - 0.093
+     - 0.155
+     - 0.364
+   * - hold, largest at any stage
+     - 0.075
+     - 0.962
+     - 0.072
+     - 0.497
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup margin (ns)
+     - partition, derived
+     - partition, in the flow
+     - top, derived
+     - top, in the flow
+   * - synthesis
+     - 0.35
+     - 0.35
+     - 0.80
+     - 0.30
+   * - placement
+     - 0.35
+     - 0.25
+     - 0.80
+     - 0.20
+   * - clock tree
+     - 0.20
+     - 0.20
+     - 0.70
+     - 0.15
+   * - global route
+     - 0.20
+     - 0.20
+     - 0.45
+     - 0.10
+   * - detailed route
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold, every stage
+     - 0.10
+     - 0.10
+     - 0.10
+     - 0.10
+
+Note the following about these figures:
+
+- The partition's global-route and clock-tree margins hold. Its placement
+  margin is 0.10 ns short, on the reset recovery paths of the road reader,
+  which placement times with ideal clocks.
+- The top still carries the margins from before the partition's were raised,
+  and each is short of its derived value. At placement and global routing
+  its largest losses among the worst endpoints are on the stream registers
+  of ``u_strip_route``, which feed the partitions, and at the clock tree on
+  the best chi-square registers of ``u_best_select0``. At global routing the
+  loss arises between the estimate and extraction, since the flow's own
+  extracted timing already shows it.
+- The rule held at both levels on these runs. The worst sign-off slack of the
+  endpoints that met their margin at global routing was +0.471 ns (setup)
+  and +0.058 ns (hold) on the partition, and +0.311 ns and +0.087 ns on the
+  top.
+- The largest loss of any endpoint is far beyond every margin. At global
+  routing it is on the fit lanes' coefficient registers in the partition and
+  on the clock-gate enables of the link FIFO words at the top. Those
+  endpoints kept more than 2 ns of slack at global routing, and the check
+  covers them on every run.
+- Hold loses at most 0.075 ns among the 200 worst endpoints at any stage, so
+  0.10 ns holds at both levels.
+
 RTL freeze
 ----------
 
