@@ -15,51 +15,116 @@ These notes cover what chip integration needs beyond them.
 Hand-off views
 --------------
 
-``make LEVEL=wedge all`` and ``make LEVEL=spitfire all`` build each level to
-GDS and its abstract views. The top builds the partition's views first when
-they are missing. Each level writes its views under ``build/<level>/``.
+``make handoff`` builds both levels from the committed files through the
+normal targets (fill, abstract views, the view check and the stage-margin
+check) and copies each level's views into ``build/handoff/<level>/``, with a
+``manifest.sha256`` of every file. The top is the block for chip
+integration. The partition is handed over too, because the top's GDS and its
+sign-off rest on the partition's views.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - target
-     - notes
+     - used for
    * - GDS
      - ``final.gds``
-     - ``finish``
-     - final DEF merged with the cell and SRAM layouts, and at the top with the partition GDS
+     - the filled layout. The top's GDS places the partition's filled layout
+       four times and is the whole die.
    * - LEF
      - ``<level>.lef``
-     - ``abstract``
-     - pins, and obstructions over every layer that the level occupies
+     - placing and routing the level as a macro
    * - Liberty
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - ``abstract``
-     - one corner a session, functional mode, propagated clocks
-   * - netlist
+     - timing the level as a macro, one view a corner
+   * - routed netlist
      - ``final.v``
-     - ``finish``
-     - after routing, with scan, buffers, diodes and clock tree
+     - LVS and gate-level simulation, with the fill cells
+   * - scan netlist
+     - ``<level>_scan.v``, ``scan_chains.txt``
+     - test generation: the routed netlist without fill cells, and each chain
+       in order from ``scan_in`` to ``scan_out``
    * - SPEF
-     - ``final.spef``, ``final_slow.spef``, ``final_fast.spef``
-     - ``finish``
-     - nominal extraction, and copies with capacitance x1.12 (slow) and x0.88 (fast)
+     - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - timing the level from its netlist, flat or as a block
    * - SDC
-     - ``final.sdc``
-     - ``finish``
-     - functional constraints as the flow applied them after the clock tree
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - timing the level from its netlist in each mode
+   * - technology set-up
+     - ``tech/*.tcl``, ``tech/dont_use.tsv``
+     - the set-up that every stage of the flow read, and the don't-use list
+       with the stages and reason for each cell
+   * - stage margins
+     - ``stage_margins.tsv``
+     - the setup margin of each stage at both levels, written from the
+       levels' flow settings
+   * - reports
+     - ``reports/``
+     - RC correlation (``correlation.txt``, ``correlation_ratios.txt``),
+       the stage-margin check and the slack lost from each stage to sign-off
+       (``stage_margins.txt``, ``stage_margin_changes.tsv``), and the arcs of
+       each port in each timing view (``view_arcs.txt``)
 
 Note the following about these views:
 
-- The timing views are written from the functional constraints without their
-  input drivers, with the SPEF of the same corner. The typical view uses the
-  nominal SPEF. They hold ``scan_en`` low, so ``scan_en`` has no timing arc.
-- ``final.sdc`` is the flow's copy, in which ``scan_en`` and the scan inputs
-  are freed for hold repair. The mode constraints for sign-off are
-  ``constraints/<level>_func.sdc`` and ``constraints/<level>_shift.sdc``.
-- The top's own LEF and Liberty are not built yet.
+- The Liberty views are written from the extracted parasitics, with the
+  capacitance scaled as sign-off scales it (x1.12 slow, x0.88 fast, nominal
+  at typical), and from the functional constraints without their input
+  drivers and without case analysis. Each view therefore holds the
+  functional arcs together with the shift and capture arcs of ``scan_en``,
+  and at the top also those of ``test_mode`` and the scan ports. The
+  integrator holds the mode pins by case analysis, as the mode constraints
+  of this block do.
+  On the partition, the functional arcs differ from those of a view written
+  with ``scan_en`` held low by 0.3 ps at most.
+- The SDC files are the mode constraints (``constraints/<level>_func.sdc`` and
+  ``constraints/<level>_shift.sdc``) as the layout tool read them on the
+  routed database. Each port budget is tied by ``-reference_pin`` to a
+  register clock pin at the mean clock arrival, so the files need the
+  level's netlist and do not apply to its abstract. The reasons for each
+  exception are in the files under ``constraints/``.
+- The flow's own copy of the constraints (``build/<level>/final.sdc``) frees
+  ``scan_en`` for hold repair, and is not handed over.
+- The partition's hand-off carries the top's stage margins as well, because
+  the table is written from both levels' settings.
+- ``make view-arcs`` checks every signal pin of the LEF against each view,
+  and ``reports/view_arcs.txt`` lists the result pin by pin. An input with no
+  arc is allowed only where sign-off lists it as unread. The table below
+  sums it up, and the slow, typical and fast views agree on every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - arcs in each view
+   * - partition
+     - 149 inputs, ``scan_en``, ``rst_n`` and ``scan_in`` among them
+     - setup and hold to ``core_clk``
+   * - partition
+     - 99 outputs
+     - clock to output from ``core_clk``
+   * - partition
+     - ``core_clk``
+     - pulse width, minimum period, clock insertion delay
+   * - partition
+     - 15 reserved bits of ``seed_data`` and ``strip_data``
+     - none, because nothing inside reads them
+   * - top
+     - 206 inputs, ``scan_en``, ``test_mode``, the reset pins and
+       ``scan_in`` among them
+     - setup and hold to the input's clock
+   * - top
+     - 85 outputs
+     - clock to output
+   * - top
+     - ``strip0_ready`` to ``strip3_ready``, ``seed_ready``
+     - clock to output from ``link_clk``, and combinational arcs from
+       ``core_rst_n`` and ``test_mode``, which gate them during reset
+   * - top
+     - ``core_clk``, ``link_clk``
+     - pulse width, minimum period, clock insertion delay
 
 Partitions in the top
 ---------------------
@@ -107,8 +172,26 @@ We join the partitions to the top as follows:
   (14 um wide at a 100 um pitch) run over the whole core, partitions included,
   and join the partition straps by vias alone. They are also the die's supply
   pins, where the bumps land.
-- The IR-drop limit of 3% is shared out as 1.5% in the partition and 1.5% in
-  the top.
+
+What the integrator must hold
+-----------------------------
+
+The block is timed, powered and tested as a hard macro. Its sign-off holds
+only while the chip around it keeps to the following, each given in its own
+section below:
+
+- the port budgets of every link and scan port, in both modes, counted from
+  the mean clock arrival at the block's registers
+- the two clocks at their own pins, asynchronous to each other, with the
+  periods of each mode
+- the reset pins, asynchronous and active low, at the minimum length of the
+  specification, and both held high while the chains shift
+- ``scan_en`` and ``test_mode`` held by mode, with ``scan_en`` changed only
+  while both clocks are stopped, and the scan inputs held at 0 in functional
+  mode
+- the supply bumps on the TopMetal2 straps, at the positions that sign-off
+  fed
+- the pin order along the south edge
 
 Port budgets
 ------------
@@ -199,6 +282,37 @@ high hands reset to the pins past the synchronizers. In shift mode the tester
 must hold both reset pins high. The minimum reset length is given in the
 specification (Spitfire-SVT specification, section Resets).
 
+Supplies and bumps
+------------------
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner),
+and VSS. Its supply pins are the TopMetal2 straps, 14 um wide, which run east
+to west over the whole core with VDD and VSS in turn, each net at a 100 um
+pitch (24 VDD and 23 VSS straps). Sign-off feeds them from bump positions on
+every other strap of each net, 200 um apart, with the two nets interleaved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - first bump (um)
+     - pitch x, y (um)
+   * - VDD
+     - 216 (18 x 12)
+     - 110.08, 36.34
+     - 200, 200
+   * - VSS
+     - 216 (18 x 12)
+     - 210.08, 86.34
+     - 200, 200
+
+The IR-drop limit of 3% is shared out as 1.5% in the partition and 1.5% in
+the top, counted from the bumps to each cell. The package and the bump
+connections are outside it. If the bumps land elsewhere, the top's feed
+points must be written again from the routed DEF
+(``scripts/bump_sources.py``) and the static drop checked again.
+
 Scan
 ----
 
@@ -228,7 +342,12 @@ during shift.
      - 2,085
 
 In functional mode the scan inputs must be held at 0, as the functional
-constraints assume.
+constraints assume. ``scan_en`` changes only while both clocks are stopped.
+The timing views carry its setup and hold arcs, so a chip that times scan
+entry can do so from them. The top's own flow gives the paths from
+``scan_en`` into the partitions 5 core cycles (39.1 ns, within the shift
+period) for setup, because the partition closed its own ``scan_en`` tree
+against 5.0 ns at its pin.
 
 Pin order
 ---------
@@ -238,6 +357,74 @@ section Pin order), west to east along the south edge. The 298 signal pins
 stand within the spine from x = 1633.92 um to 2078.88 um at a pitch of about
 1.5 um, on Metal2 and Metal4 in turn. The floorplan check found none of them
 out of order.
+
+The flow on the next block
+--------------------------
+
+The flow is written for this kit and takes a new block by its own settings.
+A new level needs ``flow/<level>/config.mk``, its floorplan, macro, pin, grid
+and clock-tree scripts, its mode constraints under ``constraints/`` and a
+sign-off configuration. Everything else is shared. The settings divide as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - where
+     - owner
+   * - cell, SRAM and technology views, corners
+     - ``Makefile`` (kit views), ``flow/common.tcl``
+     - kit
+   * - track grid, routing layers per role (``block``, ``top``), global-route
+       adjustments, layer and via RC, corner capacitance scaling
+     - ``flow/tech/generate.py``, written to ``build/tech/``
+     - kit
+   * - RC calibration factors
+     - ``flow/tech/rc_calibration.tsv``
+     - kit, fitted on this block's routed partition
+   * - don't-use list
+     - ``flow/tech/generate.py``
+     - kit, except the rules noted below
+   * - fill rules
+     - ``flow/fill.py``
+     - kit
+   * - hold margin (0.10 ns)
+     - ``flow/<level>/config.mk``
+     - kit
+   * - stage setup margins
+     - ``flow/<level>/config.mk``
+     - block, derived from its own runs
+   * - placement density, scan chains, fill layers, layer role
+     - ``flow/<level>/config.mk``
+     - block
+   * - floorplan, macros, pins, power grid, clock-tree taps
+     - ``flow/<level>/*.tcl``
+     - block
+   * - clocks, port budgets, exceptions
+     - ``constraints/``, ``flow/<level>/constraints.tcl``
+     - block
+   * - limits and checks
+     - ``signoff/``
+     - block
+
+For the next block, we recommend the following:
+
+- Read the don't-use list again. Pad, fill, decap and antenna cells, the
+  barred flops and ``sg13g2_nor4_*`` are barred for reasons of the kit. The
+  three-state drivers, the bus keeper, the latches and the plain clock gate
+  are barred because this design has none of them, and the scan clock gate
+  because every gate here comes from the ``clock_gate`` wrapper. A block that
+  needs one of those must change its rule.
+- Fit the RC calibration factors again on the new block's first routed run,
+  since they were fitted on this partition's wiring. The finish stage's
+  correlation report shows whether they still fit.
+- Derive the stage margins from the new block's own runs with
+  ``make stage-margins`` (Spitfire-SVT specification, section Stage
+  margins), and start from this block's values until then.
+- Keep the hold margin of 0.10 ns until the new block's own runs give a
+  figure. On this block it covered the hold that the 200 worst endpoints of
+  every stage lost before sign-off, at both levels.
 
 Open items
 ----------
