@@ -90,3 +90,92 @@ sign-off has been run, and sign-off was not run on partition run 7. The top
 keeps the old margins. In top run 11 it lost 0.071 ns from the repaired
 global route (+0.323 ns) to the final timing (+0.252 ns), within its 0.10 ns
 margin, but this was not compared with sign-off.
+
+Endpoint check at both levels
+-----------------------------
+
+The worst-slack comparison above could not show whether a single endpoint
+that met its margin at global routing failed at sign-off. ``make
+stage-margins`` now checks every endpoint. A layout session times the route
+database on its global routes, and the sign-off slacks come from the sign-off
+command's own per-endpoint figures of a timing run (``signoff run ... --only
+slack``), the worst over both modes. Setup is taken at the slow corner and
+hold at the fast corner.
+
+We ran it on the partition as copied from the main build folder, and on the
+top rebuilt from synthesis with the partition's merged timing views
+(Spitfire-SVT integration notes, section Hand-off views) at 3 threads. Both
+levels pass:
+
+.. code-block:: text
+
+   setup slow margin 0.200 ns
+     positive with margin 20169, timed at sign-off 13684, failing at sign-off 0
+     worst sign-off slack of those 0.4707 ns at u_seed_queue.stored[2]$_DFF_PN0_/D (global routing 0.5341)
+   stage margins wedge: PASS
+
+   setup slow margin 0.100 ns
+     positive with margin 15181, timed at sign-off 10495, failing at sign-off 0
+     worst sign-off slack of those 0.3114 ns at u_seed_split.wedge_data[172]$_DFFE_PP_/D (global routing 1.1566)
+   stage margins spitfire: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - partition
+     - top
+   * - worst setup slack, global route (endpoints timed at sign-off)
+     - +0.519
+     - +0.391
+   * - worst setup slack, sign-off
+     - +0.471
+     - +0.311
+   * - worst hold slack, global route / sign-off
+     - +0.101 / +0.058
+     - +0.101 / +0.087
+   * - largest setup loss of the 200 worst endpoints at global route
+     - 0.195
+     - 0.447
+   * - global-route setup margin
+     - 0.20
+     - 0.10
+   * - endpoints failing the rule
+     - 0
+     - 0
+
+The first rebuild of the top with the merged views missed setup by 0.51 ns
+in the flow, on the ``scan_en`` pins of the four partitions. The top's flow
+constraints gave ``scan_en`` 5.0 ns at the chip pin within one core cycle,
+on top of the partition's own 5.0 ns. Since ``scan_en`` changes only while
+the clocks are stopped, those paths now get 5 core cycles for setup, and the
+rebuilt top's final worst setup slack is +0.313 ns.
+
+The rule holds, but the top's margin does not cover its measured loss. One of
+the top's 200 worst endpoints at global routing, ``u_strip_route.wedge_data[46]``,
+fell from +1.037 ns at global routing to +0.588 ns in the flow's own extracted
+timing and +0.590 ns at sign-off. The specification (Spitfire-SVT
+specification, section Stage margins) derives every stage's margin from these
+losses. It gives 0.45 ns at the top's global route and 0.35 ns at the
+partition's placement, against 0.10 and 0.25 ns in the flow settings, which
+this record does not change.
+
+The top's correlation report does not show this loss. Of its 200 worst
+endpoints at global routing, most are scan-enable pins, which sign-off holds
+constant, and the largest change to extraction among them is 0.097 ns.
+
+The check fails as it should on eight damaged inputs (``make
+stage-margins-selftest``), among them an endpoint made to fail setup at
+sign-off by 10 ps and one made to fail hold in shift mode alone.
+
+Not checked
+~~~~~~~~~~~
+
+- The route database holds the antenna diodes and fill cells placed after
+  the global-route repair, so its global-route timing differs slightly from
+  the stage's own report: +0.519 against +0.516 ns on the partition, and
+  +0.391 against +0.403 ns on the top.
+- The top was rebuilt at 3 threads. The flow's results repeat exactly only at
+  the same thread count, so an 8-thread build will give other figures.
+- No whole sign-off run was made on these layouts. Only the slack check of
+  the sign-off command ran, at both levels.
