@@ -56,7 +56,7 @@ switch $view {
     shift {
         # MODE CONSTRAINTS
         # Written out after the clock tree, so that the port budgets carry
-        # their reference pins and need no helper script.
+        # their reference pins and need no sourced procedures.
         set clock_tree_built 1
         read_constraints_without $::env(SDC_[string toupper $view]) $results/abstract_$view.sdc {}
         set_propagated_clock [all_clocks]
