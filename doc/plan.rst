@@ -40,7 +40,9 @@ The two clocks are asynchronous to each other. There are no generated or
 divided clocks. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz from their
 own ports). Capture runs with ``scan_en`` = 0 at or below functional speed, so
-``func`` covers its timing.
+``func`` covers its timing. The tester changes ``scan_en`` only while both
+clocks are stopped, and the next clock edge comes at least one shift period
+(40 ns) later.
 
 Besides the gates named under Test, each word of the five input crossing FIFOs
 and of the configuration packet buffer has its own clock gate, as do the track
@@ -832,53 +834,38 @@ same layout.
    :header-rows: 1
 
    * - setup margin (ns)
-     - partition, derived
-     - partition, in the flow
-     - top, derived
-     - top, in the flow
+     - partition
+     - top
    * - synthesis
      - 0.35
-     - 0.35
      - 0.80
-     - 0.30
    * - placement
      - 0.35
-     - 0.25
      - 0.80
-     - 0.20
    * - clock tree
      - 0.20
-     - 0.20
      - 0.70
-     - 0.15
    * - global route
      - 0.20
-     - 0.20
      - 0.45
-     - 0.10
    * - detailed route
-     - 0
-     - 0
      - 0
      - 0
    * - hold, every stage
      - 0.10
      - 0.10
-     - 0.10
-     - 0.10
 
-Note the following about these figures:
+The flow sets these values. Before this derivation the partition's placement
+margin was 0.25 ns and the top carried 0.30, 0.20, 0.15 and 0.10 ns from
+before the partition's margins were raised.
 
-- The partition's global-route and clock-tree margins hold. Its placement
-  margin is 0.10 ns short, on the reset recovery paths of the road reader,
-  which placement times with ideal clocks.
-- The top still carries the margins from before the partition's were raised,
-  and each is short of its derived value. At placement and global routing
-  its largest losses among the worst endpoints are on the stream registers
-  of ``u_strip_route``, which feed the partitions, and at the clock tree on
-  the best chi-square registers of ``u_best_select0``. At global routing the
-  loss arises between the estimate and extraction, since the flow's own
-  extracted timing already shows it.
+- At placement and global routing the top's largest losses among the worst
+  endpoints are on the stream registers of ``u_strip_route``, which feed the
+  partitions, and at the clock tree on the best chi-square registers of
+  ``u_best_select0``. At global routing the loss arises between the estimate
+  and extraction, since the flow's own extracted timing already shows it.
+- The partition's placement loss is on the reset recovery paths of the road
+  reader, which placement times with ideal clocks.
 - The rule held at both levels on these runs. The worst sign-off slack of the
   endpoints that met their margin at global routing was +0.471 ns (setup)
   and +0.058 ns (hold) on the partition, and +0.311 ns and +0.087 ns on the

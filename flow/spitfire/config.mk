@@ -24,10 +24,10 @@ PLACE_DENSITY := 0.70
 # STAGE MARGINS
 # Setup slack kept in hand beyond the sign-off uncertainty, in ns, shrinking
 # toward sign-off as the wires become known.
-SETUP_MARGIN_SYNTH := 0.30
-SETUP_MARGIN_PLACE := 0.20
-SETUP_MARGIN_CTS := 0.15
-SETUP_MARGIN_GRT := 0.10
+SETUP_MARGIN_SYNTH := 0.80
+SETUP_MARGIN_PLACE := 0.80
+SETUP_MARGIN_CTS := 0.70
+SETUP_MARGIN_GRT := 0.45
 HOLD_MARGIN := 0.10
 
 # SCAN

@@ -12,8 +12,9 @@ set_false_path -from [get_clocks link_clk] -through [get_ports scan_en] -to [get
 
 # The partitions' timing views carry the scan_en arc of their own buffer tree, which the partition
 # closed against a 5.0 ns budget at its pin. Added to the 5.0 ns at the chip pin, that cannot fit one
-# core cycle, and scan_en only changes while the clocks are stopped. Its setup into the partitions
-# gets 5 core cycles (39.1 ns, within the 40 ns shift period), and hold stays at the usual edge.
+# core cycle. The tester changes scan_en only while the clocks are stopped and a shift period before
+# the next edge (specification, Clocks and modes), so its setup into the partitions gets 5 core
+# cycles (39.1 ns, within the 40 ns shift period), and hold stays at the usual edge.
 set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_pins u_wedge*/scan_en]
 set_multicycle_path 4 -hold -from [get_ports scan_en] -to [get_pins u_wedge*/scan_en]
 

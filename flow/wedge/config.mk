@@ -24,7 +24,7 @@ PLACE_DENSITY := 0.70
 # paths up to 0.14 ns from global routing to sign-off. Detailed routing
 # repairs nothing, so it works at the sign-off uncertainty alone.
 SETUP_MARGIN_SYNTH := 0.35
-SETUP_MARGIN_PLACE := 0.25
+SETUP_MARGIN_PLACE := 0.35
 SETUP_MARGIN_CTS := 0.20
 SETUP_MARGIN_GRT := 0.20
 HOLD_MARGIN := 0.10
