@@ -114,17 +114,20 @@ proc report_correlation {estimated_nets estimated_ends file} {
     set worst_change 0.0
     set worst_end ""
     set changes {}
+    set dump [open [file rootname $file]_endpoints.txt w]
     dict for {name values} $ends {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         set slack [get_property $pin slack_max]
         set change [expr {$slack - [lindex $values 0]}]
         lappend changes $change
+        puts $dump [format "%s %.4f %.4f %+.4f" $name [lindex $values 0] $slack $change]
         if {abs($change) > abs($worst_change)} {
             set worst_change $change
             set worst_end $name
         }
     }
+    close $dump
 
     set out [open $file w]
     if {$count == 0 || [llength $changes] == 0} {
