@@ -112,8 +112,8 @@ The lines of partition run 7's correlation report:
    endpoints 200
    largest_slack_change_ns 0.106 at u_seed_queue.g_entry[2].u_clock_gate.u_cell/GATE
 
-Outcome
--------
+Outcome of the attempts
+-----------------------
 
 - The net figure is not met at either level. It is listed as open with its
   best figure of 54% and its cause.
@@ -123,3 +123,314 @@ Outcome
 - At the top the endpoint figure is also missed (+0.460 ns in top run 11).
   The top uses the partition's calibration and was not calibrated on its own.
   Its endpoint set held 182 endpoints, not 200.
+
+Where the spread comes from
+---------------------------
+
+We reran the committed flow of commit ``09da10c`` on the partition in a build
+of its own at 3 threads. It gave the same run as the 8-thread build: 4,061
+long nets, 51.5% within 10%, median 0.944, largest endpoint change -0.124 ns
+at ``u_road_reader.product_low[23]``. ``scripts/rc_breakdown.py`` splits each
+long net's ratio of estimate to extraction into four factors, whose product it
+is. The spread is the standard deviation of the logarithm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - factor (committed flow, default placement)
+     - median
+     - spread
+     - within 10%
+   * - estimate / extracted (the figure)
+     - 0.944
+     - 0.138
+     - 51.5%
+   * - estimate / its global route priced by layer
+     - 0.911
+     - 0.103
+     - 52.1%
+   * - global-route length / detailed length
+     - 1.060
+     - 0.060
+     - 70.9%
+   * - layer mix, global / detailed
+     - 1.001
+     - 0.038
+     - 97.2%
+   * - detailed route priced by layer / extracted
+     - 0.979
+     - 0.155
+     - 50.2%
+
+The estimate prices a straightened route rather than the GCell path, so the
+first two length factors partly cancel. Its own length against the detailed
+length has median 0.973, spread 0.083 and 76.5% within 10%. The capacitance
+per length of the detailed route sets the spread.
+
+We ruled out the cheap causes first:
+
+- The compared route is the one that detailed routing used. The guides
+  written just after the repaired incremental route and those left in
+  ``route.odb`` after detailed routing are the same file (730,230 lines).
+- GCell quantization (7.2 um GCells) lengthens the global route of nets that
+  span few GCells (1.115 times the detailed length at 13 to 20 GCells, 1.017
+  above 50). The straightened estimate does not carry it: its length against
+  the detailed one stays between 0.967 and 0.978 in every span class.
+- The detailed router moves over a quarter of the length of 34% of the long
+  nets to other layers. Detailed over global length is 0.53 on Metal2, 1.38
+  on Metal3, 1.00 on Metal4 and 0.89 on Metal5. A rerun of the same routes
+  with detailed routing told to ignore timing moved them alike (Metal3 1.40).
+  The calibrated layer values lie within 15% of each other, so the moves
+  change capacitance little (spread 0.038).
+- Vias: a long net has 6.9 per 100 um, and the count per length does not
+  follow the capacitance per length (correlation -0.07).
+- The fit: the old calibration is a least-squares fit of capacitance, in which
+  the longest nets decide. Fitted on the same run, the relative error gives
+  46.1% against 43.4% for the old form, and even a relative-error fit on the
+  detailed routes' own layer lengths reaches only 50.3%. No set of layer
+  values can give 90%.
+
+The capacitance per length follows the share of the net's length that has
+another net on the next track (correlation -0.87 with the priced-to-extracted
+factor):
+
+.. list-table::
+   :header-rows: 1
+
+   * - next track taken
+     - long nets
+     - coupling share of extraction
+     - detailed priced / extracted
+     - within 10%
+   * - under 0.2
+     - 2,692
+     - 0.41
+     - 1.040
+     - 66.3%
+   * - 0.2 to 0.4
+     - 1,061
+     - 0.57
+     - 0.853
+     - 23.8%
+   * - 0.4 to 0.6
+     - 257
+     - 0.68
+     - 0.734
+     - 0%
+   * - over 0.6
+     - 51
+     - 0.77
+     - 0.630
+     - 0%
+
+For example ``_04490_`` runs 146 um on Metal5 beside three other nets and
+extracts at 36.5 fF, 0.24 fF/um, while ``_00018_`` and ``_00019_``, which
+run alone on Metal3 beside hit SRAM 0, extract at 0.10 and 0.09 fF/um. Which wires get
+neighbours is decided in detailed routing. The global route's own track use
+along each net explains little of it (correlation -0.43), and a correction by
+that use gave 51.2% on the same run. The kit's extraction rules used as the
+estimate on the same routes gave 56.0%.
+
+The endpoint changes come from two sources. Clock arrivals fall by 0.07 to
+0.12 ns from estimate to extraction at both ends of a path and mostly cancel
+(skew change at most 0.04 ns). The large changes are single stages: a weak
+cell on a long net with a slow edge, which the library allows because it
+gives every cell 2.5 ns and 0.3 pF. In the committed flow ``_32306_``
+(``o21ai_1``, 72 fF estimated, 58 fF extracted, 1.10 ns edge) moved its stage
+by -0.143 ns. With rules estimates and no spacing rule, ``_51777_``
+(``nand3_1``, 109 fF estimated, 82 fF extracted, 1.47 ns edge) moved its
+stage by -0.280 ns and its endpoint ``coefficient[68]`` by +0.459 ns.
+
+Attempts
+--------
+
+Each attempt was judged on four placements of the same netlist: the flow's
+own placement and three more drawn with global placement seeds 2, 3 and 4.
+The seeds were set in a scratch copy of the placement script, which is not
+committed. Figures are the flow's correlation report at the finish stage.
+
+1. Long nets keep the next track free, and the layer values are refitted.
+   Nets whose pins span 100 um or more get a double-spacing rule before global
+   routing. On the default placement this alone gave 55.4% (median 0.927),
+   and the spread of the capacitance per length fell from 0.155 to 0.079. We
+   refitted the four layer factors by relative error on that run (Metal2
+   0.910, Metal3 0.700, Metal4 0.845, Metal5 1.624, 68.7% on the fitted nets)
+   and report them on the other three placements. The estimate then misses by
+   the global route's length, which layer values cannot correct.
+2. The same spacing rule, with the global-route estimates forecast from the
+   kit's OpenRCX rules, which price each wire by its spacing, and a 0.5 ns
+   target for data edges in the repair on global routes. The rules take over
+   from the layer values there, so no fit enters the figure. Without the
+   slew target the worst 200 paths still held edges of 0.83 and 1.04 ns.
+3. As attempt 2, with less global-route capacity kept back in the partition
+   (Metal2 0.35, Metal3 0.25, above 0.05, from 0.65, 0.5 and 0.15). Under
+   attempt 2 nets of 30 to 80 um took global-route detours that detailed
+   routing did not take. On the default placement the largest change (0.272
+   ns at ``sum_row[25]``) was a 29-stage adder path whose nets were estimated
+   at 151.5 fF against 130.0 fF extracted. Two of its nets, of 79 and 30 um
+   span, had global routes of 144 and 101 um against 107 and 78 um detailed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - long nets within 10%, placements default / 2 / 3 / 4
+     - largest endpoint change (ns), same order
+   * - committed (``09da10c``)
+     - 51.5 / 51.1 / 49.0 / 54.5
+     - -0.124 / -0.053 / +0.063 / +0.090
+   * - attempt 1
+     - fitted there / 68.9 / 68.8 / 69.0
+     - not run / +0.068 / +0.097 / +0.070
+   * - attempt 2 without the slew target
+     - 79.5 / 79.9 / 81.0 / 79.6
+     - +0.074 / +0.045 / +0.108 / +0.138
+   * - attempt 2
+     - 80.7 / 81.0 / 79.7 / 80.5
+     - +0.272 / +0.038 / +0.110 / +0.086
+   * - attempt 3 (committed now)
+     - 82.0 / 81.7 / 82.2 / 82.5
+     - +0.057 / +0.040 / +0.053 / +0.116
+
+Attempts 1 and 2 and the run without the slew target were made with the
+flow's stage scripts replayed from the clock-tree database with the settings
+added. Replayed unchanged, that script gave exactly the committed run (51.5%,
+-0.124 ns). Attempt 3 is the committed flow, built by
+``make LEVEL=wedge THREADS=3 finish``.
+
+The slew target was also tried on the default placement of attempt 3 at
+other values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data edge target
+     - within 10%
+     - largest endpoint change (ns)
+     - final worst setup slack (ns)
+   * - none
+     - 81.1%
+     - -0.172 at ``g_fit_lane[1].u_fit_lane.azimuth[9]``
+     - 0.123
+   * - 0.8 ns
+     - 82.4%
+     - -0.140 at ``g_fit_lane[1].u_fit_lane.impact[8]``
+     - 0.109
+   * - 0.5 ns
+     - 82.0%
+     - +0.057
+     - 0.155
+
+Without the target the -0.172 ns came from ``nand2_1`` cells with four loads
+on 63 fF estimated and 81 fF extracted, with 0.6 to 0.76 ns edges (up to
++0.124 ns per stage). At 0.5 ns the slowest edge in the worst 200 paths of
+the default placement is 0.41 ns.
+
+The lines of the committed flow's correlation report (default placement):
+
+.. code-block:: text
+
+   long_nets 4234
+   within_10_pct 82.0
+   median_estimate_over_extracted 0.999
+   endpoints 200
+   largest_slack_change_ns 0.057 at u_road_reader.entry_masks[0][19]$_DFFE_PP_/D
+   mean_slack_change_ns 0.019
+
+What is left
+------------
+
+With the spacing rule the next track is taken on under 20% of the length of
+every long net but one, and the remaining error follows the length (correlation
+0.62 with the global-to-detailed length ratio). Nets that detailed routing
+takes within 1.1 times their span are 88.2% within 10%. Those routed 1.1 to
+1.3 times their span reach 77.0%, and longer ones 66.6%. The GCell grid is
+fixed at 7.2 um in this router; a GCell grid set in the database beforehand
+was ignored.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - final worst setup slack, committed / attempt 3 (ns)
+     - detailed routing wall time, committed / attempt 3 (s)
+   * - default
+     - 0.403 / 0.155
+     - 6 / 80
+   * - seed 2
+     - 0.419 / 0.435
+     - 6 / 64
+   * - seed 3
+     - 0.351 / 0.376
+     - 6 / 69
+   * - seed 4
+     - 0.508 / 0.512
+     - 69 / 188
+
+The sign-off command's slack check (``--only slack,electrical``) on the
+default placement gave setup +0.471 ns and hold +0.058 ns for the committed
+flow, and +0.202 ns and +0.068 ns for attempt 3. Both passed the electrical
+check. The default placement's worst path after attempt 3 runs from
+``u_road_reader.read_pointer`` to ``u_seed_queue.head[4]`` through four
+fanout buffers of the smallest size. Attempt 2 on that placement ended at
+0.114 ns, so the loss is not from the lower derating. Wall times were taken
+on a machine shared with other work, so they vary. The committed flow's 69 s
+on seed 4 against 6 s on the other placements is such a case. Repair on global routes adds 838 to 874 buffers, against 187
+in the committed flow, and on the default placement 485 nets lose their
+spacing rule near their pins (6.2 mm of wire written as taper). Detailed routing ended with no
+violation in every run.
+
+The top
+-------
+
+We replayed the top's route and finish stages from the top's clock-tree
+database of the main build, with the partition views of that build. The top
+keeps its derating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - long nets
+     - within 10%
+     - largest endpoint change (ns)
+     - detailed routing (s)
+   * - committed flow
+     - 3,624
+     - 38.9%
+     - +0.700 at ``u_best_select0.out_fields[43]``
+     - not recorded
+   * - attempt 3
+     - 4,207
+     - 38.0%
+     - +0.280 at ``u_best_select1.best_chi2[15]``
+     - 189
+
+At the top 3,972 nets lose their spacing rule near their pins (1,352 mm of
+wire written as taper), and the coupling share of long nets stays at 0.52
+with the next track free. The net figure does not improve there, and the
+endpoint figure still misses. Attempt 3 ended the top's repaired global route
+at +0.415 ns and its final timing at +0.346 ns, with no router violation.
+
+Outcome of the attempts
+-----------------------
+
+- The net figure is not met: 82.0% on the default placement and 81.7% to
+  82.5% on three others, against 90%. Three attempts are recorded, so it stays
+  listed with this figure and its cause, the global-route length of nets that
+  detailed routing takes round.
+- The partition's endpoint figure held on all four placements (largest change
+  +0.116 ns), where the committed flow gave up to 0.124 ns on these four and
+  up to 0.36 ns in earlier runs.
+- The top misses both figures (38.0% and 0.280 ns).
+- The calibration table is unchanged. Its layer factors now serve the
+  placement and clock-tree estimates alone, and their effect there was not
+  measured.
+
+Not checked: the full sign-off of either level, equivalence, the scan shift
+simulation, the abstract views and the top with partition views built from
+attempt 3. The stage-margin check of the specification's item 9 was not run
+on these layouts.
