@@ -224,11 +224,11 @@ factor):
      - 0%
 
 For example ``_04490_`` runs 146 um on Metal5 beside three other nets and
-extracts at 36.5 fF, 0.24 fF/um, while ``_00018_`` and ``_00019_``, which
-run alone on Metal3 beside hit SRAM 0, extract at 0.10 and 0.09 fF/um. Which wires get
-neighbours is decided in detailed routing. The global route's own track use
-along each net explains little of it (correlation -0.43), and a correction by
-that use gave 51.2% on the same run. The kit's extraction rules used as the
+extracts at 36.5 fF, 0.24 fF/um, while ``_00018_`` and ``_00019_``, which run
+alone on Metal3 beside hit SRAM 0, extract at 0.10 and 0.09 fF/um. Which wires
+get neighbours is decided in detailed routing. The global route's own track
+use along each net explains little of it (correlation -0.43), and a correction
+by that use gave 51.2% on the same run. The kit's extraction rules used as the
 estimate on the same routes gave 56.0%.
 
 The endpoint changes come from two sources. Clock arrivals fall by 0.07 to
@@ -374,14 +374,14 @@ The sign-off command's slack check (``--only slack,electrical``) on the
 default placement gave setup +0.471 ns and hold +0.058 ns for the committed
 flow, and +0.202 ns and +0.068 ns for attempt 3. Both passed the electrical
 check. The default placement's worst path after attempt 3 runs from
-``u_road_reader.read_pointer`` to ``u_seed_queue.head[4]`` through four
-fanout buffers of the smallest size. Attempt 2 on that placement ended at
-0.114 ns, so the loss is not from the lower derating. Wall times were taken
-on a machine shared with other work, so they vary. The committed flow's 69 s
-on seed 4 against 6 s on the other placements is such a case. Repair on global routes adds 838 to 874 buffers, against 187
-in the committed flow, and on the default placement 485 nets lose their
-spacing rule near their pins (6.2 mm of wire written as taper). Detailed routing ended with no
-violation in every run.
+``u_road_reader.read_pointer`` to ``u_seed_queue.head[4]`` through four fanout
+buffers of the smallest size. Attempt 2 on that placement ended at 0.114 ns,
+so the loss is not from the lower derating. Wall times were taken on a machine
+shared with other work, so they vary. The committed flow's 69 s on seed 4
+against 6 s on the other placements is such a case. Repair on global routes
+adds 838 to 874 buffers, against 187 in the committed flow, and on the default
+placement 485 nets lose their spacing rule near their pins (6.2 mm of wire
+written as taper). Detailed routing ended with no violation in every run.
 
 The top
 -------
