@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/correlation.tcl
 
 # DATABASE
 read_db $results/cts.odb
@@ -8,25 +9,28 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
+tool_hook route_estimates
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Data edges are held to 0.5 ns in a partition and 0.8 ns in the top, well
+# inside the library's 2.5 ns. A weak driver on a long net with a slower edge
+# turns a small error in the wire estimate into a large one in delay, and so
+# moves its endpoint's slack from global routing to extraction. At 0.5 ns the
+# buffers overflowed the top's spine.
+set_max_transition -data_path [expr {$::env(LAYER_ROLE) eq "block" ? 0.5 : 0.8}] [all_clocks]
 global_route -start_incremental
 # Sign-off times the slow corner with 12% more capacitance than the nominal
-# estimates, so repair keeps 15% of each capacitance and slew limit in hand.
-# Timing repair can leave a long wire ahead of a buffer that it adds, so the
-# limits are repaired once more after it.
-repair_design -cap_margin 15 -slew_margin 15
+# estimates, so repair keeps 15% of each capacitance limit in hand.
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_GRT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design -cap_margin 15 -slew_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repaired
-source flow/correlation.tcl
 write_net_capacitance $reports/correlation_nets.txt
 write_endpoint_slack $reports/correlation_ends.txt 200
 
