@@ -169,7 +169,8 @@ session:
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each
 # level (the partition first, since the top's levels check reads its run), and
-# the project's own checks. A failure is reported and the rest still runs.
+# the project's own checks. A failure is reported and the rest still runs. The
+# stage-margin check reads the endpoint slacks of the whole sign-off runs.
 SIGNOFF_CHECKS := xprop \
     LEVEL=wedge scan-shift LEVEL=spitfire scan-shift flat-timing \
     LEVEL=wedge equiv LEVEL=spitfire equiv
@@ -200,6 +201,12 @@ signoff:
 	    $(MAKE) -s $$level BUILD=$(BUILD) THREADS=$(THREADS) $$word > $(BUILD)/check_$${level#LEVEL=}_$$word.log 2>&1 \
 	        || failed="$$failed $$word$${level:+:$${level#LEVEL=}}"; \
 	    level=""; \
+	done; \
+	$(MAKE) -s BUILD=$(BUILD) THREADS=$(THREADS) MARGIN_FROM_SIGNOFF=1 stage-margins > $(BUILD)/check_stage_margins.log 2>&1 \
+	    || failed="$$failed stage-margins"; \
+	for level in wedge spitfire; do \
+	    $(MAKE) -s LEVEL=$$level BUILD=$(BUILD) THREADS=$(THREADS) view-arcs > $(BUILD)/check_$${level}_view-arcs.log 2>&1 \
+	        || failed="$$failed view-arcs:$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level signed off and every own check passed"

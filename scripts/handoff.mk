@@ -1,9 +1,10 @@
 # STAGE MARGINS
 # Endpoint slack at each stage comes from a layout session on that stage's
 # database, and sign-off's from a timing run of the sign-off command in a
-# folder of its own. That run is repeated only when the final DEF has changed.
+# folder of its own, or with MARGIN_FROM_SIGNOFF=1 from the level's whole
+# sign-off run. That run is repeated only when the final DEF has changed.
 MARGIN_DIR = $(RESULTS)/margins
-MARGIN_SIGNOFF = $(BUILD)/so-$(LEVEL)
+MARGIN_SIGNOFF = $(if $(MARGIN_FROM_SIGNOFF),$(BUILD)/signoff/$(LEVEL),$(BUILD)/so-$(LEVEL))
 MARGIN_STAGES := place cts global_route final
 MARGIN_CHECK = python3 scripts/stage_margins.py
 
