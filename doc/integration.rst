@@ -4,8 +4,8 @@ Spitfire-SVT integration notes
 Spitfire-SVT is delivered as one hard block, ``spitfire``, on IHP SG13G2. It
 contains four hardened partitions (``wedge``, instances ``u_wedge0`` to
 ``u_wedge3``) and a spine of top logic between them that holds the link
-interface, the crossings and three SRAMs. The die is 3712.80 x 2362.50 um and
-each partition 1618.08 x 1156.68 um. Every signal pin is on the
+interface, the crossings and three SRAMs. The die is 3696.96 x 2324.70 um and
+each partition 1614.24 x 1149.12 um. Every signal pin is on the
 south edge, and the supply is taken from TopMetal2.
 
 Ports, word formats and the reset rules are given in the specification
@@ -142,24 +142,24 @@ faces the spine.
      - orientation
    * - ``u_wedge0``
      - south-west
-     - 10.08, 11.34
+     - 3.84, 11.34
      - R0
    * - ``u_wedge1``
      - north-west
-     - 10.08, 1234.60
+     - 3.84, 1170.46
      - R0
    * - ``u_wedge2``
      - south-east
-     - 2125.44, 11.34
+     - 2078.88, 11.34
      - MY
    * - ``u_wedge3``
      - north-east
-     - 2125.44, 1234.60
+     - 2078.88, 1170.46
      - MY
 
 We join the partitions to the top as follows:
 
-- The channel between the two partitions of a column is 25.00 um. It holds no
+- The channel between the two partitions of a column is 10.00 um. It holds no
   cells, and Metal5 and TopMetal1 are closed in it. A keep-out of 5.04 um runs
   along the partition edges that face the spine.
 - The partition abstract blocks Metal1 to TopMetal1 over its whole outline,
@@ -288,7 +288,7 @@ Supplies and bumps
 The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner),
 and VSS. Its supply pins are the TopMetal2 straps, 14 um wide, which run east
 to west over the whole core with VDD and VSS in turn, each net at a 100 um
-pitch (24 VDD and 23 VSS straps). Sign-off feeds them from bump positions on
+pitch (23 VDD and 23 VSS straps). Sign-off feeds them from bump positions on
 every other strap of each net, 200 um apart, with the two nets interleaved.
 
 .. list-table::
@@ -300,11 +300,11 @@ every other strap of each net, 200 um apart, with the two nets interleaved.
      - pitch x, y (um)
    * - VDD
      - 216 (18 x 12)
-     - 110.08, 36.34
+     - 103.84, 36.34
      - 200, 200
    * - VSS
      - 216 (18 x 12)
-     - 210.08, 86.34
+     - 203.84, 86.34
      - 200, 200
 
 The IR-drop limit of 3% is shared out as 1.5% in the partition and 1.5% in
