@@ -429,8 +429,9 @@ For the next block, we recommend the following:
 Open items
 ----------
 
-Both levels pass the whole sign-off (first full pass, round 2). These items of
-the specification stay open and are listed for sign-off:
+Both levels pass the whole sign-off in the clean-checkout run of ``make
+signoff`` that the README names. These items of the specification stay open
+and are listed for sign-off in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -439,23 +440,16 @@ the specification stay open and are listed for sign-off:
      - figure
      - cause
    * - ``die_area``
-     - 8.77 mm2 against the 7.0 mm2 allocation
-     - each partition synthesizes to about 35,300 cells against the 28,000
-       planned, and the four partitions alone take 7.49 mm2
-   * - ``floorplan_spitfire_port_registers``
-     - 13 port-register pairs beyond 100 um from their pins, the farthest 246.4
-       um, against 100 um
-     - the ready outputs of ``strip2``, ``strip3`` and ``seed`` are gated by
-       one shared copy of the core reset, and ``track_ready`` loads all 64
-       track output registers and the FIFO read logic
+     - 8.594 mm2 against the 7.0 mm2 allocation
+     - each partition synthesizes to about 35,000 cells against the 28,000
+       planned, and its scan flops alone take 81% of what 7.0 mm2 leaves it
    * - ``global_route_overflow_spitfire``
-     - 7,129 tracks of overflow in 3,317 global-route cells of the spine
-     - the spine is too narrow for the link FIFOs' wiring to the partitions;
-       detailed routing clears it
+     - 6 tracks on 6 global-route cell edges after repair, at most 2 on one
+     - local peaks beside the SRAM column's west face; they move with the
+       placement and detailed routing clears them
    * - ``rc_correlation_nets``
-     - 54% of nets over 100 um within 10% of extraction against 90%
-     - global routes differ from the detailed routes in layer and detour,
-       which per-layer values cannot correct
-   * - ``rc_correlation_endpoints``
-     - 0.46 ns at the top against 0.25 ns
-     - as above
+     - 53.7% of nets over 100 um within 10% of extraction in the partition
+       and 61.7% at the top, against 90%
+     - detailed routing decides which wires get neighbours; a spacing rule
+       for long nets reached 82% in the partition but overflowed its global
+       route

@@ -1,0 +1,75 @@
+Closure pass
+============
+
+After the first full pass both levels gave SIGNOFF PASS, but the top's port
+registers, its global-route overflow, the die area and the correlation items
+were open, and ``make signoff`` had not run from a clean checkout. This pass
+changed the design and the flow as follows, each at a cause that a report
+showed.
+
+- Port registers (``e6ee872`` to ``ef1a1e5``, and the pin script). Each link
+  receiver takes its own registered copy of the core reset, the receiver's
+  data register loads on its ready register, and the track port's stage
+  behind ``track_ready`` is a port register with a skid, so that
+  ``track_ready`` loads only that stage and a clock gate. The pin script holds
+  the new registers and the gate by name. The floorplan check went from 13
+  pairs beyond 100 um (farthest 246.4 um) to none (farthest 86.6 um). The
+  window in which a port may still take a word after ``core_rst_n`` falls
+  grew from three link edges to four (specification, Resets).
+- Global-route overflow of the top (``a56e24a``, ``02c46ed``). The run record
+  *Top global-route overflow* gives the cause and the steps.
+- Area (``02c46ed``). Three attempts are in the run record *Area of the
+  frozen netlist*. The partition synthesizes at high effort, and the margins
+  and channels are narrower. The die went from 8.771 to 8.594 mm2.
+- Design-rule repair keeps 15% of each capacitance limit in hand, and 15% of
+  each slew limit at placement (``f982563``, ``407b8ca``). The top's sign-off
+  timing had found one net at 308.2 fF against 300 fF and one edge at 2.739
+  ns against 2.507 ns.
+- Stage margins (``f969832``). The flow takes the margins that the
+  specification derives from each stage's loss to sign-off: 0.80, 0.80, 0.70
+  and 0.45 ns at the top, and 0.35 ns at the partition's placement.
+- Correlation (``3846622``). Estimates on global routes come from the kit's
+  extraction rules, and repair on global routes holds data edges to 0.5 ns
+  in the partition and 0.8 ns in the top. The run record *RC correlation and
+  calibration* gives the diagnosis and the attempts.
+
+Each step was judged on a build at eight threads before the next one. The
+figures below come from the build of the main checkout at commit ``23bd1a7``,
+whose layouts a clean build at the same thread count gives again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass
+     - this pass
+   * - top port-register pairs beyond 100 um
+     - 13 (246.4 um)
+     - 0 (86.6 um)
+   * - top global-route overflow after repair (tracks)
+     - 7,129
+     - 6
+   * - partition global-route overflow (tracks)
+     - 0
+     - 0
+   * - die (mm2)
+     - 8.771
+     - 8.594
+   * - partition routed cell area (um2)
+     - 751,896
+     - 748,490
+   * - partition sign-off setup / hold (ns)
+     - +0.471 / +0.058
+     - +0.417 / +0.052
+   * - top sign-off setup / hold (ns), partition views
+     - +0.490 / +0.082
+     - +0.516 / +0.093
+   * - long nets within 10%, partition / top
+     - 54% / not recorded
+     - 53.7% / 61.7%
+   * - worst endpoint change, partition / top (ns)
+     - 0.13 to 0.36 / 0.46
+     - 0.227 / 0.026
+   * - power, partition / top (mW)
+     - 31.5 / 142.8
+     - 30.3 / 138.4
