@@ -13,7 +13,7 @@ showed.
   behind ``track_ready`` is a port register with a skid, so that
   ``track_ready`` loads only that stage and a clock gate. The pin script holds
   the new registers and the gate by name. The floorplan check went from 13
-  pairs beyond 100 um (farthest 246.4 um) to none (farthest 86.6 um). The
+  pairs beyond 100 um (farthest 246.4 um) to none (farthest 83.3 um). The
   window in which a port may still take a word after ``core_rst_n`` falls
   grew from three link edges to four (specification, Resets).
 - Global-route overflow of the top (``a56e24a``, ``02c46ed``). The run record
@@ -45,7 +45,7 @@ whose layouts a clean build at the same thread count gives again.
      - this pass
    * - top port-register pairs beyond 100 um
      - 13 (246.4 um)
-     - 0 (86.6 um)
+     - 0 (83.3 um)
    * - top global-route overflow after repair (tracks)
      - 7,129
      - 6
@@ -73,3 +73,54 @@ whose layouts a clean build at the same thread count gives again.
    * - power, partition / top (mW)
      - 31.5 / 142.8
      - 30.3 / 138.4
+
+The top's endpoint figure compares 181 endpoints, the ones of its 200 worst
+at global routing that the extracted timing also reports, and its largest
+change is on a scan-enable pin that sign-off holds constant.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` ran from a fresh clone of commit ``23bd1a7`` with an empty
+build folder at eight threads, from 00:16 to 01:33 on this machine (77
+minutes, most of them in fill and in the top's DRC). The routed DEF and netlist of
+both levels were byte for byte those of the main build above.
+
+.. code-block:: text
+
+   SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff: every level signed off and every own check passed
+
+The own checks of that run:
+
+.. code-block:: text
+
+   PASS wedge place: 0 failed          PASS wedge final: 0 failed
+   PASS spitfire place: 0 failed       PASS spitfire final: 0 failed
+   flow check wedge: clean             flow check spitfire: clean
+   XPROP PASS 349 cycles checked
+   SCAN SHIFT PASS: 4 chains, 3106 shift cycles, longest chain 1521
+   SCAN SHIFT PASS: 20 chains, 4244 shift cycles, longest chain 2090
+   flat timing: clean
+   eqcheck wedge layout: exit 0       eqcheck spitfire layout: exit 0
+   stage margins wedge: PASS          stage margins spitfire: PASS
+   view arcs wedge: 264 signal pins, 0 faults
+   view arcs spitfire: 298 signal pins, 0 faults
+
+Flat timing of the whole die, worst slack (ns):
+
+.. code-block:: text
+
+   session      setup WNS      TNS  fail  hold WNS      TNS  fail
+   func_slow        0.287    0.000     0     0.202    0.000     0
+   func_fast        1.292    0.000     0     0.048    0.000     0
+   shift_slow       2.548    0.000     0     0.202    0.000     0
+   shift_fast       5.786    0.000     0     0.048    0.000     0
+
+Stage margins against that run's own endpoint slacks: of the endpoints
+positive with the global-route margin, 13,684 in the partition and 10,499 at
+the top are timed at sign-off, and none fails; the worst of them keeps
++0.417 ns in the partition and +0.679 ns at the top. The record check of both
+runs passed against ``runs/signoff.csv``, which partial and whole runs with
+``--record`` on the main build had written at that commit.

@@ -185,6 +185,22 @@ them.
      - 7,129 tracks in 3,317 cells
      - 0
      - 458,063
+   * - partition, closure pass
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - 0 (+0.417 sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 748,494
+   * - top, closure pass
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - 0 (+0.516 sign-off, +0.287 flat)
+     - 0
+     - +0.093 (sign-off), +0.048 flat
+     - 6 tracks after repair
+     - 0
+     - 469,737
 
 Partition runs
 --------------
@@ -244,3 +260,13 @@ The first full pass built both levels of the frozen RTL to a filled GDS and
 ran the whole sign-off at each. Round 1 found the mirrored partitions misplaced
 in the top's GDS and the missing fill. Round 2 gave SIGNOFF PASS at both
 levels. See *First full pass*.
+
+Closure pass
+------------
+
+The closure pass held the top's port registers at their pins, cut the top's
+global-route overflow from 7,129 to 6 tracks, narrowed the margins and
+channels, took the derived stage margins and the correlation settings into the
+flow, and ran ``make signoff`` from a clean checkout with SIGNOFF PASS at both
+levels. See *Closure pass*, *Top global-route overflow* and *Area of the frozen
+netlist*.

@@ -12,52 +12,58 @@ and the track FIFO. The core runs at 128 MHz on IHP SG13G2.
 
 ![Routed top: four partitions around the spine](doc/images/spitfire_final.png)
 
-**Status: both levels give SIGNOFF PASS, but the design is not signed off.**
-`make signoff` at commit `2958f4e` gave SIGNOFF PASS at the partition (30
-checks) and the top (31), and every own check passed except the floorplan check
-at the top, whose port registers stand beyond 100 um (listed). It ran on this
-machine's build folder, whose stages matched the committed files, and not yet
-from a clean checkout. Five open items remain (below). The RTL is frozen
-at commit `5f27339` (Spitfire-SVT specification, section RTL freeze). Run
-records are in `runs/`, and the sign-off excerpts in
-`runs/signoff_excerpts.rst`.
+**Status: signed off by `make signoff`, with three items of the specification
+open.** `make signoff` from a clean checkout of commit `23bd1a7`, with an empty
+build folder at eight threads, gave SIGNOFF PASS at the partition (30 checks)
+and the top (31 checks), and every own check of the project passed (floorplan
+and scan at placement and after routing, flow check, four-state reset check,
+scan shift through all 24 chains, flat timing, equivalence of both routed
+netlists, stage margins, and the port arcs of the timing views). Three targets
+that the sign-off command does not judge are still missed and listed in
+`signoff/pending` (below), so release 1.0 has not been made. The RTL was
+frozen at commit `5f27339`; the port-register change since then is named in
+its commits. Run records are in `runs/`, the report excerpts of that run in
+`runs/signoff_excerpts.rst`, and the closure work in `runs/closure_pass.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the first full pass, round 2
-(`runs/first_full_pass.rst`), on the layouts that the committed flow builds
-from a clean build folder at 8 threads; the sign-off configuration is that of
-commit `f9b541d`. Slack is the sign-off command's, with extracted parasitics, 5%
-derates and the specification's uncertainty, setup at slow_1p08V_125C and hold
-at fast_1p32V_m40C. The top's own figures rest on the partition's timing views;
+Figures come from that run (commit `23bd1a7`) unless a row names another.
+Slack is the sign-off command's, with extracted parasitics, 5% derates and the
+specification's uncertainty, setup at slow_1p08V_125C and hold at
+fast_1p32V_m40C. The top's own figures rest on the partition's timing views;
 the flat column times the whole die from every level's netlist and SPEF
-(`make flat-timing`).
+(`make flat-timing`, in the same run).
 
 | target | requirement | partition | top | flat die | state |
 |---|---|---|---|---|---|
-| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.471 ns | +0.490 ns | +0.247 ns | met |
-| hold | met at the fast corner | +0.058 ns | +0.082 ns | +0.057 ns | met |
-| shift, setup / hold | 25 MHz | met | met | +2.402 / +0.046 ns | met |
+| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.417 ns | +0.516 ns | +0.287 ns | met |
+| hold | met at the fast corner | +0.052 ns | +0.093 ns | +0.048 ns | met |
+| shift, setup / hold | 25 MHz | met | met | +2.548 / +0.048 ns | met |
 | link ports | 5.0 ns in, 5.6 ns out at 80 MHz | | inside the setup figure | | met |
-| static IR drop | 1.5% per level, 3% in all | 0.05% | 0.04% | | met |
-| power | | 31.5 mW (full fit rate) | 142.8 mW (workload run) | | recorded |
-| utilization | 62% by the plan's definition | 62.7% | 61.2% | | met |
-| aspect | partition about 1.3:1, top about 1.6:1 | 1.40:1 | 1.57:1 | | as the plan derives |
-| plain channels | at most 25 um | | 25.00 um | | met |
-| die area | inside 7.0 mm2 | 1618 x 1157 um | 3713 x 2363 um, 8.77 mm2 | | open |
-| cells | partition about 28,000 | 35,319 | 16,134 own | | over the estimate |
+| port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 83.3 um | | met |
+| static IR drop | 1.5% per level, 3% in all | 0.04% | 0.06% | | met |
+| power | | 30.3 mW (full fit rate) | 138.4 mW (workload run) | | recorded |
+| utilization | 62% by the plan's definition | 62.4% | 62.9% | | met |
+| aspect | partition about 1.3:1, top about 1.6:1 | 1.40:1 | 1.59:1 | | as the plan derives |
+| plain channels | at most 25 um | | 10.00 um | | met |
+| die area | inside 7.0 mm2 | 1614 x 1149 um | 3697 x 2325 um, 8.59 mm2 | | open |
+| cells | partition about 28,000 | 34,996 | 16,208 own | | over the estimate |
 | fit rate | at most 3,000 cycles per 1,000 fits | 3,000 | 764 for the chip | | met |
 | strip rate | at most 1,000 cycles per 1,000 strips | 1,000 | | | met |
 | latency | at most 48 core cycles, seed to track FIFO | share at most 34, bench 24 | 46 pin to pin, bound 67 | | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | | met |
 | coverage | 90% of lines and branches | 99.9% / 98.0% | 99.8% / 98.3% | | met |
-| RC correlation | 90% of long nets within 10% | 54% | | | open |
-| RC correlation | 200 worst endpoints within 0.25 ns | 0.13 to 0.36 ns between runs | 0.46 ns | | open |
+| global-route overflow | none before detailed routing | 0 | 6 tracks after repair | | open |
+| RC correlation | 90% of long nets within 10% | 53.7% | 61.7% | | open |
+| RC correlation | 200 worst endpoints within 0.25 ns | 0.227 ns | 0.026 ns | | met |
+| stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,499 | | met |
 
-Clock insertion delay at the slow corner, in flat timing: the partitions'
-registers at 2.14 to 2.31 ns (skew 0.165 ns), their SRAM clock pins 0.4 ns
-earlier by the planned tap, and the top's registers at 2.34 to 2.48 ns (skew
-0.132 ns). `build/spitfire/flat/summary.txt` has the full table.
+The correlation figures and the global-route overflow come from the flow's
+reports of the same build (`build/<level>/reports/correlation.txt` and the
+route log). Clock insertion delay at the slow corner, in flat timing: the
+partitions' registers at 2.09 to 2.26 ns (skew 0.149 ns), their SRAM clock
+pins about 0.46 ns earlier by the planned tap, and the top's registers at 2.28
+to 2.42 ns (skew 0.142 ns). The layout pictures are of that run's layouts.
 
 ![Routed partition](doc/images/wedge_final.png)
 
@@ -65,50 +71,57 @@ earlier by the planned tap, and the top's registers at 2.34 to 2.48 ns (skew
 
 Closed:
 
-- Specification with floorplan and RTL freeze, interface notes, integration
-  notes and design review table (`doc/`).
-- RTL of both levels at full size, with `FIT_LANES` = 2, frozen.
-- Reference model, partition bench and top bench (12 runs each), with
-  coverage and mutants in CI.
+- Specification with floorplan, clocking, stage margins and RTL freeze,
+  interface notes, integration notes with the hand-off views, and the design
+  review table (`doc/`).
+- RTL of both levels at full size, with `FIT_LANES` = 2, frozen apart from the
+  port-register change.
+- Reference model, partition bench and top bench, with the same stimulus in
+  every simulator, coverage and mutants in CI.
 - Constraints by mode at both levels, the generated technology set-up,
   floorplan, grid, scan, placement, clock tree, routing, GDS with fill, and
-  abstract views.
-- Whole sign-off runs: SIGNOFF PASS at the partition (29 checks) and at the
-  top (30 checks, the levels check included), with DRC with fill, LVS, power,
-  IR drop, crossings, gate-level simulation and equivalence.
-- The project's own checks, each with bad inputs that fail it: floorplan and
-  scan check, flow check, four-state reset check, scan shift simulation
-  through all 24 chains, flat timing with clock insertion and skew per level,
-  and equivalence of both routed netlists to their RTL (in two steps, through
-  the synthesis netlist).
+  abstract views with every port's arcs.
+- `make signoff` from a clean checkout: SIGNOFF PASS at both levels and every
+  own check passing, with DRC with fill and density, LVS, power, IR drop,
+  crossings, gate-level simulation and equivalence.
+- The top's port registers within 100 um of their pins, and the endpoint
+  correlation and the stage-margin rule at both levels.
+- The partition's DRC with the kit's extra rules: 862 rules, no marker
+  (`runs/drc_extra_rules.rst`, on the layout of commit `d36b9e5`).
+- `make handoff`, which collects each level's views, set-up and reports.
 
 Open, each in `signoff/pending` with its figure:
 
-- Global routing overflows at the top by 7,129 tracks in 3,317 cells of the
-  spine, which detailed routing clears with no violation.
-- Die area is 8.77 mm2 against the 7.0 mm2 allocation, because the partition
-  synthesizes to about 35,300 cells against the 28,000 planned. The outline of
-  this pass stands as the goal on `die_area_um2`.
-- Thirteen port-register pairs at the top lie beyond 100 um from their pins,
-  the farthest 246.4 um.
-- RC correlation of long nets is 54% against 90%, and the top's endpoint
-  figure misses by 0.21 ns.
+- Die area is 8.59 mm2 against the 7.0 mm2 allocation. The partition
+  synthesizes to about 35,000 cells against the 28,000 planned, and its scan
+  flops alone take 81% of what 7.0 mm2 leaves a partition. Three area
+  attempts recovered 2% (`runs/area_breakdown.rst`). The locked goal on
+  `die_area_um2` (at most 8,771,490 um2) is met.
+- The top's global route overflows by 6 tracks on 6 cell edges after repair
+  (5 at the first route), down from 7,129; the peaks lie beside the SRAM
+  column and move with the placement (`runs/top_global_route.rst`).
+- RC correlation of long nets is 53.7% in the partition and 61.7% at the top
+  against 90%. A spacing rule for long nets reached 82% in the partition but
+  overflowed its global route by 176 tracks, and was left out
+  (`runs/rc_correlation.rst`).
 
 Known weaknesses, not yet addressed:
 
-- The bench's stimulus differs between the two simulators in the random and
-  backpressure runs (random seed 1 gives 2,832 words in Poppy and 1,541 in
-  Verilator); both pass.
 - Two partition mutants survive: the road reader's reading flag without reset
   (a synchronous reset always holds a clock edge, so no port shows it) and the
-  road-buffer grant order (only the last road of a burst ends about 5 cycles
-  later). One top mutant survives: the aborted bit of wedges 0 to 2, which no
-  pin stimulus makes differ.
-- The partition's timing views have no `scan_en` arc. Flat timing covers shift
-  mode across the boundary instead.
+  road-buffer grant order (it changes only timing that the specification does
+  not bound). One top mutant survives: the aborted bit of wedges 0 to 2,
+  which no pin stimulus makes differ.
+- The top's flow constraints give `scan_en` into the partitions a multicycle
+  of five core cycles. It rests on the tester's protocol that the
+  specification states, which no bench exercises.
 - The scan shift simulation runs without delays and both clocks in phase; it
   checks chain order and length, not shift timing, which shift-mode timing
   covers.
+- The top bench has no run yet for the port window after a core reset and the
+  track port's rate of one word per link cycle after a full FIFO.
+- CI does not run the stage-margin check or the view check, which need the
+  whole sign-off runs; `make signoff` runs both.
 
 ## Building
 
@@ -128,5 +141,8 @@ sign-off command `signoff` is required: it is the project's sign-off.
 | `make flat-timing` | flat timing of the whole die, with clock insertion and skew |
 | `make xprop` | four-state reset check |
 | `make signoff` | every level from a clean build to GDS, the sign-off command at both levels and the project's own checks |
+| `make handoff` | each level's GDS, LEF, Liberty, netlists, SPEF and SDC with the set-up, margins and reports in `build/handoff/` |
+| `make stage-margins` | the stage-margin rule at both levels (reads a sign-off timing run) |
+| `make LEVEL=<level> view-arcs` | every port of the level's LEF against the arcs of its timing views |
 | `bash .ci/run` | everything that CI runs |
 | `signoff run signoff/<level>.toml` | the sign-off of a level |
