@@ -153,18 +153,66 @@ module spitfire_tb;
   end
 
   // RESET SHADOW
-  // A port may still take a word in the first three link cycles after a reset pin falls, while the
-  // synchronizers and the ready flop follow. From then on, and for three cycles after the pin rises, it
-  // must not.
+  // A port may take a word on the first 3 link edges after link_rst_n falls and on the first 4 after core_rst_n
+  // falls. Both figures include one edge for a synchronizer whose first stage resolves late. Without delays every
+  // synchronizer resolves at its first edge, so the bench allows one edge less. Ready must then stay low until
+  // 3 edges after the pin rises.
+  localparam int LINK_WINDOW = 2;
+  localparam int CORE_WINDOW = 3;
+  localparam int RELEASE_EDGES = 3;
   logic [5:0] core_samples = '1;
   logic [5:0] link_samples = '1;
+  int core_low_edges = 0;   // link edges with core_rst_n low, this one included
+  int core_high_edges = 0;  // link edges with core_rst_n high since it rose
+  int link_low_edges = 0;
+  int link_high_edges = 0;
+  int window_words [8];     // words taken on each link edge of a core reset, edge 0 being the last before it
+  int edge_words = 0;
 
-  function automatic bit long_low(logic [5:0] samples);
-    return samples[2:0] == 3'b000 || samples[3:1] == 3'b000 || samples[4:2] == 3'b000;
+  function automatic bit shadowed(int low_edges, int high_edges, int window);
+    return low_edges > window || (high_edges > 0 && high_edges <= RELEASE_EDGES);
   endfunction
 
   function automatic bit inputs_blocked();
-    return long_low(core_samples) || long_low(link_samples);
+    return shadowed(core_low_edges, core_high_edges, CORE_WINDOW)
+        || shadowed(link_low_edges, link_high_edges, LINK_WINDOW);
+  endfunction
+
+  function automatic string reset_edge_text();
+    if (core_rst_n === 1'b0) return $sformatf("on link edge %0d of a core reset", core_low_edges);
+    if (link_rst_n === 1'b0) return $sformatf("on link edge %0d of a link reset", link_low_edges);
+    return $sformatf("on link edge %0d after a reset pin rose",
+                     (core_high_edges < link_high_edges) ? core_high_edges : link_high_edges);
+  endfunction
+
+  function automatic string taken_text(logic valid);
+    if (valid === 1'b1) return ", word taken";
+    return "";
+  endfunction
+
+  function automatic void count_reset_edges();
+    if (core_rst_n === 1'b0) begin
+      if (core_low_edges == 0) window_words[0] = edge_words;
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (link_rst_n === 1'b0) begin
+      link_low_edges++;
+      link_high_edges = 0;
+    end else begin
+      link_low_edges = 0;
+      link_high_edges++;
+    end
+    edge_words = 0;
+  endfunction
+
+  // A taken word counts at its link edge of a core reset.
+  function automatic void count_window_word();
+    edge_words++;
+    if (core_rst_n === 1'b0 && core_low_edges < 8) window_words[core_low_edges]++;
   endfunction
 
   // INPUT STREAMS
@@ -175,6 +223,8 @@ module spitfire_tb;
   longint lane_words [4] = '{default: 0};  // words taken on each strip lane since the last reset
   longint unsigned input_hash = 64'hcbf2_9ce4_8422_2325;  // every word taken at the pins
   realtime last_transfer = 0;
+  bit flood = 0;             // every port offers a fresh word outside any event after every transfer
+  int flood_words = 0;
 
   top_model model;
 
@@ -182,11 +232,25 @@ module spitfire_tb;
     input_hash = (input_hash ^ word) * 64'h0000_0100_0000_01b3;
   endfunction
 
+  // Hit words and seeds outside any event, which the wedges drop.
+  function automatic logic [31:0] flood_strip();
+    flood_words++;
+    return strip_hit(flood_words % 5, 16 + (flood_words * 7) % 2000, 1 + flood_words % 255);
+  endfunction
+
+  function automatic logic [47:0] flood_seed();
+    flood_words++;
+    return seed_word(flood_words % 4, 0, 0, flood_words * 13);
+  endfunction
+
   always @(posedge link_clk) begin : drive_inputs
+    count_reset_edges();
     if (started) begin
       for (int lane = 0; lane < 4; lane++) begin
+        if (inputs_blocked() && strip_ready[lane] === 1'b1)
+          fail($sformatf("strip%0d_ready high %s%s", lane, reset_edge_text(), taken_text(strip_valid[lane])));
         if (strip_valid[lane] && strip_ready[lane] === 1'b1) begin
-          if (inputs_blocked()) fail($sformatf("strip lane %0d took a word during reset", lane));
+          count_window_word();
           lane_words[lane]++;
           hash_input({24'd0, 8'(lane), strip_data[lane]});
           last_transfer = $realtime;
@@ -196,14 +260,19 @@ module spitfire_tb;
           if (strip_queue[lane].size() > 0 && !lane_source[lane].chance(idle_percent)) begin
             strip_data[lane] <= strip_queue[lane].pop_front();
             strip_valid[lane] <= 1'b1;
+          end else if (flood) begin
+            strip_data[lane] <= flood_strip();
+            strip_valid[lane] <= 1'b1;
           end else begin
             strip_valid[lane] <= 1'b0;
           end
         end
       end
 
+      if (inputs_blocked() && seed_ready === 1'b1)
+        fail($sformatf("seed_ready high %s%s", reset_edge_text(), taken_text(seed_valid)));
       if (seed_valid && seed_ready === 1'b1) begin
-        if (inputs_blocked()) fail("seed stream took a word during reset");
+        count_window_word();
         seed_count++;
         hash_input({16'd4, seed_data});
         last_transfer = $realtime;
@@ -212,6 +281,9 @@ module spitfire_tb;
       if (!seed_valid || seed_ready === 1'b1) begin
         if (seed_queue.size() > 0 && !seed_source.chance(idle_percent)) begin
           seed_data <= seed_queue.pop_front();
+          seed_valid <= 1'b1;
+        end else if (flood) begin
+          seed_data <= flood_seed();
           seed_valid <= 1'b1;
         end else begin
           seed_valid <= 1'b0;
@@ -909,6 +981,58 @@ module spitfire_tb;
     wait_drained();
   endtask
 
+  // Every port offers a fresh word after every transfer, from well before a core reset until its release, and the
+  // reset falls at a different point of the link period in each step. The reset shadow fails any word taken
+  // past the window, and each step prints the words taken on the link edges around the fall.
+  task automatic core_reset_window(int steps);
+    int number;
+    string counts;
+    longint seeds_before;
+    bit held_words_taken;
+    wait_drained();
+    for (int step = 0; step < steps; step++) begin
+      flood = 1;
+      wait_link(12);
+      #(link_period * (0.05 + 0.9 * real'(step) / real'(steps)));
+      core_rst_n = 1'b0;
+      window_words = '{default: 0};
+      reset_asserted(1, 0);
+      default_roads();
+      bench_map = IDENTITY_MAP;
+      #(16 * link_period);
+      core_rst_n = 1'b1;
+      flood = 0;
+      number = take_event();
+      push_strip_begins(number);
+      seed_queue.push_back(seed_begin(number));
+      reset_released(1, 0);
+      seeds_before = seed_count;
+
+      counts = "";
+      foreach (window_words[i]) counts = {counts, $sformatf(" %0d", window_words[i])};
+      $display("core reset window step %0d: words taken on link edges 0 to 7 of the reset:%s", step, counts);
+      expect_case(window_words[0] == 5, "all five ports taking a word on the last link edge before a core reset");
+
+      // the words held through the reset are taken within 16 link cycles
+      wait_link(16);
+      @(negedge link_clk);
+      held_words_taken = seed_count > seeds_before;
+      for (int lane = 0; lane < 4; lane++) if (lane_words[lane] == 0) held_words_taken = 0;
+      if (!held_words_taken)
+        fail($sformatf("a word held through core reset window step %0d was not taken within 16 link cycles", step));
+
+      // first event after the reset
+      new_event();
+      single_roads(4);
+      push_strip_body(number);
+      push_seed_body(number);
+      wait_drained();
+      if (end_seen.size() == 0 || end_seen[$][7:0] != 8'(number))
+        fail($sformatf("the event begun after core reset window step %0d (%0d) gave no end-of-event word", step,
+                       number));
+    end
+  endtask
+
   // A link reset on a quiet chip while a seed event is open and its tracks are delivered. The wedges must
   // close the event, aborted, with no further input, and a seed sent after the reset lies outside any event.
   task automatic quiet_link_reset();
@@ -1296,6 +1420,7 @@ module spitfire_tb;
     expect_case(held_tracks > 0, "a track offered when the core reset");
 
     quiet_core_reset();
+    core_reset_window(8);
     sweep_input_crossing(1, 0, 8);
     sweep_output_crossing(1, 0, 6);
     table_reset_sweep(40, 200.0, 12.0);
