@@ -448,6 +448,9 @@ module spitfire_tb;
   logic [63:0] offered_word = '0;
   realtime offer_rise = 0;
   longint seed_blocked_cycles = 0;
+  int drain_words = 0;       // words still to leave, one on every link cycle
+  int drain_cycles = 0;
+  int drain_gaps = 0;
 
   always @(posedge link_clk) begin : observe_tracks
     bit link_reset_recent;
@@ -456,6 +459,13 @@ module spitfire_tb;
       if (offered && !link_reset_recent) begin
         if (track_valid !== 1'b1) fail("track_valid fell before the offered word was taken");
         else if (track_data !== offered_word) fail("track_data changed while its word was offered");
+      end
+      if (drain_words > 0 && track_ready) begin
+        drain_cycles++;
+        if (track_valid === 1'b1) drain_words--;
+        else if (drain_gaps++ == 0)
+          fail($sformatf("track_valid low on link cycle %0d of the drain, with %0d words still to leave",
+                         drain_cycles, drain_words));
       end
       if (track_valid === 1'b1 && !offered) offer_rise = $realtime - link_period;
       if (track_valid === 1'b1 && track_ready) observe(track_data, offer_rise);
@@ -1509,6 +1519,58 @@ module spitfire_tb;
     repeat (2) light_event(4, 2);
     wait_drained();
     ready_alternate = 0;
+
+    full_rate_drain();
+  endtask
+
+  // Words that the model still expects at the track port, end words included.
+  function automatic int port_words();
+    int count;
+    count = model.expected_end.size();
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < model.expected[w].size(); i++) if (!model.expected[w][i].is_end) count++;
+    return count;
+  endfunction
+
+  // One event of 63 one-combination roads per wedge, in one sector each, fills the track FIFO while track_ready
+  // is held low. The raise waits until every track has been written, at least 120 link cycles after the last
+  // seed, so the whole event stands in the FIFO and its holding places and must leave on consecutive link cycles.
+  task automatic full_rate_drain();
+    int number;
+    int words;
+    realtime lowered;
+    realtime last_seed;
+    wait_drained();
+    number = take_event();
+    new_event();
+    for (int w = 0; w < 4; w++)
+      for (int j = 0; j < 63; j++) void'(add_road(w, w % 2, '{1, 1, 1, 1, 1}, j * 1040, j * 1040 + 1000, 0));
+    push_strip_begins(number);
+    push_strip_body(number);
+    wait_inputs_idle();
+
+    ready_low = 1;
+    lowered = $realtime;
+    seed_queue.push_back(seed_begin(number));
+    push_seed_body(number);
+    wait_inputs_idle();
+    last_seed = $realtime;
+    while ($realtime - lowered < 300 * link_period || $realtime - last_seed < 120 * link_period) @(posedge link_clk);
+
+    words = port_words();
+    $display("drain: track_ready low for %0.0f link cycles, %0d words waiting", ($realtime - lowered) / link_period,
+             words);
+    if (words != 4 * 63 + 1 || model.outstanding() != words + 4)
+      fail($sformatf("the model expects %0d words at the track port and %0d in all, the drain %0d", words,
+                     model.outstanding(), 4 * 63 + 1));
+    drain_words = words;
+    drain_cycles = 0;
+    drain_gaps = 0;
+    ready_low = 0;
+    wait_drained();
+    if (drain_words > 0) fail($sformatf("%0d words of the drain never left", drain_words));
+    $display("drain: %0d words left on %0d link cycles", words - drain_words, drain_cycles);
+    drain_words = 0;
   endtask
 
   // Hits placed at given strips, outside the usual placement.
