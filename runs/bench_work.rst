@@ -276,3 +276,107 @@ Not covered
 - The planted faults have no make target. They were applied by hand to a
   copy of the RTL.
 - Gate-level simulation was not run.
+
+Core reset window and track port rate
+-------------------------------------
+
+The link receivers now take a registered copy of the core reset, and the
+track FIFO issues reads from registers alone against four holding places. No
+run checked either at the ports: the window in which a port may still take a
+word after ``core_rst_n`` falls, and one track word per link cycle
+(Spitfire-SVT specification, sections Resets, link_rx and track_fifo). Both
+checks went into existing runs, so the top bench keeps its twelve runs.
+
+- ``reset_core`` gains 8 core resets during which every strip lane and the
+  seed stream offer a fresh word, outside any event, after every transfer
+  from 12 link cycles before the fall until the release. The fall moves
+  across the link period from step to step.
+- The ready pins are now checked on every link edge of a reset, not only
+  taken words, and each reset has its own window. The specification's
+  figures (3 link edges after ``link_rst_n`` falls, 4 after ``core_rst_n``)
+  include one edge for a synchronizer whose first stage resolves late, as its
+  minimum reset length does. A simulation without delays never shows that
+  edge, so the bench allows 2 and 3 edges. The link window was 3 before.
+- ``backpressure`` ends with one event of 63 one-combination roads per wedge
+  (253 words at the track port) sent while ``track_ready`` is low. The raise
+  waits at least 300 link cycles, and 120 after the last seed, so that every
+  word stands in the FIFO and its holding places. ``track_valid`` must then
+  be high on every link cycle until all 253 words have left.
+
+Every step of the sweep took words on the first three link edges of the reset
+and none later, and the drain took one word per link cycle:
+
+.. code-block:: text
+
+   core reset window step 0: words taken on link edges 0 to 7 of the reset: 5 5 5 5 0 0 0 0
+   drain: track_ready low for 544 link cycles, 253 words waiting
+   drain: 253 words left on 253 link cycles
+
+Two planted faults in ``tests/cases``, applied by hand to a copy of the RTL,
+pass all twelve runs of the bench before this work and fail one run each
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bench before
+     - bench after
+   * - ``bench_ready_ungated_by_flush.patch``: ready without its flush gate
+     - 12 of 12 pass
+     - ``reset_core`` fails, ready high on link edge 4 of a core reset
+   * - ``bench_track_three_places.patch``: reads against three holding places
+     - 12 of 12 pass
+     - ``backpressure`` fails, 253 words on 337 link cycles
+
+.. code-block:: text
+
+   bench_ready_ungated_by_flush.patch, run reset_core:
+   BENCH FAIL at 13652.866 ns: strip0_ready high on link edge 4 of a core reset
+   bench_track_three_places.patch, run backpressure:
+   BENCH FAIL at 49116.400 ns: track_valid low on link cycle 4 of the drain, with 250 words still to leave
+
+The first failure of the ungated receiver comes from an earlier mid-traffic
+reset, where no word was offered but ready was high. In a scratch copy of the
+bench that checks taken words only (not committed), the same fault first
+failed in step 0 of the new sweep, with a word taken on link edge 4 at all
+five ports (``5 5 5 5 5 0 0 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``reset_core``
+     - 1,351 tracks, 17,853 cycles
+     - 1,376 tracks, 19,052 cycles
+   * - ``backpressure``
+     - 580 tracks, 4,642 cycles
+     - 832 tracks, 6,503 cycles
+   * - all twelve runs, simulator CPU time
+     - 10.5 s
+     - 10.7 s
+
+The other ten runs print the same counts and input hash as before. All twelve
+runs print the same counts, cycles, input hash, window and drain lines in both
+simulators. ``signoff run signoff/spitfire.toml --only
+lock,design,bench,coverage,mutants`` passed before and after with the same
+figures: lines 99.751%, branches 98.309%, mutants 29 of 30 and 20 of 20 in
+control, survivor 9 as before. The lock check found nothing to compare from
+this work tree.
+
+Not covered:
+
+- The hold lasts 544 link cycles rather than about 300. The chip took the 254
+  seed words in 424 link cycles on these roads, so a 300-cycle hold would
+  fill well under the whole FIFO.
+- The windows rest on the reading above. The specification explains its
+  figures by the synchronizer, the receiver's copy and the ready register.
+  With the flush gate the ready register adds no edge, and a receiver without
+  the gate takes exactly 4 edges after ``core_rst_n`` falls without delays,
+  which the figure read literally would allow. The wording is left to the
+  specification's owner.
+- The drain checks the rate of words already in the FIFO, not while it
+  refills. The planted faults have no make target, and gate-level simulation
+  was not run.
