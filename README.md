@@ -118,8 +118,10 @@ Known weaknesses, not yet addressed:
 - The scan shift simulation runs without delays and both clocks in phase; it
   checks chain order and length, not shift timing, which shift-mode timing
   covers.
-- The top bench has no run yet for the port window after a core reset and the
-  track port's rate of one word per link cycle after a full FIFO.
+- The top bench checks the port window after a core reset at three link
+  edges, where the specification allows four for a slowly resolving
+  synchronizer stage, which simulation does not show. The track port's rate is
+  checked while a full FIFO drains, not while it refills.
 - CI does not run the stage-margin check or the view check, which need the
   whole sign-off runs; `make signoff` runs both.
 
