@@ -14,12 +14,13 @@ set wedge_height [expr {[$wedge getHeight] / double($dbu)}]
 
 # SPINE GEOMETRY
 # These figures are used again by macros.tcl, pins.tcl and cts.tcl. SRAM halos are 10.08 um at the
-# sides (21 sites) and 12.6 um above and below, which also closes the 12 um gaps within the SRAM
-# column. The keep-out along a partition edge is narrower, so that the diodes of the partition
-# inputs can stand right at their pins. The die margin is one row on the north and eight sites at
-# the sides, and three rows on the south for the link pins. The pin band lifts the SRAM column's
-# halo clear of the port register boxes (72 um deep), so that their wires can turn north under the
-# column's west edge.
+# sides (21 sites) and 12.6 um above and below, which also closes the 24 um gaps within the SRAM
+# column. Wires to the east partitions can pass the column through the gaps below Metal5; with
+# 12 um gaps the global route overflowed at their mouths. The keep-out along a partition edge is
+# narrower, so that the diodes of the partition inputs can stand right at their pins. The die
+# margin is one row on the north and eight sites at the sides, and three rows on the south for the
+# link pins. The pin band lifts the SRAM column's halo clear of the port register boxes (72 um
+# deep), so that their wires can turn north under the column's west edge.
 set margin_x 3.84
 set margin_y 11.34
 set north_margin 3.78
@@ -28,7 +29,7 @@ set halo_x 10.08
 set halo_y 12.6
 set keep_out 5.04
 set pin_band 96.0
-set stack_gap 12.0
+set stack_gap 24.0
 set partition_gap 15.12
 set core_height [expr {ceil((2 * $wedge_height + $channel) / 3.78) * 3.78}]
 

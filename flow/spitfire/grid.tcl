@@ -31,10 +31,13 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins TopMeta
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal5 -width 2.0 -pitch 37.8 -offset 9.45
 # The stacked vias from the rails to each TopMetal1 strap close the upright tracks of Metal2 and
-# Metal4 under it, and the spine needs those for its north-south wiring, so the straps are narrow.
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.0 -pitch 40.0 -offset 10.0
+# Metal4 under it, and the spine needs those for its north-south wiring. So the straps are narrow,
+# there is one strap of each net every 80 um, and each stack holds at most two columns of cuts,
+# narrower than the strap. The top's own cells draw about 17 mW, and a rail then carries its
+# current at most 40 um to a stack of its net.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.0 -pitch 80.0 -offset 10.0
 add_pdn_stripe -grid top -layer TopMetal2 -width 14.0 -pitch 100.0 -offset 25.0
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
