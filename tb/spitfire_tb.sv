@@ -156,7 +156,8 @@ module spitfire_tb;
   // A port may take a word on the first 3 link edges after link_rst_n falls and on the first 4 after core_rst_n
   // falls. Both figures include one edge for a synchronizer whose first stage resolves late. Without delays every
   // synchronizer resolves at its first edge, so the bench allows one edge less. Ready must then stay low until
-  // 3 edges after the pin rises.
+  // 3 edges after the pin rises. Ready is judged only once a reset of full length has acted (power_on): before
+  // it, as in the reset_both run's arbitrary start, the registers hold whatever they started with.
   localparam int LINK_WINDOW = 2;
   localparam int CORE_WINDOW = 3;
   localparam int RELEASE_EDGES = 3;
@@ -247,7 +248,7 @@ module spitfire_tb;
     count_reset_edges();
     if (started) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (inputs_blocked() && strip_ready[lane] === 1'b1)
+        if (checking && inputs_blocked() && strip_ready[lane] === 1'b1)
           fail($sformatf("strip%0d_ready high %s%s", lane, reset_edge_text(), taken_text(strip_valid[lane])));
         if (strip_valid[lane] && strip_ready[lane] === 1'b1) begin
           count_window_word();
@@ -269,7 +270,7 @@ module spitfire_tb;
         end
       end
 
-      if (inputs_blocked() && seed_ready === 1'b1)
+      if (checking && inputs_blocked() && seed_ready === 1'b1)
         fail($sformatf("seed_ready high %s%s", reset_edge_text(), taken_text(seed_valid)));
       if (seed_valid && seed_ready === 1'b1) begin
         count_window_word();
