@@ -194,6 +194,11 @@ proc scan_link {order port out} {
         }
         if {[llength [$old getITerms]] == 0} {
             odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$bterm getName]} {
+            # A net that keeps the port's name without the port reads as the
+            # port's bit in a netlist or DEF: a buffer after the RTL's tie
+            # would seem to drive the port beside the chain's last flop.
+            $old rename "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]unstitched"
         }
     }
     $bterm connect $previous
