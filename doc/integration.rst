@@ -4,7 +4,7 @@ Spitfire-SVT integration notes
 Spitfire-SVT is delivered as one hard block, ``spitfire``, on IHP SG13G2. It
 contains four hardened partitions (``wedge``, instances ``u_wedge0`` to
 ``u_wedge3``) and a spine of top logic between them that holds the link
-interface, the crossings and three SRAMs. The die is 3696.96 x 2324.70 um and
+interface, the crossings and three SRAMs. The die is 3698.88 x 2324.70 um and
 each partition 1614.24 x 1149.12 um. Every signal pin is on the
 south edge, and the supply is taken from TopMetal2.
 
@@ -150,11 +150,11 @@ faces the spine.
      - R0
    * - ``u_wedge2``
      - south-east
-     - 2078.88, 11.34
+     - 2080.80, 11.34
      - MY
    * - ``u_wedge3``
      - north-east
-     - 2078.88, 1170.46
+     - 2080.80, 1170.46
      - MY
 
 We join the partitions to the top as follows:
@@ -354,7 +354,7 @@ Pin order
 
 The pin order is the one in the interface notes (Spitfire-SVT interface,
 section Pin order), west to east along the south edge. The 298 signal pins
-stand within the spine from x = 1633.92 um to 2078.88 um at a pitch of about
+stand within the spine from x = 1623.84 um to 2075.04 um at a pitch of about
 1.5 um, on Metal2 and Metal4 in turn. The floorplan check found none of them
 out of order.
 
@@ -440,13 +440,9 @@ and are listed for sign-off in ``signoff/pending``:
      - figure
      - cause
    * - ``die_area``
-     - 8.594 mm2 against the 7.0 mm2 allocation
+     - 8.599 mm2 against the 7.0 mm2 allocation
      - each partition synthesizes to about 35,000 cells against the 28,000
        planned, and its scan flops alone take 81% of what 7.0 mm2 leaves it
-   * - ``global_route_overflow_spitfire``
-     - 6 tracks on 6 global-route cell edges after repair, at most 2 on one
-     - local peaks beside the SRAM column's west face; they move with the
-       placement and detailed routing clears them
    * - ``rc_correlation_nets``
      - 53.7% of nets over 100 um within 10% of extraction in the partition
        and 61.7% at the top, against 90%

@@ -670,17 +670,17 @@ Both outlines are sized from the placed cell area of the first full pass at
      - 1.855
      - 1.40
    * - spine
-     - 460.80
+     - 462.72
      - 2309.58
      - 1.064
      -
    * - die
-     - 3696.96
+     - 3698.88
      - 2324.70
-     - 8.594
+     - 8.599
      - 1.59
 
-The die is 1.59 mm2 over the 7.0 mm2 allocation, because each partition
+The die is 1.60 mm2 over the 7.0 mm2 allocation, because each partition
 synthesizes to about 35,000 cells against the 28,000 planned, and the four
 partitions alone take 7.42 mm2. The first full pass had 25 um channels and
 wider margins, which gave 3712.80 x 2362.50 um (8.771 mm2). The locked limits

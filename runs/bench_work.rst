@@ -380,3 +380,23 @@ Not covered:
 - The drain checks the rate of words already in the FIFO, not while it
   refills. The planted faults have no make target, and gate-level simulation
   was not run.
+
+Gate-level runs of the ready checks
+-----------------------------------
+
+The whole top sign-off run on the main build of ``6a7f238`` was the first to
+run these checks on netlists. Its gate-level simulation failed ``reset_both``
+(seed 7) on the synthesized and the routed netlist, from the all-ones start
+and from one random start, with ready high on link edge 3 (synthesized) and
+link edge 1 (routed) "after a reset pin rose". That run starts from an
+arbitrary state with both reset pins high and only then gives its first reset
+of full length. The ready checks of the input ports counted those first link
+edges as the edges after a release, and judged registers that no reset had
+cleared yet; RTL simulation starts them at zero and never showed it. The track
+port's checks already waited for the first full reset.
+
+The input ports' ready checks now wait for it too (``e2bda9d``). On the same
+netlists, ``signoff run signoff/spitfire.toml --only bench,gatesim`` then gave
+16 of 16 and 24 of 24. With ``bench_ready_ungated_by_flush.patch`` applied to
+a scratch copy, the bench still failed ``reset_core`` (seed 5) as before:
+"strip0_ready high on link edge 4 of a core reset" at 13652.866 ns.

@@ -6,30 +6,30 @@ spitfire,bench_latency_core_cycles,46
 spitfire,bench_workload_end_ns,85636
 spitfire,bench_workload_fits,9984
 spitfire,bench_workload_start_ns,26017
-spitfire,cell_area_um2,469737
-spitfire,core_area_um2,1.03987e+06
-spitfire,die_area_um2,8.59432e+06
+spitfire,cell_area_um2,463066
+spitfire,core_area_um2,1.0443e+06
+spitfire,die_area_um2,8.59879e+06
 spitfire,excepted_endpoints,5204
 spitfire,exceptions,16
-spitfire,hold_slack_ns,0.092731
+spitfire,hold_slack_ns,0.080302
 spitfire,max_delays_ns,7.8
 spitfire,period_ns,7.8125
-spitfire,power_mw,138.406
-spitfire,setup_slack_ns,0.515919
-spitfire,synth_cells,16208
+spitfire,power_mw,138.964
+spitfire,setup_slack_ns,0.425002
+spitfire,synth_cells,16159
 spitfire,timed_endpoints,20608
-spitfire,wire_length_um,1.97657e+06
+spitfire,wire_length_um,1.89468e+06
 wedge,bench_cycles_per_1000_fits,3000
 wedge,bench_cycles_per_1000_strips,1000
-wedge,cell_area_um2,748494
+wedge,cell_area_um2,751918
 wedge,core_area_um2,1.85054e+06
 wedge,die_area_um2,1.85496e+06
 wedge,excepted_endpoints,0
 wedge,exceptions,2
-wedge,hold_slack_ns,0.051829
+wedge,hold_slack_ns,0.057699
 wedge,period_ns,7.8125
-wedge,power_mw,30.3484
-wedge,setup_slack_ns,0.417024
+wedge,power_mw,30.6424
+wedge,setup_slack_ns,0.523928
 wedge,synth_cells,34996
 wedge,timed_endpoints,27368
-wedge,wire_length_um,2.10046e+06
+wedge,wire_length_um,2.11191e+06

@@ -114,3 +114,90 @@ band under the column went from 80 to 96 um and the column's gaps from 20 to
 These runs reached global routing only, apart from the last two, which were
 routed in detail with no violation. The figure of the run that sign-off
 judges is in the runs table.
+
+The last six tracks
+-------------------
+
+The clean sign-off run of ``23bd1a7`` left 5 tracks of overflow at the first
+global route and 6 after repair, on single cell edges at most 2 tracks over.
+A global route of that run's clock-tree database in a session of its own
+(``global_route -verbose``) put them all on the upright layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacity, ``23bd1a7``
+     - overflow, ``23bd1a7``
+     - capacity, ``6a7f238``
+     - overflow, ``6a7f238``
+   * - Metal2
+     - 150,481
+     - 2
+     - 164,955
+     - 0
+   * - Metal3
+     - 138,952
+     - 0
+     - 139,530
+     - 0
+   * - Metal4
+     - 194,091
+     - 3
+     - 212,846
+     - 0
+   * - Metal5
+     - 264,008
+     - 0
+     - 275,303
+     - 0
+   * - TopMetal1
+     - 12,280
+     - 0
+     - 15,706
+     - 0
+
+Every overflowing cell of the sign-off run lay in one of two places. Four
+were in the columns of cells just west of the SRAM column's halo (x = 1886 to
+1915 um), and each of those columns holds a TopMetal1 strap at x = 1893.84 or
+1913.84 um, whose stacked vias to every Metal1 rail close the upright tracks
+of Metal2 and Metal4 under it. The others lay at the mouths of the 12 um gaps
+in the column (y = 792 um below the gap over the lower FIFO SRAM, y = 1252 um
+above the gap under the upper one), where wires to the east partitions that
+pass the column below Metal5 turn into the gap.
+
+Three changes went in one at a time, each built from the floorplan to
+detailed routing at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow, first global route
+     - overflow after repair
+   * - sign-off run of ``23bd1a7``
+     - 5
+     - 6
+   * - one TopMetal1 strap of each net every 80 um instead of 40
+     - 1 (a gap mouth)
+     - 1 (above a port register box)
+   * - and via stacks of at most two columns of cuts
+     - 1 (a gap mouth)
+     - 1 (a gap mouth)
+   * - and 24 um gaps in the SRAM column instead of 12 (``6a7f238``)
+     - 0
+     - 0
+
+The wider gaps raise the column's top end by 24 um, to 1977.64 um, which
+still leaves 343 um of core above it; the die does not change. Setup slack
+after repair was +0.364 ns (slow corner, flow estimate), against +0.362 ns
+in the sign-off run of ``23bd1a7``. The detailed router finished with no
+violation.
+
+Two later commits changed the layouts again: the scan outputs' former nets
+were renamed (``abaccb7``), which changed the partition's layout and, through
+its timing views, the top's synthesis (16,159 cells against 16,208). The top
+built from them at eight threads had no overflow at either global route
+either, with setup slack +0.236 ns after repair (flow estimate). The supply
+drop and every other figure of that layout are those of its sign-off run in
+the runs table.
