@@ -12,58 +12,63 @@ and the track FIFO. The core runs at 128 MHz on IHP SG13G2.
 
 ![Routed top: four partitions around the spine](doc/images/spitfire_final.png)
 
-**Status: signed off by `make signoff`, with three items of the specification
-open.** `make signoff` from a clean checkout of commit `23bd1a7`, with an empty
-build folder at eight threads, gave SIGNOFF PASS at the partition (30 checks)
-and the top (31 checks), and every own check of the project passed (floorplan
-and scan at placement and after routing, flow check, four-state reset check,
-scan shift through all 24 chains, flat timing, equivalence of both routed
-netlists, stage margins, and the port arcs of the timing views). Three targets
-that the sign-off command does not judge are still missed and listed in
-`signoff/pending` (below), so release 1.0 has not been made. The RTL was
-frozen at commit `5f27339`; the port-register change since then is named in
-its commits. Run records are in `runs/`, the report excerpts of that run in
-`runs/signoff_excerpts.rst`, and the closure work in `runs/closure_pass.rst`.
+**Status: signed off by `make signoff`, with two items of the specification
+open; release 1.0 is not made.** Whole sign-off runs with `--record` on the
+main build at eight threads, on the layouts of commit `580a017`, gave SIGNOFF
+PASS at the partition (29 checks) and the top (30 checks), and every own check
+of the project passed on them (floorplan and scan at placement and after
+routing, flow check, four-state reset check, scan shift through all 24
+chains, flat timing, equivalence of both routed netlists, stage margins, and
+the port arcs of the timing views). The top's global route has no overflow.
+`make signoff` from a clean checkout of the release commit is the release run; its
+record follows in `runs/`. Two targets that the sign-off command does not
+judge are still missed and listed in `signoff/pending` (below), so
+`signoff run --release` cannot pass. The RTL was frozen at commit `5f27339`;
+the port-register change since then is named in its commits. Run records are
+in `runs/`, and the closure work in `runs/closure_pass.rst`.
 
 ## Targets and results
 
-Figures come from that run (commit `23bd1a7`) unless a row names another.
-Slack is the sign-off command's, with extracted parasitics, 5% derates and the
-specification's uncertainty, setup at slow_1p08V_125C and hold at
-fast_1p32V_m40C. The top's own figures rest on the partition's timing views;
-the flat column times the whole die from every level's netlist and SPEF
-(`make flat-timing`, in the same run).
+Figures come from the whole sign-off runs on the main build of `580a017`
+unless a row names another. Slack is the sign-off command's, with extracted
+parasitics, 5% derates and the specification's uncertainty, setup at
+slow_1p08V_125C and hold at fast_1p32V_m40C. The top's own figures rest on the
+partition's timing views; the flat column times the whole die from every
+level's netlist and SPEF (`make flat-timing`, on the same build).
 
 | target | requirement | partition | top | flat die | state |
 |---|---|---|---|---|---|
-| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.417 ns | +0.516 ns | +0.287 ns | met |
-| hold | met at the fast corner | +0.052 ns | +0.093 ns | +0.048 ns | met |
-| shift, setup / hold | 25 MHz | met | met | +2.548 / +0.048 ns | met |
+| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.524 ns | +0.425 ns | +0.187 ns | met |
+| hold | met at the fast corner | +0.058 ns | +0.080 ns | +0.055 ns | met |
+| shift, setup / hold | 25 MHz | met | met | +2.931 / +0.055 ns | met |
 | link ports | 5.0 ns in, 5.6 ns out at 80 MHz | | inside the setup figure | | met |
-| port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 83.3 um | | met |
-| static IR drop | 1.5% per level, 3% in all | 0.04% | 0.06% | | met |
-| power | | 30.3 mW (full fit rate) | 138.4 mW (workload run) | | recorded |
-| utilization | 62% by the plan's definition | 62.4% | 62.9% | | met |
+| port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 84.0 um | | met |
+| static IR drop | 1.5% per level, 3% in all | 0.05% | 0.30% | | met |
+| power | | 30.6 mW (full fit rate) | 139.0 mW (workload run) | | recorded |
+| utilization | 62% by the plan's definition | 62.7% | 61.9% | | met |
 | aspect | partition about 1.3:1, top about 1.6:1 | 1.40:1 | 1.59:1 | | as the plan derives |
 | plain channels | at most 25 um | | 10.00 um | | met |
-| die area | inside 7.0 mm2 | 1614 x 1149 um | 3697 x 2325 um, 8.59 mm2 | | open |
-| cells | partition about 28,000 | 34,996 | 16,208 own | | over the estimate |
+| die area | inside 7.0 mm2 | 1614 x 1149 um | 3699 x 2325 um, 8.60 mm2 | | open |
+| cells | partition about 28,000 | 34,996 | 16,159 own | | over the estimate |
 | fit rate | at most 3,000 cycles per 1,000 fits | 3,000 | 764 for the chip | | met |
 | strip rate | at most 1,000 cycles per 1,000 strips | 1,000 | | | met |
 | latency | at most 48 core cycles, seed to track FIFO | share at most 34, bench 24 | 46 pin to pin, bound 67 | | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | | met |
 | coverage | 90% of lines and branches | 99.9% / 98.0% | 99.8% / 98.3% | | met |
-| global-route overflow | none before detailed routing | 0 | 6 tracks after repair | | open |
-| RC correlation | 90% of long nets within 10% | 53.7% | 61.7% | | open |
-| RC correlation | 200 worst endpoints within 0.25 ns | 0.227 ns | 0.026 ns | | met |
-| stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,499 | | met |
+| global-route overflow | none before detailed routing | 0 | 0 | | met |
+| RC correlation | 90% of long nets within 10% | 55.6% | 58.8% | | open |
+| RC correlation | 200 worst endpoints within 0.25 ns | 0.076 ns | 0.096 ns | | met |
+| stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,497 | | met |
 
-The correlation figures and the global-route overflow come from the flow's
-reports of the same build (`build/<level>/reports/correlation.txt` and the
-route log). Clock insertion delay at the slow corner, in flat timing: the
-partitions' registers at 2.09 to 2.26 ns (skew 0.149 ns), their SRAM clock
-pins about 0.46 ns earlier by the planned tap, and the top's registers at 2.28
-to 2.42 ns (skew 0.142 ns). The layout pictures are of that run's layouts.
+The correlation figures come from the flow's reports of the same build
+(`build/<level>/reports/correlation.txt`; the top's endpoint figure compares
+the 184 of its 200 worst endpoints at global routing that extraction also
+reports), and the global-route overflow from the route log, which reports no
+overflowing cell edge at either global route. Clock insertion delay at the
+slow corner, in flat timing: the partitions' registers at 2.10 to 2.30 ns
+(skew 0.187 ns), their SRAM clock pins about 0.47 ns earlier by the planned
+tap, and the top's registers at 2.37 to 2.50 ns (skew 0.135 ns). The layout
+pictures are of the same build.
 
 ![Routed partition](doc/images/wedge_final.png)
 
@@ -81,10 +86,12 @@ Closed:
 - Constraints by mode at both levels, the generated technology set-up,
   floorplan, grid, scan, placement, clock tree, routing, GDS with fill, and
   abstract views with every port's arcs.
-- `make signoff` from a clean checkout: SIGNOFF PASS at both levels and every
-  own check passing, with DRC with fill and density, LVS, power, IR drop,
-  crossings, gate-level simulation and equivalence.
-- The top's port registers within 100 um of their pins, and the endpoint
+- SIGNOFF PASS at both levels with every own check passing, with DRC with
+  fill and density, LVS, power, IR drop, crossings, gate-level simulation and
+  equivalence: `make signoff` from a clean checkout of `23bd1a7`, and whole
+  runs on the main build of `580a017`.
+- The top's port registers within 100 um of their pins, the top's global
+  route without overflow (`runs/top_global_route.rst`), and the endpoint
   correlation and the stage-margin rule at both levels.
 - The partition's DRC with the kit's extra rules: 862 rules, no marker
   (`runs/drc_extra_rules.rst`, on the layout of commit `d36b9e5`).
@@ -92,18 +99,16 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- Die area is 8.59 mm2 against the 7.0 mm2 allocation. The partition
+- Die area is 8.60 mm2 against the 7.0 mm2 allocation. The partition
   synthesizes to about 35,000 cells against the 28,000 planned, and its scan
   flops alone take 81% of what 7.0 mm2 leaves a partition. Three area
   attempts recovered 2% (`runs/area_breakdown.rst`). The locked goal on
   `die_area_um2` (at most 8,771,490 um2) is met.
-- The top's global route overflows by 6 tracks on 6 cell edges after repair
-  (5 at the first route), down from 7,129; the peaks lie beside the SRAM
-  column and move with the placement (`runs/top_global_route.rst`).
-- RC correlation of long nets is 53.7% in the partition and 61.7% at the top
+- RC correlation of long nets is 55.6% in the partition and 58.8% at the top
   against 90%. A spacing rule for long nets reached 82% in the partition but
   overflowed its global route by 176 tracks, and was left out
   (`runs/rc_correlation.rst`).
+- Release 1.0: `signoff run --release` needs nothing open.
 
 Known weaknesses, not yet addressed:
 
@@ -123,7 +128,12 @@ Known weaknesses, not yet addressed:
   synchronizer stage, which simulation does not show. The track port's rate is
   checked while a full FIFO drains, not while it refills.
 - CI does not run the stage-margin check or the view check, which need the
-  whole sign-off runs; `make signoff` runs both.
+  whole sign-off runs; `make signoff` runs both. CI runs the benches in RTL
+  simulation only: the top bench's ready checks, added after the sign-off run
+  of `23bd1a7`, failed gate-level simulation from arbitrary starts until the
+  next whole run found it (`runs/bench_work.rst`).
+- The scan stitch leaves the buffer that the RTL's tie drove onto each scan
+  output port; its net is renamed, and repair removes or reuses the buffer.
 
 ## Building
 
