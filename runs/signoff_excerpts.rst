@@ -1,10 +1,12 @@
 Sign-off report excerpts
 ========================
 
-These are the verdict lines and notes of the whole sign-off runs that ``make
-signoff`` made from a clean checkout of commit ``23bd1a7``, with an empty build
-folder, at eight threads (see *Closure pass*). The partition ran first, since
-the top's levels check reads its report. Long lines are cut, and build paths
+Written by ``scripts/signoff_excerpts.py`` from the logs of the whole sign-off
+runs that ``make signoff`` made from a clean checkout of commit
+``2074a68``, with an empty build folder, at eight threads (see *Release
+1.0*). The partition ran first, since the top's levels check reads its report.
+Every line of the logs that starts with a verdict word, a note, the figures or
+the final verdict is kept; lines are cut at 160 characters, and build paths
 point into that run's build folder.
 
 Partition
@@ -12,53 +14,53 @@ Partition
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 8 s
-   PASS  placement    3 of 3 items passed, 19 s
-   PASS  bench        15 of 15 items passed, 23 s
-   PASS  structure    7 of 7 items passed, 29 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  placement    3 of 3 items passed, 15 s
+   PASS  bench        15 of 15 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 30 s
            note: unread inputs that are listed: 15
    PASS  grid         7 of 7 items passed, 42 s
    PASS  antenna      1 of 1 items passed, 42 s
-   PASS  crossings    2 of 2 items passed, 69 s
+   PASS  crossings    2 of 2 items passed, 70 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-   PASS  macros       11 of 11 items passed, 80 s
-   PASS  parasitics   3 of 3 items passed, 88 s
-   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  parasitics   3 of 3 items passed, 80 s
+   PASS  electrical   19 of 19 items passed, 81 s
+   PASS  corners      12 of 12 items passed, 82 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  macros       11 of 11 items passed, 82 s
+   PASS  slack        42 of 42 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 91 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
-   PASS  electrical   19 of 19 items passed, 90 s
-   PASS  corners      12 of 12 items passed, 90 s
-           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  slack        42 of 42 items passed, 92 s
-   PASS  coverage     3 of 3 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 123 s
            note: 4 points in constant functions, or in code that constants switch off, are not counted
-   PASS  mutants      2 of 2 items passed, 157 s
+   PASS  mutants      2 of 2 items passed, 155 s
            note: survivor 13 (all): rtl/wedge/road_reader.sv:357: u_road_reader.reading is never reset
            note: survivor 108 (control): rtl/wedge/road_reader.sv:224: 'entry_granted[~read_pointer]' inverted in '~entry_granted[~read_pointer]', in the logic ...
-   PASS  exceptions   3 of 3 items passed, 157 s
-   PASS  clocks       10 of 10 items passed, 159 s
-   PASS  constrained  19 of 19 items passed, 160 s
-   PASS  sdc          20 of 20 items passed, 161 s
-   PASS  gatesim      24 of 24 items passed, 192 s
-   PASS  power        3 of 3 items passed, 268 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  routing      6 of 6 items passed, 276 s
+   PASS  exceptions   3 of 3 items passed, 168 s
+   PASS  clocks       10 of 10 items passed, 169 s
+   PASS  constrained  19 of 19 items passed, 171 s
+   PASS  sdc          20 of 20 items passed, 171 s
+   PASS  gatesim      24 of 24 items passed, 226 s
+   PASS  routing      6 of 6 items passed, 302 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 314 s
+   PASS  power        3 of 3 items passed, 314 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 370 s
            note: static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 32 pin shapes on TopMetal1
-   PASS  rtl          7 of 7 items passed, 353 s
+   PASS  rtl          7 of 7 items passed, 402 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
            note: not a full proof: 41 of 19536 compare points rest on 20000 random cycles (u_fit_merge.cross_product[10], u_fit_merge.cross_product[11], u_fit_m...
-   PASS  lvs          11 of 11 items passed, 419 s
+   PASS  lvs          11 of 11 items passed, 493 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
-   PASS  drc          3 of 3 items passed, 450 s
+   PASS  drc          3 of 3 items passed, 536 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
@@ -74,62 +76,62 @@ Top
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 3 s
+   PASS  size         2 of 2 items passed, 4 s
            note: cells inside wedge are not counted
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  placement    3 of 3 items passed, 7 s
-   PASS  structure    6 of 6 items passed, 14 s
-   PASS  grid         7 of 7 items passed, 16 s
-   PASS  antenna      1 of 1 items passed, 25 s
-   PASS  parasitics   3 of 3 items passed, 57 s
-   PASS  corners      12 of 12 items passed, 60 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  placement    3 of 3 items passed, 10 s
+   PASS  structure    6 of 6 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 20 s
+   PASS  antenna      1 of 1 items passed, 52 s
+   PASS  parasitics   3 of 3 items passed, 72 s
+   PASS  electrical   19 of 19 items passed, 73 s
+   PASS  corners      12 of 12 items passed, 73 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  electrical   19 of 19 items passed, 60 s
-   PASS  slack        42 of 42 items passed, 60 s
+   PASS  slack        42 of 42 items passed, 74 s
            note: timed by the project's Liberty views as given, not flat: wedge
-   PASS  crossings    6 of 6 items passed, 69 s
+   PASS  crossings    6 of 6 items passed, 84 s
            note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 87 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
-   PASS  clocks       16 of 16 items passed, 140 s
-   PASS  constrained  19 of 19 items passed, 140 s
+   PASS  clocks       16 of 16 items passed, 158 s
+   PASS  constrained  19 of 19 items passed, 162 s
            note: timed by set_max_delay alone, with no port budget: core_rst_n, link_rst_n
-   PASS  exceptions   3 of 3 items passed, 146 s
-   PASS  sdc          23 of 23 items passed, 146 s
-   PASS  macros       15 of 15 items passed, 149 s
+   PASS  exceptions   3 of 3 items passed, 168 s
+   PASS  sdc          23 of 23 items passed, 169 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  macros       15 of 15 items passed, 197 s
            note: RM_IHPSG13_2P_512x16_c2_bm_bist is not placed at this level, so its views were not compared
            note: RM_IHPSG13_1P_512x64_c2_bm_bist is not placed at this level, so its views were not compared
-   PASS  bench        16 of 16 items passed, 152 s
-   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  coverage     3 of 3 items passed, 210 s
            note: 4 points in constant functions, or in code that constants switch off, are not counted
-   PASS  gatesim      24 of 24 items passed, 392 s
-   PASS  routing      6 of 6 items passed, 394 s
+   PASS  routing      6 of 6 items passed, 301 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  power        4 of 4 items passed, 476 s
+   PASS  gatesim      24 of 24 items passed, 456 s
+   PASS  power        4 of 4 items passed, 552 s
            note: activity comes from a run without cell delays, so glitch power is left out
-           note: each wedge counts with the 30.35 mW of its own run
-   PASS  rtl          7 of 7 items passed, 508 s
+           note: each wedge counts with the 30.64 mW of its own run
+   PASS  rtl          7 of 7 items passed, 575 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
            note: not a full proof: 68 of 15354 compare points rest on 20000 random cycles (u_beam_correct.x_sin_high[10], u_beam_correct.x_sin_high[11], u_beam_...
-   PASS  ir           2 of 2 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 590 s
            note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 216 points of power.sources
-   PASS  lvs          12 of 12 items passed, 626 s
-           note: black boxes, not checked inside: wedge (passed in /var/cache/spitfire/build-clean/signoff/wedge/report.json)
+   PASS  lvs          12 of 12 items passed, 673 s
+           note: black boxes, not checked inside: wedge (passed in build/signoff/wedge/report.json)
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
-   PASS  mutants      2 of 2 items passed, 643 s
+   PASS  mutants      2 of 2 items passed, 698 s
            note: all: set aside by rule, without proof, and redrawn: 25. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 9 (all): rtl/top/track_arb.sv:62: 'in_fields[0][8] || in_fields[1][8] || in_fields[2][8]' stuck at 0 in 'in_fields[0][8] || in_fields[...
-   PASS  drc          3 of 3 items passed, 1650 s
-           note: black boxes, not checked inside: wedge (passed in /var/cache/spitfire/build-clean/signoff/wedge/report.json)
+   PASS  drc          3 of 3 items passed, 1724 s
+           note: black boxes, not checked inside: wedge (passed in build/signoff/wedge/report.json)
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
    PASS  levels       1 of 1 items passed, 0 s

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Write runs/signoff_excerpts.rst from the logs of make signoff's whole runs.
+
+Keeps every line that starts with a verdict word (PASS, FAIL, N/A), a note,
+the figures or the final verdict; cuts lines at 160 characters and writes
+build paths relative to the build folder."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", required=True, help="build folder of the make signoff run")
+parser.add_argument("--commit", required=True)
+parser.add_argument("--out", default="runs/signoff_excerpts.rst")
+args = parser.parse_args()
+build = Path(args.build).resolve()
+
+
+def excerpt(path):
+    if not path.exists():
+        sys.exit(f"signoff_excerpts: no log {path}")
+    kept = []
+    verdict = False
+    for line in path.read_text().splitlines():
+        stripped = line.lstrip()
+        if re.match(r"^(PASS|FAIL|N/A)\s", line) or stripped.startswith("note:") \
+                or line.startswith("figures:") or line.startswith("SIGNOFF"):
+            verdict = verdict or line.startswith("SIGNOFF")
+            line = line.replace(str(build) + "/", "build/")
+            if len(line) > 160:
+                line = line[:157] + "..."
+            kept.append("   " + line)
+    if not verdict:
+        sys.exit(f"signoff_excerpts: {path} has no verdict line")
+    return "\n".join(kept)
+
+
+text = f"""Sign-off report excerpts
+========================
+
+Written by ``scripts/signoff_excerpts.py`` from the logs of the whole sign-off
+runs that ``make signoff`` made from a clean checkout of commit
+``{args.commit}``, with an empty build folder, at eight threads (see *Release
+1.0*). The partition ran first, since the top's levels check reads its report.
+Every line of the logs that starts with a verdict word, a note, the figures or
+the final verdict is kept; lines are cut at 160 characters, and build paths
+point into that run's build folder.
+
+Partition
+---------
+
+.. code-block:: text
+
+{excerpt(build / "signoff_wedge.log")}
+
+Top
+---
+
+.. code-block:: text
+
+{excerpt(build / "signoff_spitfire.log")}
+"""
+Path(args.out).write_text(text)
+print(f"wrote {args.out}")
