@@ -124,3 +124,85 @@ the top are timed at sign-off, and none fails; the worst of them keeps
 +0.417 ns in the partition and +0.679 ns at the top. The record check of both
 runs passed against ``runs/signoff.csv``, which partial and whole runs with
 ``--record`` on the main build had written at that commit.
+
+Second pass
+-----------
+
+The global route of the top still overflowed by 6 tracks after the first
+clean run, so the pass went on. Each change below was judged on the main
+build at eight threads.
+
+- The top's grid and SRAM column (``6a7f238``): one TopMetal1 strap of each
+  net every 80 um instead of 40, via stacks from the rails of at most two
+  columns of cuts, and 24 um gaps in the SRAM column instead of 12. The top's
+  global route then had no overflow at either route. The die grew with the
+  gaps by 1.92 um of spine width, to 3698.88 x 2324.70 um (8.599 mm2), and the
+  top's static drop rose from 0.06% to 0.30% of the supply, against 1.5%.
+  See *Top global-route overflow*, section The last six tracks.
+- A whole top sign-off run with ``--record`` on that build failed five
+  checks: structure (two drivers on ``scan_out[17]``), crossings (17 unlisted
+  paths, such as ``u_cfg_decode.wedge_data[9]`` to the lower FIFO SRAM's
+  ``B_WEN``), equivalence and RTL comparison (108 SRAM inputs that differed)
+  and gate-level simulation (``reset_both``, seed 7). The first four had one
+  cause: after the scan stitch gave ``scan_out[17]`` to the chain's last flop,
+  the net that the RTL's tie drove through a buffer onto that port kept the
+  port's name, and repair then reused it in the tie's fanout tree. Sign-off
+  read it as the port's bit. The stitch now renames that net (``abaccb7``).
+  The rename changed the order in which repair visits nets, so both levels'
+  layouts changed. The gate-level miss was the bench's (``e2bda9d``, see
+  *Bench work*, section Gate-level runs of the ready checks).
+
+On the main build of ``580a017`` (the flow of ``abaccb7``), at eight threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS wedge: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS spitfire: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both runs wrote ``runs/signoff.csv`` (``--record``), so their record checks
+were not applicable. The own checks on the same build all passed: the
+floorplan check at placement and final at both levels (port registers 0
+beyond 100 um, farthest 84.0 um), the flow check at both levels, equivalence
+of both routed netlists, scan shift of all 24 chains, the four-state check,
+flat timing (func slow +0.187 ns, fast hold +0.055 ns; shift +2.931 and
++0.055 ns), the stage margins against both runs (0 failing of 13,684 timed
+endpoints in the partition and 10,497 at the top) and the view arcs (264 and
+298 signal pins, 0 faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run of ``23bd1a7``
+     - main build of ``580a017``
+   * - top global-route overflow, first / after repair (tracks)
+     - 5 / 6
+     - 0 / 0
+   * - partition sign-off setup / hold (ns)
+     - +0.417 / +0.052
+     - +0.524 / +0.058
+   * - top sign-off setup / hold (ns), partition views
+     - +0.516 / +0.093
+     - +0.425 / +0.080
+   * - flat die setup / hold (ns)
+     - +0.287 / +0.048
+     - +0.187 / +0.055
+   * - top static drop
+     - 0.06%
+     - 0.30%
+   * - power, partition / top (mW)
+     - 30.3 / 138.4
+     - 30.6 / 139.0
+   * - long nets within 10%, partition / top
+     - 53.7% / 61.7%
+     - 55.6% / 58.8%
+   * - worst endpoint change, partition / top (ns)
+     - 0.227 / 0.026
+     - 0.076 / 0.096
+   * - die (mm2)
+     - 8.594
+     - 8.599
+
+``make signoff`` from a clean checkout of ``2074a68`` gave the same layouts
+byte for byte, SIGNOFF PASS at both levels with every own check passing, and
+``signoff run --release`` followed on that build; see *Release 1.0*.

@@ -201,6 +201,22 @@ them.
      - 6 tracks after repair
      - 0
      - 469,737
+   * - partition, second pass
+     - make signoff from a clean checkout (release 1.0), SIGNOFF PASS
+     - 0 (+0.524 sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 751,918
+   * - top, second pass
+     - make signoff from a clean checkout (release 1.0), SIGNOFF PASS
+     - 0 (+0.425 sign-off, +0.187 flat)
+     - 0
+     - +0.080 (sign-off), +0.055 flat
+     - 0
+     - 0
+     - 463,066
 
 Partition runs
 --------------
@@ -270,3 +286,15 @@ channels, took the derived stage margins and the correlation settings into the
 flow, and ran ``make signoff`` from a clean checkout with SIGNOFF PASS at both
 levels. See *Closure pass*, *Top global-route overflow* and *Area of the frozen
 netlist*.
+
+Second pass
+-----------
+
+The second pass cleared the top's global route (no overflow at either route)
+with fewer, narrower via stacks under the TopMetal1 straps and wider gaps in
+the SRAM column, renamed the scan outputs' former nets after a whole top run
+found them read as port bits, and made the top bench's ready checks wait for
+the first full reset. ``make signoff`` from a clean checkout of ``2074a68``
+then passed at both levels, and so did ``signoff run --release``. See
+*Closure pass*, section Second pass, *Top global-route overflow* and *Release
+1.0*.
