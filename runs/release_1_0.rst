@@ -30,10 +30,11 @@ Verdicts
 
 They ran from 06:40 to 07:15, the first minutes beside the own checks of
 ``make signoff``; the top's levels check read the partition's release report.
-The release runs judge the same checks with the release bars. At the
-partition they note that the kit's extra DRC rules are left out of a release
-over 10,000 cells, as in every whole run; those rules ran once on the filled
-partition of ``d36b9e5`` with no marker (*DRC with the kit's extra rules*).
+They ran the same checks as the whole runs of ``make signoff``; a release
+run allows nothing open. Both note that the kit's extra DRC rules were not
+run on a design of over 10,000 cells, as in every whole run; those rules ran
+once on the filled partition of ``d36b9e5`` with no marker (*DRC with the
+kit's extra rules*).
 The command does not judge the two targets of the specification that stay
 open below, so they do not change its verdict.
 
