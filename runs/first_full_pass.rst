@@ -117,8 +117,13 @@ Not covered by these runs:
   of this size.
 - The top's DRC and LVS take the partition as a black box whose own run
   passed, so the partition's fill was checked by the partition's run. The
-  density rules passed at the top; how the sign-off command counts the
-  black-boxed partitions in them was not looked into.
+  density rules passed at the top. How they count the partitions was looked
+  into later, on the top's sign-off run of release 1.0 (commit ``2074a68``).
+  Its density log shows the kit's density deck reading the run's own
+  ``density.gds``, and that file holds the four ``wedge`` instances with the
+  partition's full layout and fill (26,536 Metal1 and 60,321 Metal4 fill
+  shapes in the ``wedge`` cell). The partitions' fill is therefore inside the
+  top's density check.
 - The global route at the top overflowed in 3,317 cells (7,129 tracks) in the
   spine, which the detailed router cleared. This is open.
 

@@ -11,8 +11,10 @@ corner after the repaired global route is compared with OpenRCX extraction
 the worst 200 endpoints at global routing and compares their slack with the
 extracted slack.
 
-The net figure is not met. It has stayed between 52% and 54% since
-calibration, against 90%.
+The net figure is not met. The release 1.0 run (commit ``2074a68``) gave
+55.6% in the partition and 58.8% at the top, against 90%. The best figure
+reached was 82.0% in the partition, with attempt 3 below, which the released
+flow does not carry.
 
 Calibration
 -----------
@@ -288,15 +290,15 @@ committed. Figures are the flow's correlation report at the finish stage.
    * - attempt 2
      - 80.7 / 81.0 / 79.7 / 80.5
      - +0.272 / +0.038 / +0.110 / +0.086
-   * - attempt 3 (committed now)
+   * - attempt 3
      - 82.0 / 81.7 / 82.2 / 82.5
      - +0.057 / +0.040 / +0.053 / +0.116
 
 Attempts 1 and 2 and the run without the slew target were made with the
 flow's stage scripts replayed from the clock-tree database with the settings
 added. Replayed unchanged, that script gave exactly the committed run (51.5%,
--0.124 ns). Attempt 3 is the committed flow, built by
-``make LEVEL=wedge THREADS=3 finish``.
+-0.124 ns). Attempt 3 was built by ``make LEVEL=wedge THREADS=3 finish`` on a
+branch with its settings in the flow.
 
 The slew target was also tried on the default placement of attempt 3 at
 other values:
@@ -326,7 +328,7 @@ on 63 fF estimated and 81 fF extracted, with 0.6 to 0.76 ns edges (up to
 +0.124 ns per stage). At 0.5 ns the slowest edge in the worst 200 paths of
 the default placement is 0.41 ns.
 
-The lines of the committed flow's correlation report (default placement):
+The lines of attempt 3's correlation report (default placement):
 
 .. code-block:: text
 
@@ -434,3 +436,34 @@ Not checked: the full sign-off of either level, equivalence, the scan shift
 simulation, the abstract views and the top with partition views built from
 attempt 3. The stage-margin check of the specification's item 9 was not run
 on these layouts.
+
+Left out of the released flow
+-----------------------------
+
+The flow that was committed after these attempts (``3846622``) keeps the
+estimates from the kit's extraction rules and the data slew target of
+attempt 2, and leaves out the spacing rule for long nets and the lower layer
+adjustments of attempt 3. On the partition as it then stood, with its repair
+on global routes, those two overflowed the global route by 176 tracks, and
+we start detailed routing only from a global route without overflow. Attempt 3's 82.0% is
+therefore not a figure of any released layout. The release 1.0 run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - long nets
+     - within 10%
+     - largest endpoint change (ns)
+   * - partition
+     - 4,217
+     - 55.6%
+     - 0.076
+   * - top
+     - 3,873
+     - 58.8%
+     - 0.096
+
+The net figure stays listed in signoff/pending with the release figures and
+the best figure reached.
+
