@@ -272,5 +272,8 @@ print(f"{'layer':<10} {'before':>7} {'after':>7} {'shapes':>9} {'gap':>5} {'seco
 for name, before, after, count, gap, seconds in report:
     print(f"{name:<10} {before * 100:6.2f}% {after * 100:6.2f}% {count:9d} {gap:5.2f} {seconds:8.1f}")
 
-layout.write(gds_out)
+# No timestamps, so that one layout always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print(f"fill.py: wrote {gds_out}")

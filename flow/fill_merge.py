@@ -30,5 +30,8 @@ for path in parts.split():
         sys.exit(1)
     print(f"fill_merge.py: {copied} fill shapes from {path}")
 
-layout.write(gds_out)
+# No timestamps, so that one layout always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print(f"fill_merge.py: wrote {gds_out}")

@@ -62,5 +62,8 @@ if empty:
     sys.stderr.write("gds.py: cells without layout: " + " ".join(sorted(empty)[:20]) + "\n")
     sys.exit(1)
 
-layout.write(gds_file)
+# No timestamps, so that one layout always gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds.py: wrote {gds_file} with {layout.cells()} cells")
