@@ -1,5 +1,8 @@
 # Tie the scan enable of the first scan flop in the netlist low, so that the flop
 # loads its functional input while its chain shifts.
+# expect: SCAN SHIFT FAIL: 1 of
+# expect: SCAN CAPTURE FAIL:
+# expect: SCAN PROTOCOL PASS
 /^ *sg13g2_sdfrbp/,/;$/ {
   /\.SCE(/ {
     x
