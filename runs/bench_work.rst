@@ -400,3 +400,155 @@ netlists, ``signoff run signoff/spitfire.toml --only bench,gatesim`` then gave
 16 of 16 and 24 of 24. With ``bench_ready_ungated_by_flush.patch`` applied to
 a scratch copy, the bench still failed ``reset_core`` (seed 5) as before:
 "strip0_ready high on link edge 4 of a core reset" at 13652.866 ns.
+
+Scan capture and the scan_en multicycle
+---------------------------------------
+
+The top's constraints give the path from the ``scan_en`` port into each
+partition's ``scan_en`` pin a setup multicycle of 5 core cycles (hold 4). Its
+reason is the tester protocol of the specification (Spitfire-SVT
+specification, section Clocks and modes): ``scan_en`` changes only while both
+clocks are stopped, and the next clock edge comes at least one shift period
+later. Until now the scan bench held ``scan_en`` at 1 and only flushed the
+chains, so nothing exercised the protocol or a capture.
+
+The bench keeps its flush and then runs 32 rounds of load, capture and
+unload through the routed netlist of the level (the top with the four
+partitions' routed netlist):
+
+- The flush leaves its last random bits in every chain as the first load, and
+  each unload shifts in the next load.
+- The clocks stop low after a falling edge. ``scan_en`` falls 20 ns later, and
+  the capture pulse on both clocks rises 40 ns after that, with
+  ``test_mode`` at 1 and the resets inactive. ``scan_en`` rises 20 ns after the
+  pulse ends, and the first unload edge comes 40 ns later.
+- One core cycle before the capture edge the bench samples every chain
+  flop's D and Q pins and its clock pin, and samples the clock pin again in
+  the middle of the pulse. A flop whose clock pulsed must unload its D, and
+  one whose clock was gated off must unload its Q. X must match X. A flop with
+  an unknown clock in the pulse fails its chain.
+- An assertion watches ``scan_en`` where the multicycle applies (each
+  ``u_wedgeN`` pin at the top, the port at the partition). Every change must
+  come at least 39.0625 ns (5 core cycles) before the next core_clk edge, with
+  both clocks low and no edge of either in the last core cycle.
+
+``scripts/scan_flops.tcl`` writes the flop list of every chain into the
+build folder from the chain lists of the stitching, with the top's chains
+4w to 4w+3 taken from the partition's list under ``u_wedge<w>``. The
+flop list is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (32 captures, seed 1)
+     - partition
+     - top
+   * - flops in the chains
+     - 6,082
+     - 28,946
+   * - flops clocked in at least one capture
+     - 4,200
+     - 21,770
+   * - of them, taking a D that differed from Q
+     - 3,362
+     - 17,631
+   * - flop captures clocked, gated off
+     - 57,538 and 137,086
+     - 306,159 and 620,113
+   * - X bits expected and unloaded as X
+     - 172
+     - 408
+   * - flops with an unknown clock
+     - 0
+     - 0
+   * - closest ``scan_en`` change before a core_clk edge, after any edge
+     - 40.0 ns, 20.0 ns
+     - 40.0 ns, 20.0 ns
+
+The X bits come in the first rounds (44, then 64 in two later rounds at the
+partition). We did not trace them to their flops. Every other round had none.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 20 chains, 4244 shift cycles, longest chain 2090
+   capture: 21770 of 28946 flops clocked in at least one capture, 17631 of them taking a D that differed from Q
+   SCAN CAPTURE PASS: 32 captures of 28946 flops, 306159 clocked, 620113 gated off, 0 with an unknown clock, 408 X bits
+   SCAN PROTOCOL PASS: 64 changes of scan_en at 4 pins, at least 40.0000 ns before the next core_clk edge and 20.0000 ns after the last clock edge
+
+The flush gives the same chain lines and pass line as before. Wall-clock
+times on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - before
+     - after
+   * - ``LEVEL=wedge scan-shift``
+     - 1.6 s
+     - 5.8 s
+   * - ``LEVEL=spitfire scan-shift``
+     - 2.4 s
+     - 24.1 s
+   * - ``LEVEL=wedge scan-shift-selftest``
+     - 1.7 s
+     - 31.9 s
+   * - ``LEVEL=spitfire scan-shift-selftest``
+     - 4.3 s
+     - 111.6 s
+
+Bad inputs
+~~~~~~~~~~
+
+Each case in ``tests/cases/scan`` now names the three verdicts that it must
+give, and the selftest fails on any other outcome. A case is either a sed
+script for the netlist or a file of plusargs for the bench. Both levels gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - partition
+     - top
+   * - ``scan_enable_high.sed``: first scan flop's SCE tied high
+     - capture fails 1 of 4 chains
+     - capture fails 1 of 20 chains
+   * - ``scan_en_gap_short.f``: clock edge 35 ns after each change
+     - protocol fails, 64 violations
+     - protocol fails, 256 violations
+   * - ``scan_en_lead_short.f``: change 4 ns after the falling edge
+     - protocol fails, 64 violations
+     - protocol fails, 256 violations
+   * - ``scan_enable_lost.sed`` (as before)
+     - flush fails 1 of 4, capture 3 of 4
+     - flush fails 1 of 20, capture 1 of 20
+   * - ``scan_input_tied.sed`` (as before)
+     - flush fails 1 of 4, capture 1 of 4
+     - flush fails 1 of 20, capture 1 of 20
+
+The tied-high enable passes the flush and shows in the capture of the tied
+flop alone, in 19 of 32 captures at the partition and 15 of 32 at the top.
+The other rounds loaded the same value into it as its D. In the partition the
+lost enable also leaves a fit lane's clock-gate enable unknown, so two more
+chains fail on flops with an unknown clock.
+
+.. code-block:: text
+
+   capture 0 chain 0 position 1019: scan_out 0, expected 1 (D 1, Q 0, clock 0 then 1)
+   scan_en protocol: u_wedge0.scan_en changed 35.0000 ns before the core_clk edge at 169975.0000 ns, needs 39.0625
+   scan_en protocol: u_wedge0.scan_en changed at 169924.0000 ns, 4.0000 ns after a clock edge, needs both clocks low for 7.8125
+
+Not covered
+~~~~~~~~~~~
+
+- The simulation has no delays. It checks the protocol at the pins and the
+  capture itself, not the delay of the ``scan_en`` path, which the top's
+  timing with the multicycle covers.
+- The bench reads "both clocks stopped" as both clocks low with no edge in
+  the last core cycle. The specification states no such window.
+- A flop behind a clock gate whose enable stays low after random loads is
+  never clocked. 1,882 partition flops and 7,176 at the top were gated off in
+  all 32 captures, so their D paths are unchecked. Their Q checks the chain
+  order only.
+- Both clocks come from one bench clock, in phase, and every capture pulses
+  both. A capture on one clock alone was not run.
