@@ -422,9 +422,9 @@ partitions' routed netlist):
   the capture pulse on both clocks rises 40 ns after that, with
   ``test_mode`` at 1 and the resets inactive. ``scan_en`` rises 20 ns after the
   pulse ends, and the first unload edge comes 40 ns later.
-- One core cycle before the capture edge the bench samples every chain
-  flop's D and Q pins and its clock pin, and samples the clock pin again in
-  the middle of the pulse. A flop whose clock pulsed must unload its D, and
+- 1 ns before the capture edge the bench samples every chain flop's D and Q
+  pins and its clock pin, and it samples the clock pin again in the middle of
+  the pulse. A flop whose clock pulsed must unload its D, and
   one whose clock was gated off must unload its Q. X must match X. A flop with
   an unknown clock in the pulse fails its chain.
 - An assertion watches ``scan_en`` where the multicycle applies (each
@@ -465,8 +465,9 @@ flop list is not committed.
      - 40.0 ns, 20.0 ns
      - 40.0 ns, 20.0 ns
 
-The X bits come in the first rounds (44, then 64 in two later rounds at the
-partition). We did not trace them to their flops. Every other round had none.
+The X bits all come in the first eight captures: rounds 0, 1 and 3 at the
+partition (44, 64 and 64) and rounds 0, 1 and 7 at the top (152, 192 and 64).
+We did not trace them to their flops.
 
 .. code-block:: text
 
@@ -528,9 +529,9 @@ script for the netlist or a file of plusargs for the bench. Both levels gave:
 
 The tied-high enable passes the flush and shows in the capture of the tied
 flop alone, in 19 of 32 captures at the partition and 15 of 32 at the top.
-The other rounds loaded the same value into it as its D. In the partition the
-lost enable also leaves a fit lane's clock-gate enable unknown, so two more
-chains fail on flops with an unknown clock.
+In the other rounds its scan input happened to equal its D. In the partition
+the lost enable also leaves flops of fit lane 0 with an unknown clock (its
+``hit_operand`` bits among them), so two more chains fail.
 
 .. code-block:: text
 
