@@ -897,3 +897,11 @@ domain, and no chain ends on a synchronizer's first stage. Clock gates are the
 ``scan_en``. The fit lanes, the cluster unit, the road reader, the constant
 loader, beam correction and the configuration registers are gated.
 ``scan_en`` gets its own buffer tree.
+
+The top gives ``scan_en`` into the partitions a setup multicycle of 5 core
+cycles, which holds only under the tester protocol of Clocks and modes. The
+scan bench (``make scan-shift``) guards it. On the routed netlist of each level
+it flushes every chain, then runs 32 rounds of load, capture and unload with
+``scan_en`` driven by that protocol, and an assertion at each partition's
+``scan_en`` pin fails any change that comes less than 5 core cycles before the
+next core_clk edge or while either clock is running.
