@@ -75,3 +75,58 @@ check-flow-selftest:
 	@test $$(grep -c '^FAIL' $(BUILD)/check-flow-selftest/check.log) -eq 6 \
 	    || { echo "FAIL check-flow-selftest: not every planted fault was named"; cat $(BUILD)/check-flow-selftest/check.log; exit 1; }
 	@echo "PASS check-flow-selftest: six planted faults named"
+
+# TARGETS CHECK
+# The specification's targets that the sign-off command does not judge, from
+# the final DEFs, correlation reports and sign-off reports of one build.
+.PHONY: check-targets check-targets-selftest
+check-targets:
+	python3 scripts/check_targets.py --build $(BUILD) --pending signoff/pending
+
+# TARGETS CHECK BAD INPUTS
+# Each case in tests/cases/targets is a shell fragment with a function named
+# damage, which edits a scratch copy of the check's inputs with the helpers of
+# damage.sh. The check must pass on the undamaged copy and fail on every case
+# with a FAIL line of the target and text that expected.txt gives for it.
+TARGETS_CASE_DIR := tests/cases/targets
+TARGETS_SELFTEST_DIR = $(BUILD)/check-targets-selftest
+TARGETS_CASES := $(sort $(basename $(notdir $(filter-out %/damage.sh,$(wildcard $(TARGETS_CASE_DIR)/*.sh)))))
+
+check-targets-selftest:
+	@test -n "$(TARGETS_CASES)" || { echo "FAIL check-targets-selftest: no cases in $(TARGETS_CASE_DIR)"; exit 1; }
+	@for name in $$(cut -d ' ' -f 1 $(TARGETS_CASE_DIR)/expected.txt); do \
+	    case " $(TARGETS_CASES) " in *" $$name "*) ;; *) echo "FAIL check-targets-selftest: no case $$name"; exit 1 ;; esac; \
+	done
+	@rm -rf $(TARGETS_SELFTEST_DIR) && mkdir -p $(TARGETS_SELFTEST_DIR)
+	@for case in good $(TARGETS_CASES); do \
+	    folder=$(TARGETS_SELFTEST_DIR)/$$case; \
+	    mkdir -p $$folder/tech; \
+	    for level in wedge spitfire; do \
+	        mkdir -p $$folder/$$level/reports $$folder/signoff/$$level; \
+	        test -f $(BUILD)/$$level/final.def && ln -s $(abspath $(BUILD)/$$level/final.def) $$folder/$$level/final.def \
+	            && cp $(BUILD)/$$level/reports/correlation.txt $$folder/$$level/reports/ \
+	            && cp $(BUILD)/signoff/$$level/report.json $$folder/signoff/$$level/ \
+	            || { echo "FAIL check-targets-selftest: the $$level inputs could not be copied"; exit 1; }; \
+	    done; \
+	    cp $(BUILD)/tech/dont_use.tsv $$folder/tech/ && cp signoff/pending $$folder/pending \
+	        || { echo "FAIL check-targets-selftest: the inputs could not be copied"; exit 1; }; \
+	    if [ $$case != good ]; then \
+	        ( cd $$folder && damage() { false; } && . $(abspath $(TARGETS_CASE_DIR))/damage.sh \
+	            && . $(abspath $(TARGETS_CASE_DIR))/$$case.sh && damage ) \
+	            || { echo "FAIL $$case: the damage could not be applied"; exit 1; }; \
+	    fi; \
+	    if python3 scripts/check_targets.py --build $$folder --pending $$folder/pending > $$folder/check.log 2>&1; then \
+	        [ $$case = good ] || { cat $$folder/check.log; echo "FAIL $$case: the check passed"; exit 1; }; \
+	        echo "PASS good: $$(tail -1 $$folder/check.log)"; \
+	    elif [ $$case = good ]; then \
+	        cat $$folder/check.log; echo "FAIL check-targets-selftest: the undamaged inputs failed"; exit 1; \
+	    else \
+	        key=$$(sed -n "s/^$$case \([a-z_]*\) .*/\1/p" $(TARGETS_CASE_DIR)/expected.txt); \
+	        text=$$(sed -n "s/^$$case [a-z_]* //p" $(TARGETS_CASE_DIR)/expected.txt); \
+	        test -n "$$key" -a -n "$$text" || { echo "FAIL $$case: no expected line in $(TARGETS_CASE_DIR)/expected.txt"; exit 1; }; \
+	        grep "^FAIL $$key: " $$folder/check.log | grep -q -F -- "$$text" \
+	            || { cat $$folder/check.log; echo "FAIL $$case: no FAIL $$key line with '$$text'"; exit 1; }; \
+	        echo "PASS $$case: $$(grep "^FAIL $$key: " $$folder/check.log | grep -m 1 -F -- "$$text" | cut -c 1-160)"; \
+	    fi; \
+	done
+	@echo "PASS check-targets-selftest: $(words $(TARGETS_CASES)) bad inputs failed as expected"

@@ -1,0 +1,4 @@
+# The top has no correlation report.
+damage() {
+    rm spitfire/reports/correlation.txt
+}

@@ -1,0 +1,4 @@
+# The top has no final DEF.
+damage() {
+    rm spitfire/final.def
+}

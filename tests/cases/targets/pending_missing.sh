@@ -1,0 +1,4 @@
+# There is no pending list.
+damage() {
+    rm pending
+}

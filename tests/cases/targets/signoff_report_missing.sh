@@ -1,0 +1,4 @@
+# The top has no sign-off report.
+damage() {
+    rm signoff/spitfire/report.json
+}
