@@ -170,46 +170,76 @@ session:
 # Every level from the committed files to GDS, the sign-off command at each
 # level (the partition first, since the top's levels check reads its run), and
 # the project's own checks. A failure is reported and the rest still runs. The
-# stage-margin check reads the endpoint slacks of the whole sign-off runs.
-SIGNOFF_CHECKS := xprop \
-    LEVEL=wedge scan-shift LEVEL=spitfire scan-shift flat-timing \
-    LEVEL=wedge equiv LEVEL=spitfire equiv
+# targets check reads the sign-off reports before the stage-margin check, which
+# may rerun a level's timing into the same folder.
+# An own check that fails is open when signoff/pending lists it: the floorplan
+# check's items as floorplan_LEVEL_ITEM (spaces as underscores), the targets
+# check's by their own keys, and any other check by its name and level
+# (scan_shift_wedge). SIGNOFF_REUSE=1 keeps the build and the logs of the last
+# sign-off runs, and repeats the own checks and the verdict alone.
+SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
+    stage-margins view-arcs@wedge view-arcs@spitfire
+SIGNOFF_REUSE ?=
+PENDING ?= signoff/pending
 .PHONY: signoff
 signoff:
+ifneq ($(SIGNOFF_REUSE),1)
 	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) all
 	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) fill
 	python3 scripts/bump_sources.py --def $(BUILD)/spitfire/final.def --out $(BUILD)/spitfire/power.toml
 	@cmp -s $(BUILD)/spitfire/power.toml signoff/spitfire.power.toml \
 	    || { echo "FAIL signoff: the supply straps moved; rewrite signoff/spitfire.power.toml"; exit 1; }
-	@failed=""; \
-	for level in wedge spitfire; do \
+	@for level in wedge spitfire; do \
 	    signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
-	    tail -1 $(BUILD)/signoff_$$level.log; \
-	    grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || failed="$$failed signoff:$$level"; \
+	    grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff_$$level.log | tail -n 1; \
+	done
+endif
+	@failed=""; open=""; \
+	for level in wedge spitfire; do \
+	    case "$$(grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff_$$level.log 2>/dev/null | tail -n 1)" in \
+	        "SIGNOFF PASS"*) ;; \
+	        "SIGNOFF OPEN"*) open="$$open signoff:$$level" ;; \
+	        *) failed="$$failed signoff:$$level" ;; \
+	    esac; \
 	done; \
+	python3 scripts/check_targets.py --build $(BUILD) --pending $(PENDING) > $(BUILD)/check_targets.log 2>&1 \
+	    || { keys=$$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/check-targets:\1/p' $(BUILD)/check_targets.log); \
+	         failed="$$failed $${keys:-check-targets}"; }; \
+	open="$$open $$(sed -n 's/^OPEN \([a-z0-9_]*\):.*/\1/p' $(BUILD)/check_targets.log)"; \
 	for level in wedge spitfire; do \
 	    for stage in place final; do \
-	        $(MAKE) -s LEVEL=$$level BUILD=$(BUILD) STAGE=$$stage check-floorplan > $(BUILD)/check_$${level}_$$stage.log 2>&1 \
-	            || failed="$$failed check-floorplan:$$level:$$stage"; \
+	        log=$(BUILD)/check_$${level}_$$stage.log; \
+	        $(MAKE) -s LEVEL=$$level BUILD=$(BUILD) STAGE=$$stage check-floorplan > $$log 2>&1 && continue; \
+	        items=$$(grep '^FAIL ' $$log | grep -v "^FAIL $$level $$stage:" | sed -n 's/^FAIL \([^:]*\):.*/\1/p' | tr ' ' '_'); \
+	        test -n "$$items" || failed="$$failed check-floorplan:$$level:$$stage"; \
+	        for item in $$items; do \
+	            if grep -q "^floorplan_$${level}_$$item " $(PENDING); then \
+	                open="$$open floorplan_$${level}_$$item"; \
+	            else \
+	                failed="$$failed check-floorplan:$$level:$$stage:$$item"; \
+	            fi; \
+	        done; \
 	    done; \
-	    python3 scripts/check_flow.py --level $$level --results $(BUILD)/$$level --pending signoff/pending \
+	    python3 scripts/check_flow.py --level $$level --results $(BUILD)/$$level --pending $(PENDING) \
 	        > $(BUILD)/check_flow_$$level.log 2>&1 || failed="$$failed check-flow:$$level"; \
 	done; \
-	set -- $(SIGNOFF_CHECKS); level=""; \
-	for word; do \
-	    case $$word in LEVEL=*) level=$$word; continue ;; esac; \
-	    $(MAKE) -s $$level BUILD=$(BUILD) THREADS=$(THREADS) $$word > $(BUILD)/check_$${level#LEVEL=}_$$word.log 2>&1 \
-	        || failed="$$failed $$word$${level:+:$${level#LEVEL=}}"; \
-	    level=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    target=$${check%@*}; level=$${check#$$target}; level=$${level#@}; \
+	    key=$$(echo $$target | tr - _)$${level:+_$$level}; \
+	    $(MAKE) -s $${level:+LEVEL=$$level} BUILD=$(BUILD) THREADS=$(THREADS) MARGIN_FROM_SIGNOFF=1 $$target \
+	        > $(BUILD)/check_$$key.log 2>&1 && continue; \
+	    if grep -q "^$$key " $(PENDING); then open="$$open $$key"; else failed="$$failed $$target$${level:+:$$level}"; fi; \
 	done; \
-	$(MAKE) -s BUILD=$(BUILD) THREADS=$(THREADS) MARGIN_FROM_SIGNOFF=1 stage-margins > $(BUILD)/check_stage_margins.log 2>&1 \
-	    || failed="$$failed stage-margins"; \
-	for level in wedge spitfire; do \
-	    $(MAKE) -s LEVEL=$$level BUILD=$(BUILD) THREADS=$(THREADS) view-arcs > $(BUILD)/check_$${level}_view-arcs.log 2>&1 \
-	        || failed="$$failed view-arcs:$$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level signed off and every own check passed"
+	open=$$(echo $$open | tr ' ' '\n' | awk 'NF && !seen[$$0]++' | paste -s -d ' ' | sed 's/ /, /g'); \
+	failed=$$(echo $$failed | sed 's/ /, /g'); \
+	case "$$open" in *signoff:*) levels="" ;; *) levels="SIGNOFF PASS at every level" ;; esac; \
+	if [ -n "$$failed" ]; then \
+	    echo "make signoff: not signed off: failed $$failed$${open:+; open $$open}"; exit 1; \
+	elif [ -n "$$open" ]; then \
+	    echo "make signoff: $${levels:+$$levels; }not signed off: open $$open"; \
+	else \
+	    echo "make signoff: signed off: $$levels and every own check passed"; \
+	fi
 
 # PROJECT CHECKS
 include scripts/checks.mk
