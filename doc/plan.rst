@@ -688,6 +688,53 @@ hold that outline as a goal (die area at most 8,771,490 um2), and the
 allocation stays an open item. The run record *Area of the frozen netlist*
 gives the attempts that narrowed the margins.
 
+Aspect
+~~~~~~
+
+The specification asks for partitions of about 1.3:1 and a die of about
+1.6:1, both as width over height, with the die's long side on the south edge.
+The floorplan ties the two together. The die is two partitions wide plus the
+spine and its side margins, and two partitions high plus the channel and its
+north and south margins. With the outlines above, a partition of width w and
+height h gives a die of (2w + 470.40) x (2h + 26.46) um. We keep the
+partition's area (1.855 mm2) and the spine's width, and vary the partition's
+aspect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition aspect
+     - partition (um)
+     - die (um)
+     - die aspect
+   * - 1.300
+     - 1552.9 x 1194.5
+     - 3576.2 x 2415.5
+     - 1.481
+   * - 1.352
+     - 1583.8 x 1171.2
+     - 3637.9 x 2368.9
+     - 1.536
+   * - 1.405 (built)
+     - 1614.24 x 1149.12
+     - 3698.88 x 2324.70
+     - 1.591
+   * - 1.413
+     - 1619.1 x 1145.7
+     - 3708.6 x 2317.8
+     - 1.600
+
+A partition at 1.3:1 puts the die 7.5% below 1.6:1, and a die at 1.6:1 needs
+partitions 8.7% above 1.3:1. The smallest equal relative tolerance about both
+figures that one partition shape meets at both levels is 4.0%, at a
+partition of 1.352:1 and a die of 1.536:1. We round it up to 5%, so the
+floorplan check holds the partition to 1.235 to 1.365 and the die to 1.520 to
+1.680. Partitions from 1.337:1 to 1.365:1 at the same area meet both bands.
+
+The built partition (1.405:1) lies outside its band and stands in
+``signoff/pending`` as ``floorplan_wedge_aspect``. The die (1.591:1) lies
+inside its band.
+
 Die allocation
 ~~~~~~~~~~~~~~
 

@@ -19,7 +19,7 @@ if {$stage ni {place final}} {
 # Chains are listed by scan port with the clock that each must hold.
 switch -- $level {
     wedge {
-        set aspect_target 1.40
+        set aspect_target 1.30
         set layer_role block
         set signal_top Metal5
         set power_top TopMetal1
@@ -30,7 +30,7 @@ switch -- $level {
         set scan_settings {SCAN_CHAINS 4 SCAN_FIRST_PORT 0 SCAN_SKIP {}}
     }
     spitfire {
-        set aspect_target 1.55
+        set aspect_target 1.60
         set layer_role top
         set signal_top TopMetal1
         set power_top TopMetal2
@@ -59,10 +59,13 @@ if {$stage eq "place"} {
 }
 
 # LIMITS
-# The SRAM halo is the narrowest that either level gives, and it is held even
-# where the DEF has lost a blockage. Chains of one clock may differ by 5%,
-# because the longest sets the shift time.
-set aspect_band 0.10
+# The floorplan ties the partition's aspect to the die's, so the aspect band is
+# the smallest equal tolerance about both targets that one partition shape
+# meets at both levels, rounded up to a whole percent. The SRAM halo is the
+# narrowest that either level gives, and it is held even where the DEF has lost
+# a blockage. Chains of one clock may differ by 5%, because the longest sets
+# the shift time.
+set aspect_band 0.05
 set channel_limit 25.0
 set sram_halo 10.0
 set register_reach 100.0
