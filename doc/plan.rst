@@ -952,3 +952,97 @@ it flushes every chain, then runs 32 rounds of load, capture and unload with
 ``scan_en`` driven by that protocol, and an assertion at each partition's
 ``scan_en`` pin fails any change that comes less than 5 core cycles before the
 next core_clk edge or while either clock is running.
+
+Targets and their checks
+------------------------
+
+The sign-off command judges timing at every corner and mode with the
+specification's uncertainty and port budgets, each level's IR-drop share of
+1.5%, the cell count of each level, the fit and strip rates (goals on the
+bench figures), DRC, LVS, equivalence and the benches. The design is signed
+off when one ``make signoff`` run gives SIGNOFF PASS at both levels and every
+own check below passes. A miss of an own check that ``signoff/pending``
+lists under its key is open, and the last line of ``make signoff`` names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - own check (item or key)
+   * - utilization, both levels
+     - 62% by the definition under Floorplan (58 to 66% after routing)
+     - floorplan check, utilization
+   * - aspect, width over height
+     - 1.3:1 in the partition and 1.6:1 in the die, within 5% (see Aspect)
+     - floorplan check, aspect
+   * - plain channels between partitions
+     - at most 25 um
+     - floorplan check, channels
+   * - pins
+     - south edge of the die in the link block's lane order, east edge of the
+       partition
+     - floorplan check, pin sides and pin order
+   * - port registers
+     - within 100 um of their link pins
+     - floorplan check, port registers
+   * - layers
+     - partition signals Metal1 to Metal5, top signals up to TopMetal1,
+       TopMetal2 for power only
+     - floorplan check, layer settings, signal layers and power layers
+   * - full scan and chains
+     - every flop on a chain, chains by clock domain and port as under Test
+     - floorplan check, scan items, and ``make scan-shift``
+   * - clock gating
+     - every unit named under Test and each word of the crossing FIFOs and
+       the configuration packet buffer gated
+     - targets check, ``clock_gating``
+   * - static IR drop, both levels together
+     - at most 3% per rail, the partition's and the top's drop added
+     - targets check, ``ir_drop_split``
+   * - stage margins
+     - no endpoint positive with its margin at global routing fails at
+       sign-off
+     - ``make stage-margins``
+   * - RC correlation, long nets
+     - 90% of nets over 100 um within 10% of extracted capacitance
+     - targets check, ``rc_correlation_nets``
+   * - RC correlation, endpoints
+     - the 200 worst setup endpoints at global routing within 0.25 ns of
+       their extracted slack
+     - targets check, ``rc_correlation_endpoints``
+   * - die allocation
+     - at most 7.0 mm2
+     - targets check, ``die_area``
+   * - latency
+     - 48 core cycles, checked from the pins as 48 core cycles plus the
+       crossings' 6 core and 8 link cycles
+     - targets check, ``latency``
+   * - fit lanes
+     - 1 to 3 per partition
+     - targets check, ``fit_lanes``
+   * - don't-use list
+     - a reason for every entry
+     - targets check, ``dont_use_reasons``
+   * - flat timing of the die
+     - setup and hold met in both modes at the slow and fast corners
+     - ``make flat-timing``
+   * - reset state
+     - no control output unknown after reset
+     - ``make xprop``
+   * - flow results
+     - no unconstrained endpoint, constraint that matches nothing, open
+       supply, unrouted net, router violation or negative slack
+     - flow check
+
+The targets check reads each level's final DEF, its correlation report and
+its sign-off report of the same build. It takes the IR drop of each rail
+from the sign-off report's items, since the figure ``ir_drop_pct`` gives only
+the worst rail. It fails when the sign-off report names another final DEF
+than the build holds. The command only reports the top bench's latency as a
+figure, with no goal, and the top bench checks the same bound. The
+endpoint correlation compares the endpoints that the report finds as pins,
+so the top's ``scan_out`` ports are not compared and the figure stays open.
+
+No own check holds the technology set-up to tightening or removing only. The
+sign-off command runs the kit's own rules on the result.
