@@ -115,9 +115,15 @@ proc report_correlation {estimated_nets estimated_ends file} {
     set worst_end ""
     set changes {}
     set dump [open [file rootname $file]_endpoints.txt w]
+    # Output ports are endpoints too, and get_pins does not find them.
     dict for {name values} $ends {
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "correlation: endpoint $name not found after extraction"
+        }
         set slack [get_property $pin slack_max]
         set change [expr {$slack - [lindex $values 0]}]
         lappend changes $change
