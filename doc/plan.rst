@@ -800,6 +800,61 @@ mm2 of die, 10,000 um2 of fixed area taken out of every partition (halos,
 margins) saves 0.041 mm2, and 10,000 um2 of the top's cells saves 0.016 mm2.
 The run record *Area of the frozen netlist* gives the area of each unit.
 
+Power grid
+----------
+
+The die has one supply pair, VDD at 1.2 V and VSS. The package bumps land on
+the top's TopMetal2 straps, 14 um wide at a 100 um pitch, which span the whole
+die over the partitions too. Static IR analysis feeds each net at its 216
+bumps, 200 um apart on the net's straps.
+
+The top's own cells are fed by a three-step path:
+
+- Metal1 rails, 0.44 um wide, along every row.
+- A stacked via from the rail to each TopMetal1 strap that crosses it, with
+  two cuts side by side at each of Via1 to Via4 and one TopVia1 cut. A rail
+  carries its current at most 40 um to a stack of its net.
+- TopMetal1 straps, 2 um wide, one of each net every 80 um, which stop at the
+  partitions and are joined to every TopMetal2 strap that they cross.
+
+The straps are narrow and the stacks small because each stack closes the
+upright Metal2 and Metal4 tracks under it, which the spine needs for its
+north-south wiring. The top has no Metal5 straps. The spine's upright SRAMs
+are fed from their Metal4 stripes through stacked vias to their own TopMetal1
+straps (4 um at 20 um), and the partitions bring their own grid up to
+TopMetal1 pins under the TopMetal2 straps.
+
+The current per stack follows from the top's static IR run at the workload's
+power (``scripts/grid_currents.py`` on the branch currents of that run). The
+kit's technology LEF allows an average of 0.4 mA per cut on Via1 to Via4,
+1.4 mA per TopVia1 cut and 1 mA per um of width on Metal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - rail-to-TopMetal1 stacks
+     - 1,096
+     - 1,336
+   * - current through all stacks (mA)
+     - 13.19
+     - 13.19
+   * - current per stack, median / 95th percentile / largest (uA)
+     - 10.7 / 26.2 / 55.9
+     - 8.8 / 23.6 / 39.7
+   * - largest rail segment current (uA)
+     - 51.7
+     - 48.3
+   * - worst static drop
+     - 2.83 mV (0.24%)
+     - 1.89 mV (0.16%)
+
+The largest stack carries 7% of what its two cuts at each lower via level
+allow, and the worst rail segment 12% of the 0.44 mA of its width. Its static drop is 0.24% against
+the top's share of 1.5%, and the partition adds 0.05%.
+
 Stage margins
 -------------
 
@@ -1041,8 +1096,8 @@ from the sign-off report's items, since the figure ``ir_drop_pct`` gives only
 the worst rail. It fails when the sign-off report names another final DEF
 than the build holds. The command only reports the top bench's latency as a
 figure, with no goal, and the top bench checks the same bound. The
-endpoint correlation compares the endpoints that the report finds as pins,
-so the top's ``scan_out`` ports are not compared and the figure stays open.
+correlation report finds each of the 200 endpoints as a pin or an output
+port after extraction, and stops on one that it cannot find.
 
 No own check holds the technology set-up to tightening or removing only. The
 sign-off command runs the kit's own rules on the result.
