@@ -49,7 +49,7 @@ $(CHECK_SELFTEST_DIR)/%/check.log: check-floorplan-always
 	    sh $$bad.sh $$def $(@D)/$$stage.def || { echo "FAIL $*: the edit could not be applied"; exit 1; }; \
 	    def=$(@D)/$$stage.def; \
 	elif [ -f $$bad.patch ]; then \
-	    patch -s -o $(@D)/config.mk $$config $$bad.patch || { echo "FAIL $*: the patch could not be applied"; exit 1; }; \
+	    patch -s -o - $$config $$bad.patch > $(@D)/config.mk || { echo "FAIL $*: the patch could not be applied"; exit 1; }; \
 	    config=$(@D)/config.mk; \
 	elif [ -d $$bad ]; then \
 	    tech=$$bad; \
