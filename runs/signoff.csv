@@ -6,19 +6,19 @@ spitfire,bench_latency_core_cycles,46
 spitfire,bench_workload_end_ns,85636
 spitfire,bench_workload_fits,9984
 spitfire,bench_workload_start_ns,26017
-spitfire,cell_area_um2,463066
+spitfire,cell_area_um2,462630
 spitfire,core_area_um2,1.0443e+06
 spitfire,die_area_um2,8.59879e+06
 spitfire,excepted_endpoints,5204
 spitfire,exceptions,16
-spitfire,hold_slack_ns,0.080302
+spitfire,hold_slack_ns,0.080715
 spitfire,max_delays_ns,7.8
 spitfire,period_ns,7.8125
-spitfire,power_mw,138.964
-spitfire,setup_slack_ns,0.425002
+spitfire,power_mw,139.005
+spitfire,setup_slack_ns,0.476272
 spitfire,synth_cells,16159
 spitfire,timed_endpoints,20608
-spitfire,wire_length_um,1.89468e+06
+spitfire,wire_length_um,1.91382e+06
 wedge,bench_cycles_per_1000_fits,3000
 wedge,bench_cycles_per_1000_strips,1000
 wedge,cell_area_um2,751918
