@@ -12,6 +12,9 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True, help="build folder of the make signoff run")
 parser.add_argument("--commit", required=True)
+parser.add_argument("--record", required=True, help="title of the run record, e.g. 'Release 1.0.1'")
+parser.add_argument("--release-logs", nargs=2, metavar=("WEDGE", "SPITFIRE"),
+                    help="logs of the release runs on the same build")
 parser.add_argument("--out", default="runs/signoff_excerpts.rst")
 args = parser.parse_args()
 build = Path(args.build).resolve()
@@ -41,8 +44,9 @@ text = f"""Sign-off report excerpts
 
 Written by ``scripts/signoff_excerpts.py`` from the logs of the whole sign-off
 runs that ``make signoff`` made from a clean checkout of commit
-``{args.commit}``, with an empty build folder, at eight threads (see *Release
-1.0*). The partition ran first, since the top's levels check reads its report.
+``{args.commit}``, with an empty build folder, at eight threads (see
+*{args.record}*). The partition ran first, since the top's levels check reads
+its report.
 Every line of the logs that starts with a verdict word, a note, the figures or
 the final verdict is kept; lines are cut at 160 characters, and build paths
 point into that run's build folder.
@@ -60,6 +64,24 @@ Top
 .. code-block:: text
 
 {excerpt(build / "signoff_spitfire.log")}
+"""
+
+if args.release_logs:
+    wedge_log, spitfire_log = (Path(name) for name in args.release_logs)
+    text += f"""
+Release runs
+------------
+
+``signoff run signoff/<level>.toml --release`` on the same build, the
+partition first.
+
+.. code-block:: text
+
+{excerpt(wedge_log)}
+
+.. code-block:: text
+
+{excerpt(spitfire_log)}
 """
 Path(args.out).write_text(text)
 print(f"wrote {args.out}")
