@@ -464,6 +464,13 @@ therefore not a figure of any released layout. The release 1.0 run gave:
      - 58.8%
      - 0.096
 
-The net figure stays listed in signoff/pending with the release figures and
-the best figure reached.
+The release 1.0 report compared 184 of the top's 200 worst endpoints,
+because it looked them up as pins and skipped the ``scan_out`` ports among
+them. From release 1.0.1 the report finds ports too. The release 1.0.1 run,
+with the top's new layout (*Top grid without Metal5*), gave 55.6% of 4,217
+nets and 0.076 ns in the partition, and 56.7% of 3,875 nets and 0.155 ns
+over all 200 endpoints at the top (at ``scan_out[1]``).
+
+The net figure stays listed in signoff/pending with the release 1.0.1
+figures and the best figure reached.
 

@@ -217,6 +217,22 @@ them.
      - 0
      - 0
      - 463,066
+   * - partition, release 1.0.1
+     - make signoff from a fresh clone, SIGNOFF PASS; routed DEF as in the second pass
+     - 0 (+0.524 sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 751,918
+   * - top, release 1.0.1
+     - make signoff from a fresh clone, SIGNOFF PASS; grid without Metal5
+     - 0 (+0.476 sign-off, +0.048 flat)
+     - 0
+     - +0.081 (sign-off), +0.055 flat
+     - 0
+     - 0
+     - 462,630
 
 Partition runs
 --------------
@@ -298,3 +314,14 @@ the first full reset. ``make signoff`` from a clean checkout of ``2074a68``
 then passed at both levels, and so did ``signoff run --release``. See
 *Closure pass*, section Second pass, *Top global-route overflow* and *Release
 1.0*.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 took the Metal5 straps that found no via out of the top's grid,
+which changed the top's rows and so its whole layout, wrote every GDS
+without timestamps, and made ``make signoff`` judge the targets that the
+sign-off command does not. ``make signoff`` from a fresh clone of ``3a6a4e9``
+gave SIGNOFF PASS at both levels and named three open targets, and
+``signoff run --release`` passed at both levels. See *Top grid without
+Metal5* and *Release 1.0.1*.

@@ -3,8 +3,9 @@ Sign-off report excerpts
 
 Written by ``scripts/signoff_excerpts.py`` from the logs of the whole sign-off
 runs that ``make signoff`` made from a clean checkout of commit
-``2074a68``, with an empty build folder, at eight threads (see *Release
-1.0*). The partition ran first, since the top's levels check reads its report.
+``3a6a4e9``, with an empty build folder, at eight threads (see
+*Release 1.0.1*). The partition ran first, since the top's levels check reads
+its report.
 Every line of the logs that starts with a verdict word, a note, the figures or
 the final verdict is kept; lines are cut at 160 characters, and build paths
 point into that run's build folder.
@@ -14,53 +15,53 @@ Partition
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 9 s
-   PASS  placement    3 of 3 items passed, 15 s
-   PASS  bench        15 of 15 items passed, 27 s
-   PASS  structure    7 of 7 items passed, 30 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  placement    3 of 3 items passed, 13 s
+   PASS  bench        15 of 15 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 23 s
            note: unread inputs that are listed: 15
-   PASS  grid         7 of 7 items passed, 42 s
-   PASS  antenna      1 of 1 items passed, 42 s
-   PASS  crossings    2 of 2 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 34 s
+   PASS  crossings    2 of 2 items passed, 57 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-   PASS  parasitics   3 of 3 items passed, 80 s
-   PASS  electrical   19 of 19 items passed, 81 s
-   PASS  corners      12 of 12 items passed, 82 s
+   PASS  parasitics   3 of 3 items passed, 66 s
+   PASS  electrical   19 of 19 items passed, 68 s
+   PASS  corners      12 of 12 items passed, 69 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  macros       11 of 11 items passed, 82 s
-   PASS  slack        42 of 42 items passed, 83 s
-   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  slack        42 of 42 items passed, 70 s
+   PASS  macros       11 of 11 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 80 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
-   PASS  coverage     3 of 3 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 125 s
            note: 4 points in constant functions, or in code that constants switch off, are not counted
-   PASS  mutants      2 of 2 items passed, 155 s
+   PASS  mutants      2 of 2 items passed, 147 s
            note: survivor 13 (all): rtl/wedge/road_reader.sv:357: u_road_reader.reading is never reset
            note: survivor 108 (control): rtl/wedge/road_reader.sv:224: 'entry_granted[~read_pointer]' inverted in '~entry_granted[~read_pointer]', in the logic ...
-   PASS  exceptions   3 of 3 items passed, 168 s
-   PASS  clocks       10 of 10 items passed, 169 s
-   PASS  constrained  19 of 19 items passed, 171 s
-   PASS  sdc          20 of 20 items passed, 171 s
-   PASS  gatesim      24 of 24 items passed, 226 s
-   PASS  routing      6 of 6 items passed, 302 s
+   PASS  exceptions   3 of 3 items passed, 148 s
+   PASS  constrained  19 of 19 items passed, 148 s
+   PASS  clocks       10 of 10 items passed, 148 s
+   PASS  sdc          20 of 20 items passed, 149 s
+   PASS  gatesim      24 of 24 items passed, 191 s
+   PASS  power        3 of 3 items passed, 292 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  routing      6 of 6 items passed, 321 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  power        3 of 3 items passed, 314 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  ir           2 of 2 items passed, 370 s
+   PASS  ir           2 of 2 items passed, 368 s
            note: static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 32 pin shapes on TopMetal1
-   PASS  rtl          7 of 7 items passed, 402 s
+   PASS  rtl          7 of 7 items passed, 377 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
            note: not a full proof: 41 of 19536 compare points rest on 20000 random cycles (u_fit_merge.cross_product[10], u_fit_merge.cross_product[11], u_fit_m...
-   PASS  lvs          11 of 11 items passed, 493 s
+   PASS  lvs          11 of 11 items passed, 505 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
-   PASS  drc          3 of 3 items passed, 536 s
+   PASS  drc          3 of 3 items passed, 551 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
@@ -76,64 +77,196 @@ Top
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 4 s
            note: cells inside wedge are not counted
-   PASS  design       14 of 14 items passed, 6 s
-   PASS  placement    3 of 3 items passed, 10 s
-   PASS  structure    6 of 6 items passed, 18 s
-   PASS  grid         7 of 7 items passed, 20 s
-   PASS  antenna      1 of 1 items passed, 52 s
-   PASS  parasitics   3 of 3 items passed, 72 s
-   PASS  electrical   19 of 19 items passed, 73 s
-   PASS  corners      12 of 12 items passed, 73 s
+   PASS  placement    3 of 3 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 17 s
+   PASS  grid         7 of 7 items passed, 17 s
+   PASS  antenna      1 of 1 items passed, 41 s
+   PASS  parasitics   3 of 3 items passed, 84 s
+   PASS  corners      12 of 12 items passed, 87 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  slack        42 of 42 items passed, 74 s
+   PASS  electrical   19 of 19 items passed, 88 s
+   PASS  slack        42 of 42 items passed, 89 s
            note: timed by the project's Liberty views as given, not flat: wedge
-   PASS  crossings    6 of 6 items passed, 84 s
+   PASS  crossings    6 of 6 items passed, 97 s
            note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 101 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
-   PASS  clocks       16 of 16 items passed, 158 s
-   PASS  constrained  19 of 19 items passed, 162 s
+   PASS  constrained  19 of 19 items passed, 203 s
            note: timed by set_max_delay alone, with no port budget: core_rst_n, link_rst_n
-   PASS  exceptions   3 of 3 items passed, 168 s
-   PASS  sdc          23 of 23 items passed, 169 s
-   PASS  bench        16 of 16 items passed, 170 s
-   PASS  macros       15 of 15 items passed, 197 s
+   PASS  clocks       16 of 16 items passed, 203 s
+   PASS  exceptions   3 of 3 items passed, 206 s
+   PASS  sdc          23 of 23 items passed, 207 s
+   PASS  macros       15 of 15 items passed, 242 s
            note: RM_IHPSG13_2P_512x16_c2_bm_bist is not placed at this level, so its views were not compared
            note: RM_IHPSG13_1P_512x64_c2_bm_bist is not placed at this level, so its views were not compared
-   PASS  coverage     3 of 3 items passed, 210 s
-           note: 4 points in constant functions, or in code that constants switch off, are not counted
-   PASS  routing      6 of 6 items passed, 301 s
+   PASS  bench        16 of 16 items passed, 247 s
+   PASS  gatesim      24 of 24 items passed, 525 s
+   PASS  routing      6 of 6 items passed, 572 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  gatesim      24 of 24 items passed, 456 s
-   PASS  power        4 of 4 items passed, 552 s
+   PASS  power        4 of 4 items passed, 606 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: each wedge counts with the 30.64 mW of its own run
-   PASS  rtl          7 of 7 items passed, 575 s
+   PASS  coverage     3 of 3 items passed, 619 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  rtl          7 of 7 items passed, 634 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
            note: not a full proof: 68 of 15354 compare points rest on 20000 random cycles (u_beam_correct.x_sin_high[10], u_beam_correct.x_sin_high[11], u_beam_...
-   PASS  ir           2 of 2 items passed, 590 s
+   PASS  ir           2 of 2 items passed, 648 s
            note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 216 points of power.sources
-   PASS  lvs          12 of 12 items passed, 673 s
+   PASS  lvs          12 of 12 items passed, 754 s
            note: black boxes, not checked inside: wedge (passed in build/signoff/wedge/report.json)
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
-   PASS  mutants      2 of 2 items passed, 698 s
+   PASS  mutants      2 of 2 items passed, 894 s
            note: all: set aside by rule, without proof, and redrawn: 25. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 9 (all): rtl/top/track_arb.sv:62: 'in_fields[0][8] || in_fields[1][8] || in_fields[2][8]' stuck at 0 in 'in_fields[0][8] || in_fields[...
-   PASS  drc          3 of 3 items passed, 1724 s
+   PASS  drc          3 of 3 items passed, 1763 s
            note: black boxes, not checked inside: wedge (passed in build/signoff/wedge/report.json)
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   figures: bench_cycles=11644 bench_workload_start_ns=26017 bench_workload_end_ns=85636 bench_workload_fits=9984 bench_chip_cycles_per_1000_fits=764 bench_late...
+   SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release runs
+------------
+
+``signoff run signoff/<level>.toml --release`` on the same build, the
+partition first.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 18 s
+   PASS  bench        15 of 15 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 30 s
+           note: unread inputs that are listed: 15
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 49 s
+   PASS  crossings    2 of 2 items passed, 74 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  parasitics   3 of 3 items passed, 85 s
+   PASS  macros       11 of 11 items passed, 86 s
+   PASS  electrical   19 of 19 items passed, 87 s
+   PASS  corners      12 of 12 items passed, 87 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  slack        42 of 42 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 96 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  coverage     3 of 3 items passed, 140 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  exceptions   3 of 3 items passed, 160 s
+   PASS  mutants      2 of 2 items passed, 161 s
+           note: survivor 13 (all): rtl/wedge/road_reader.sv:357: u_road_reader.reading is never reset
+           note: survivor 108 (control): rtl/wedge/road_reader.sv:224: 'entry_granted[~read_pointer]' inverted in '~entry_granted[~read_pointer]', in the logic ...
+   PASS  constrained  19 of 19 items passed, 162 s
+   PASS  clocks       10 of 10 items passed, 162 s
+   PASS  sdc          20 of 20 items passed, 162 s
+   PASS  gatesim      24 of 24 items passed, 208 s
+   PASS  power        3 of 3 items passed, 296 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  routing      6 of 6 items passed, 330 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 379 s
+           note: static, with ideal supplies: VDD over its 32 pin shapes on TopMetal1; VSS over its 32 pin shapes on TopMetal1
+   PASS  rtl          7 of 7 items passed, 427 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+           note: not a full proof: 41 of 19536 compare points rest on 20000 random cycles (u_fit_merge.cross_product[10], u_fit_merge.cross_product[11], u_fit_m...
+   PASS  lvs          11 of 11 items passed, 516 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 557 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_1000_fits=3000 bench_cycles_per_1000_strips=1000 synth_cells=34996 die_area_um2=1.855e+06 core_area_um2=1.8505e+06 cell_area_um2=7....
+   SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 3 s
+           note: cells inside wedge are not counted
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  placement    3 of 3 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 16 s
+   PASS  grid         7 of 7 items passed, 16 s
+   PASS  antenna      1 of 1 items passed, 38 s
+   PASS  parasitics   3 of 3 items passed, 75 s
+   PASS  electrical   19 of 19 items passed, 78 s
+   PASS  corners      12 of 12 items passed, 78 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  slack        42 of 42 items passed, 80 s
+           note: timed by the project's Liberty views as given, not flat: wedge
+   PASS  crossings    6 of 6 items passed, 88 s
+           note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  equiv        6 of 6 items passed, 90 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
+   PASS  constrained  19 of 19 items passed, 179 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, link_rst_n
+   PASS  clocks       16 of 16 items passed, 180 s
+   PASS  exceptions   3 of 3 items passed, 188 s
+   PASS  sdc          23 of 23 items passed, 190 s
+   PASS  macros       15 of 15 items passed, 198 s
+           note: RM_IHPSG13_2P_512x16_c2_bm_bist is not placed at this level, so its views were not compared
+           note: RM_IHPSG13_1P_512x64_c2_bm_bist is not placed at this level, so its views were not compared
+   PASS  bench        16 of 16 items passed, 205 s
+   PASS  gatesim      24 of 24 items passed, 481 s
+   PASS  coverage     3 of 3 items passed, 484 s
+           note: 4 points in constant functions, or in code that constants switch off, are not counted
+   PASS  routing      6 of 6 items passed, 487 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  power        4 of 4 items passed, 565 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each wedge counts with the 30.64 mW of its own run
+   PASS  rtl          7 of 7 items passed, 578 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 15 more
+           note: not a full proof: 68 of 15354 compare points rest on 20000 random cycles (u_beam_correct.x_sin_high[10], u_beam_correct.x_sin_high[11], u_beam_...
+   PASS  ir           2 of 2 items passed, 607 s
+           note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 216 points of power.sources
+   PASS  lvs          12 of 12 items passed, 708 s
+           note: black boxes, not checked inside: wedge (passed in build/release/wedge/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+   PASS  mutants      2 of 2 items passed, 818 s
+           note: all: set aside by rule, without proof, and redrawn: 25. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 9 (all): rtl/top/track_arb.sv:62: 'in_fields[0][8] || in_fields[1][8] || in_fields[2][8]' stuck at 0 in 'in_fields[0][8] || in_fields[...
+   PASS  drc          3 of 3 items passed, 1761 s
+           note: black boxes, not checked inside: wedge (passed in build/release/wedge/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
