@@ -18,7 +18,8 @@ Hand-off views
 ``make handoff`` builds both levels from the committed files through the
 normal targets (fill, abstract views, the view check and the stage-margin
 check) and copies each level's views into ``build/handoff/<level>/``, with a
-``manifest.sha256`` of every file. The top is the block for chip
+``manifest.sha256`` of every file. Every GDS is written without timestamps,
+so the GDS sums repeat in a build of the same commit. The top is the block for chip
 integration. The partition is handed over too, because the top's GDS and its
 sign-off rest on the partition's views.
 
