@@ -824,8 +824,9 @@ are fed from their Metal4 stripes through stacked vias to their own TopMetal1
 straps (4 um at 20 um), and the partitions bring their own grid up to
 TopMetal1 pins under the TopMetal2 straps.
 
-The current per stack follows from the top's static IR run at the workload's
-power (``scripts/grid_currents.py`` on the branch currents of that run). The
+The current per stack follows from the top's static IR run of release 1.0.1
+at the workload's power (``scripts/grid_currents.py`` on the branch currents
+of that run). The
 kit's technology LEF allows an average of 0.4 mA per cut on Via1 to Via4,
 1.4 mA per TopVia1 cut and 1 mA per um of width on Metal1.
 
