@@ -169,6 +169,10 @@ Known weaknesses, not yet addressed:
   output port; its net is renamed, and repair removes or reuses the buffer.
 - The project runs no check of its own on the current density of the grid;
   the per-stack currents in the plan are read from the IR run.
+- `make stage-margins` reruns a timing-only sign-off into a level's sign-off
+  folder when that folder's report is of another final DEF, which replaces
+  the whole run's report. `make signoff` runs the targets check first, so it
+  reads the whole runs.
 
 ## Building
 
