@@ -244,6 +244,7 @@ endif
 # PROJECT CHECKS
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/flat.mk
