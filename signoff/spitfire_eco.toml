@@ -1,7 +1,9 @@
-include = ["signoff/spitfire.limits.toml", "signoff/spitfire.power.toml"]
+include = ["signoff/spitfire.limits.toml", "signoff/spitfire.power.toml", "signoff/spitfire_eco.frozen.toml"]
 design = "designs/spitfire_eco.json"
 patience = 4
 
+# The ECO changes the top of release 1.0.1 in place. Its [frozen] table, with
+# the release's routed DEF as start, is written by scripts/eco_changes.py.
 [files]
 synth = "build/eco/spitfire/synth.v"
 def = "build/eco/spitfire/final.def"
@@ -78,3 +80,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+
+# ECO TARGETS
+# From the size of the change and the trial round (specification, section
+# Release 1.1). The release's cells are held, so none is resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 850
