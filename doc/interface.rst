@@ -4,7 +4,8 @@ Spitfire-SVT interface
 This note lists what is seen at the ports and in the configuration registers of
 the chip (``spitfire``) and of its partition (``wedge``). Word formats, event
 rules and arithmetic are in the specification (Spitfire-SVT specification,
-sections Word formats and Event protocol).
+sections Word formats and Event protocol). Release 1.1 changes the scale of
+the track word's chi-square field (see Release 1.1).
 
 Every stream is valid/ready. A word transfers on a rising edge of its clock
 when valid and ready are both high. A sender holds valid and data until the
@@ -265,3 +266,52 @@ as follows.
    * - seed stream
      - a complete configuration packet while seeds are in flight
      - the packet waits, later words wait behind it
+
+Release 1.1
+-----------
+
+Release 1.1 changes one field at the ports, the chi-square of a track word
+(``track_data[7:0]``, kind 00). It carries min(chi2 >> 4, 255) in place of
+min(chi2 >> 8, 255), where chi2 is the 32-bit chi-square of the fit kept for
+the road. Code 255 stands for 4,080 or more. The kept fit is still chosen on
+the full 32-bit chi-square, not on the code. All other fields of the track word, the end-of-event track word and every other
+port are those of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chi-square
+     - code, release 1.1
+     - code, release 1.0.1
+   * - 0 to 15
+     - 0
+     - 0
+   * - 16
+     - 1
+     - 0
+   * - 2,047
+     - 127
+     - 7
+   * - 2,048
+     - 128
+     - 8
+   * - 4,079
+     - 254
+     - 15
+   * - 4,080
+     - 255
+     - 15
+   * - 4,081 to 65,279
+     - 255
+     - 15 to 254
+   * - 65,280 to 3,221,225,472
+     - 255
+     - 255
+
+The largest chi-square that a fit can give is 3 x 32768^2 = 3,221,225,472,
+with all three residuals at -32768.
+
+Chi-square is the sum of three squared residuals, and no sum of three squares
+has the form 4^a(8b + 7) (Legendre's three-square theorem). Such values,
+among them 15, 2,047, 4,079 and 4,080, never come out of a fit lane. A test
+that needs them drives the fit port of the best-select unit directly.

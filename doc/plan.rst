@@ -280,7 +280,8 @@ Track word (64 bits, ``track_data``)
      - curvature [15:4]
      -
    * - [7:0]
-     - chi-square, min(chi2 >> 8, 255)
+     - chi-square, min(chi2 >> 8, 255), changed in release 1.1 (see
+       Release 1.1)
      - event number
 
 Configuration rejected is set when, since the previous end-of-event track word,
@@ -1102,3 +1103,34 @@ port after extraction, and stops on one that it cannot find.
 
 No own check holds the technology set-up to tightening or removing only. The
 sign-off command runs the kit's own rules on the result.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the scale of the chi-square field in the track word. Bits
+[7:0] of a track (kind 00) carry min(chi2 >> 4, 255) in place of
+min(chi2 >> 8, 255), where chi2 is the 32-bit chi-square of the fit that
+best_select keeps for the road. The track-quality cut downstream works at
+chi-square values of a few thousand, where the old scale gives only 16 codes.
+No other field of the track word, the end-of-event track word or any other
+port changes. The interface notes (Spitfire-SVT interface, section Release
+1.1) give the codes at both ends of the scale beside those of release 1.0.1.
+
+We make the change as an ECO on the routed database of release 1.0.1's top.
+It sits in the four best_select units of the top (``rtl/top/best_select.sv``).
+
+- The frozen sources and scripts stay as they are, so make still rebuilds
+  release 1.0.1.
+- The changes to the RTL, the reference model and the testbench are patches
+  in ``eco/``, which ``make eco-sources`` applies to a copy under
+  ``build/eco``.
+- The partitions are not touched. Their layouts and views stay those of
+  release 1.0.1, and the ECO's build links them from the main build.
+- The ECO has its own sign-off configuration, which includes the top's
+  limits.
+
+ECO sizes and targets
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sizes and its own targets are taken from its trial round on the
+routed top of release 1.0.1.
