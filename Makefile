@@ -245,6 +245,7 @@ endif
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tools/eco_sim.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/flat.mk
