@@ -1134,3 +1134,65 @@ ECO sizes and targets
 
 The ECO's sizes and its own targets are taken from its trial round on the
 routed top of release 1.0.1.
+
+On paper the change is small. Each unit has eight field bits, so 32 register
+inputs change. A field bit is the output register's enable mux over the
+saturation term and one bit of the picked chi-square. The saturation term
+grows from an OR of 16 bits to one of 20, and the picked chi-square needs
+four more bit muxes (bits [7:4]), while bits [11:8] are picked in release
+1.0.1 already. We expect 30 to 45 new cells a unit, and about as many of
+the old field's cells to fall dead, so 120 to 180 of each.
+
+The ECO script works as follows.
+
+- The patched RTL is synthesized with the release's synthesis script.
+- The release's routed netlist and the new synthesis are simulated on the
+  same random values at every register output, macro output and input
+  port, which keep their names from synthesis to layout. Each input slice
+  of the patterns is biased to mostly 0, even or mostly 1, because even
+  values almost never reach a 20-bit saturation or the units' enables.
+- A register of the units whose input differs is changed. Its cone in the
+  new synthesis is copied back to the first nets whose values the release
+  has, taking the copy whose driver is nearest the register. The release's
+  cells that no longer drive a load are removed.
+- New cells start at the mean of their neighbours and are legalized with
+  every cell of the release locked. Fill cells of the release go back
+  where no new cell took their sites.
+- Repair works on the new cells and nets alone, since every cell and net of
+  the release is marked don't-touch. It runs twice: on placement estimates
+  for the new nets, with the release's extracted parasitics for the rest,
+  and again after routing on extracted wires. In the trial round the
+  estimates ran 0.33 ns short of extraction on the longest new net.
+- Only nets whose pins changed or moved lose their wires. The router then
+  routes them with the rest held as far as it allows.
+
+The trial round (the ECO script on release 1.0.1's database, with the
+eight threads, as every run) gave these figures. The sign-off
+configuration's targets leave about 10% above them, and hold the release's
+cells exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial round
+     - target
+   * - cells added
+     - 183 (170 of the new cones, one tie cell, 12 repair buffers)
+     - at most 200
+   * - cells removed
+     - 173
+     - at most 200
+   * - cells resized or moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 779 (437 with changed pins, 173 removed, 169 moved by the router)
+     - at most 850
+
+The [frozen] table of the ECO's configuration compares the ports, pins, pin
+order, outline, clock tree and placement with release 1.0.1's routed DEF.
+Its only exceptions are the 173 removed cells, which it lists by name. The
+169 nets that the router moved beyond the changed ones all have a changed
+segment within 10 um of a changed net's wire. The router ripped them up
+while it cleared the 282 faults of its first pass.

@@ -121,9 +121,11 @@ eco-changes: $(ECO_RESULTS)/final.odb
 # The project's own checks on the ECO's database run in the ECO's build
 # folder, where the partition's views and the top's scan chains, which the
 # ECO leaves alone, are linked from the release.
-.PHONY: eco-links eco-check-floorplan eco-scan-shift eco-flat-timing eco-view-arcs eco-xprop
+.PHONY: eco-links eco-check-floorplan eco-scan-shift eco-flat-timing eco-view-arcs eco-xprop eco-check-targets
 eco-links: $(ECO_RESULTS)/final.odb
 	@ln -sfn ../../spitfire/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	@mkdir -p $(ECO_BUILD)/signoff && ln -sfn ../../signoff/wedge $(ECO_BUILD)/signoff/wedge \
+	    && ln -sfn ../../signoff/spitfire_eco $(ECO_BUILD)/signoff/spitfire
 
 eco-check-floorplan: eco-links
 	$(MAKE) -s LEVEL=spitfire BUILD=$(ECO_BUILD) STAGE=final check-floorplan
@@ -140,3 +142,11 @@ eco-view-arcs: eco-abstract
 
 eco-xprop: eco-sources
 	$(MAKE) -s -C $(ECO_SRC) THREADS=$(THREADS) xprop
+
+# The targets check reads the ECO's sign-off run as the top's. The ECO has no
+# global-route stage, so there are no estimates to hold to its extraction.
+ECO_NO_ESTIMATES := the ECO has no global-route stage whose estimates could be held to extraction
+eco-check-targets: eco-links
+	python3 scripts/check_targets.py --build $(ECO_BUILD) --pending signoff/pending \
+	    --not-applicable "rc_correlation_nets=$(ECO_NO_ESTIMATES)" \
+	    --not-applicable "rc_correlation_endpoints=$(ECO_NO_ESTIMATES)"

@@ -326,7 +326,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
+    parser.add_argument("--not-applicable", action="append", default=[], metavar="KEY=REASON",
+                        help="a target that the build cannot have, with the reason; it is neither passed nor failed")
     args = parser.parse_args()
+
+    skipped = {}
+    for entry in args.not_applicable:
+        key, _, reason = entry.partition("=")
+        if key not in dict(TARGETS) or len(reason.split()) < REASON_WORDS:
+            print(f"FAIL inputs: --not-applicable {entry} names no target or gives no reason")
+            return 1
+        skipped[key] = reason
 
     try:
         keys = pending_keys(args.pending)
@@ -335,8 +345,12 @@ def main():
         return 1
 
     build = Build(args.build)
-    results = {"PASS": [], "OPEN": [], "FAIL": []}
+    results = {"PASS": [], "OPEN": [], "FAIL": [], "N/A": []}
     for key, judge in TARGETS:
+        if key in skipped:
+            results["N/A"].append(key)
+            print(f"N/A {key}: {skipped[key]}")
+            continue
         try:
             passed, text = judge(build)
         except Unjudged as error:
@@ -354,7 +368,7 @@ def main():
         print(f"{status} {key}: {text}")
 
     counts = [f"{len(results['PASS'])} passed"]
-    for status, word in (("OPEN", "open"), ("FAIL", "failed")):
+    for status, word in (("OPEN", "open"), ("FAIL", "failed"), ("N/A", "not applicable")):
         counts.append(f"{len(results[status])} {word}")
         if results[status]:
             counts[-1] += f" ({', '.join(results[status])})"
