@@ -181,7 +181,7 @@ session:
 SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
     stage-margins view-arcs@wedge view-arcs@spitfire \
     eco-changes@spitfire eco-bench eco-bench-faults eco-xprop eco-check-floorplan@spitfire eco-scan-shift@spitfire \
-    eco-flat-timing@spitfire eco-view-arcs@spitfire eco-check-targets@spitfire
+    eco-flat-timing@spitfire eco-view-arcs@spitfire eco-check-targets@spitfire eco-equiv@spitfire
 SIGNOFF_REUSE ?=
 PENDING ?= signoff/pending
 SIGNOFF_LEVELS := wedge spitfire spitfire_eco

@@ -1161,8 +1161,9 @@ The ECO script works as follows.
 - Repair works on the new cells and nets alone, since every cell and net of
   the release is marked don't-touch. It runs twice: on placement estimates
   for the new nets, with the release's extracted parasitics for the rest,
-  and again after routing on extracted wires. In the trial round the
-  estimates ran 0.33 ns short of extraction on the longest new net.
+  and again after routing on extracted wires. In the trial round the worst
+  new path read -0.05 ns extracted after the first round, whose repair on
+  estimates had aimed at 0.45 ns, and +0.14 ns after the second.
 - Only nets whose pins changed or moved lose their wires. The router then
   routes them with the rest held as far as it allows.
 
@@ -1178,7 +1179,7 @@ cells exactly.
      - trial round
      - target
    * - cells added
-     - 183 (170 of the new cones, one tie cell, 12 repair buffers)
+     - 189 (171 of the new cones, 18 repair buffers)
      - at most 200
    * - cells removed
      - 173
@@ -1187,12 +1188,13 @@ cells exactly.
      - 0
      - 0
    * - nets rerouted
-     - 779 (437 with changed pins, 173 removed, 169 moved by the router)
+     - 818 (444 with changed pins, 173 removed, 201 moved by the router)
      - at most 850
 
 The [frozen] table of the ECO's configuration compares the ports, pins, pin
 order, outline, clock tree and placement with release 1.0.1's routed DEF.
-Its only exceptions are the 173 removed cells, which it lists by name. The
-169 nets that the router moved beyond the changed ones all have a changed
-segment within 10 um of a changed net's wire. The router ripped them up
-while it cleared the 282 faults of its first pass.
+Its only exceptions are the 173 removed cells, which it lists by name. Of
+the 201 nets that the router moved beyond the changed ones, 196 have a
+changed segment within 10 um of a changed net's wire, which the router
+ripped up while it cleared the 284 faults of its first pass. The other five
+keep their segments and differ only in order, vias or patches.

@@ -150,3 +150,39 @@ eco-check-targets: eco-links
 	python3 scripts/check_targets.py --build $(ECO_BUILD) --pending signoff/pending \
 	    --not-applicable "rc_correlation_nets=$(ECO_NO_ESTIMATES)" \
 	    --not-applicable "rc_correlation_endpoints=$(ECO_NO_ESTIMATES)"
+
+# ECO HAND-OFF VIEWS
+# The top's views from the ECO's database go to $(BUILD)/handoff/spitfire_eco,
+# beside the partition's of release 1.0.1, which the ECO leaves as they are.
+ECO_HANDOFF_DIR = $(BUILD)/handoff/spitfire_eco
+ECO_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(ECO_RESULTS)/$(TOP)_$(mode).sdc)
+
+$(ECO_RESULTS)/$(TOP)_scan.v: $(ECO_RESULTS)/final.odb flow/abstract.tcl
+	RESULTS=$(ECO_RESULTS) ABSTRACT_CORNER=none ABSTRACT_VIEW=scan $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) \
+	    $(ECO_RESULTS)/logs/abstract_scan.log > /dev/null 2>&1 || (tail -20 $(ECO_RESULTS)/logs/abstract_scan.log; exit 1)
+
+$(ECO_HANDOFF_SDC): $(ECO_RESULTS)/$(TOP)_%.sdc: $(ECO_RESULTS)/final.odb flow/abstract.tcl constraints/$(TOP)_%.sdc
+	RESULTS=$(ECO_RESULTS) ABSTRACT_CORNER=slow ABSTRACT_VIEW=$* $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) \
+	    $(ECO_RESULTS)/logs/abstract_$*_sdc.log > /dev/null 2>&1 || (tail -20 $(ECO_RESULTS)/logs/abstract_$*_sdc.log; exit 1)
+
+.PHONY: eco-handoff
+eco-handoff: eco eco-links $(ECO_RESULTS)/$(TOP)_scan.v $(ECO_HANDOFF_SDC)
+	rm -f $(ECO_RESULTS)/reports/view_arcs.txt
+	-$(MAKE) -s LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) eco-view-arcs eco-changes
+	rm -rf $(ECO_HANDOFF_DIR) && mkdir -p $(ECO_HANDOFF_DIR)/tech $(ECO_HANDOFF_DIR)/reports
+	cp $(addprefix $(ECO_RESULTS)/,$(HANDOFF_VIEWS)) $(ECO_HANDOFF_DIR)/
+	$(foreach entry,$(HANDOFF_SPEF),cp $(ECO_RESULTS)/$(lastword $(subst :, ,$(entry))) \
+	    $(ECO_HANDOFF_DIR)/$(TOP)_$(firstword $(subst :, ,$(entry))).spef &&) true
+	cp $(TECH_DIR)/*.tcl $(TECH_DIR)/dont_use.tsv $(ECO_HANDOFF_DIR)/tech/
+	cp $(ECO_RESULTS)/reports/view_arcs.txt $(ECO_RESULTS)/eco/changes.txt $(ECO_HANDOFF_DIR)/reports/
+	cd $(ECO_HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum > manifest.sha256
+	@echo "handoff spitfire_eco: $$(find $(ECO_HANDOFF_DIR) -type f | wc -l) files in $(ECO_HANDOFF_DIR)"
+	@grep -h -E "^view arcs " $(ECO_HANDOFF_DIR)/reports/view_arcs.txt
+
+# ECO EQUIVALENCE
+# The project's own proof runs in the patched copy, on the ECO's synthesis
+# and routed netlist. The routed database is taken as made (-o), so that the
+# copy's make does not look for the release flow's stages in the ECO's folder.
+.PHONY: eco-equiv
+eco-equiv: $(ECO_RESULTS)/final.odb
+	$(MAKE) -C $(ECO_SRC) LEVEL=spitfire THREADS=$(THREADS) -o build/spitfire/final.odb equiv

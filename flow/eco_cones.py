@@ -121,6 +121,8 @@ def bus_bits(pin, bits):
 # eight bits of a bus, and every single signal, is mostly 0, even or mostly 1,
 # chosen at random.
 SLICES = 256
+# Fewest patterns with the rarer value for a net to be matched by its values.
+RARE = 64
 SLICE_WIDTH = WIDTH // SLICES
 BIASES = [('and', 6), ('and', 1), ('or', 6)]
 
@@ -311,16 +313,25 @@ def main():
         if net in references:
             return references[net]
         value = new.value(net)
-        if value == 0 or value == MASK:
+        driver = new.driver.get(net)
+        if driver is None:
+            sys.exit(f'eco_cones: net {net} of the new netlist has no driver')
+        kind = 'port' if driver[0] == 'port' else new.kind(new.instances[driver[1]][0])
+        ones = bin(value).count('1')
+        # A net that is nearly always 0 or 1 in the patterns may still differ
+        # from a release net of the same values, so it is matched by name
+        # where it leaves a register, macro or port, and otherwise copied.
+        if kind == 'gate' and new.instances[driver[1]][0].startswith('sg13g2_tie'):
             result = ('tie', 'hi' if value == MASK else 'lo')
-        elif value in old_by_value:
+        elif value in old_by_value and RARE < ones < WIDTH - RARE:
             old_net = nearest(old_by_value[value], anchor)
             driver = old.driver[old_net]
             result = ('port', old_net) if driver[0] == 'port' else ('driver', driver[1], driver[2])
+        elif kind == 'port':
+            result = ('port', net)
+        elif kind in ('register', 'macro'):
+            result = ('driver', driver[1], driver[2])
         else:
-            driver = new.driver.get(net)
-            if driver is None or driver[0] != 'cell':
-                sys.exit(f'eco_cones: net {net} of the new netlist has no counterpart and no gate driving it')
             master = new.instances[driver[1]][0]
             if new.kind(master) == 'buffer':
                 result = reference(new.inputs(driver[1])[0][1], anchor)
