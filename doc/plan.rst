@@ -1153,8 +1153,12 @@ The ECO script works as follows.
   values almost never reach a 20-bit saturation or the units' enables.
 - A register of the units whose input differs is changed. Its cone in the
   new synthesis is copied back to the first nets whose values the release
-  has, taking the copy whose driver is nearest the register. The release's
+  has, taking the copy whose driver is nearest the register. A net whose
+  rarer value shows in fewer than 64 of the 16,384 patterns is not matched
+  by its values, because a rare difference can hide there. The release's
   cells that no longer drive a load are removed.
+- The matches rest on simulation alone, so the equivalence checks of the
+  sign-off command and of the project prove the result.
 - New cells start at the mean of their neighbours and are legalized with
   every cell of the release locked. Fill cells of the release go back
   where no new cell took their sites.
