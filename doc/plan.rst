@@ -1155,8 +1155,11 @@ The ECO script works as follows.
   new synthesis is copied back to the first nets whose values the release
   has, taking the copy whose driver is nearest the register. A net whose
   rarer value shows in fewer than 64 of the 16,384 patterns is not matched
-  by its values, because a rare difference can hide there. The release's
-  cells that no longer drive a load are removed.
+  by its values, because a rare difference can hide there. A release net
+  takes new loads only while it stays within the library's fanout limit of
+  eight. Otherwise the gate is copied, and the cones are walked again until
+  no release net overflows. The release's cells that no longer drive a load
+  are removed.
 - The matches rest on simulation alone, so the equivalence checks of the
   sign-off command and of the project prove the result.
 - New cells start at the mean of their neighbours and are legalized with
@@ -1166,15 +1169,17 @@ The ECO script works as follows.
   the release is marked don't-touch. It runs twice: on placement estimates
   for the new nets, with the release's extracted parasitics for the rest,
   and again after routing on extracted wires. In the trial round the worst
-  new path read -0.05 ns extracted after the first round, whose repair on
-  estimates had aimed at 0.45 ns, and +0.14 ns after the second.
+  new path read -0.08 ns extracted after the first round, whose repair on
+  estimates had aimed at 0.45 ns, and +0.26 ns after the second.
 - Only nets whose pins changed or moved lose their wires. The router then
   routes them with the rest held as far as it allows.
 
-The trial round (the ECO script on release 1.0.1's database, with the
-eight threads, as every run) gave these figures. The sign-off
-configuration's targets leave about 10% above them, and hold the release's
-cells exactly.
+The trial round (the ECO script on release 1.0.1's database, with eight
+threads, as every run) gave these figures. The new cones are larger than the
+estimate on paper, because the fanout rule copies 25 gates of the units'
+compare and select logic whose release nets are full. The sign-off
+configuration's targets leave about 10% above the trial, and hold the
+release's cells exactly.
 
 .. list-table::
    :header-rows: 1
@@ -1183,22 +1188,22 @@ cells exactly.
      - trial round
      - target
    * - cells added
-     - 189 (171 of the new cones, 18 repair buffers)
-     - at most 200
+     - 219 (196 of the new cones, 23 repair buffers)
+     - at most 240
    * - cells removed
-     - 173
+     - 174
      - at most 200
    * - cells resized or moved
      - 0
      - 0
    * - nets rerouted
-     - 818 (444 with changed pins, 173 removed, 201 moved by the router)
-     - at most 850
+     - 867 (486 with changed pins, 174 removed, 207 moved by the router)
+     - at most 950
 
 The [frozen] table of the ECO's configuration compares the ports, pins, pin
 order, outline, clock tree and placement with release 1.0.1's routed DEF.
-Its only exceptions are the 173 removed cells, which it lists by name. Of
-the 201 nets that the router moved beyond the changed ones, 196 have a
+Its only exceptions are the 174 removed cells, which it lists by name. Of
+the 207 nets that the router moved beyond the changed ones, 206 have a
 changed segment within 10 um of a changed net's wire, which the router
-ripped up while it cleared the 284 faults of its first pass. The other five
-keep their segments and differ only in order, vias or patches.
+ripped up while it cleared the 321 faults of its first pass. The other one
+keeps its segments and differs only in their order.

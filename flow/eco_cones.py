@@ -26,6 +26,7 @@ def read_liberty(paths):
     directions = {}
     functions = {}
     sequential = set()
+    fanout = None
     for path in paths:
         cell = None
         pin = None
@@ -51,7 +52,10 @@ def read_liberty(paths):
                     continue
                 if cell and re.match(r'\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(', line):
                     sequential.add(cell)
-    return directions, functions, sequential
+                found = re.match(r'\s*default_max_fanout\s*:\s*([\d.]+)', line)
+                if found and fanout is None:
+                    fanout = int(float(found.group(1)))
+    return directions, functions, sequential, fanout
 
 
 def compile_function(text):
@@ -151,7 +155,7 @@ def boundary_value(key, seed):
 class Netlist:
     def __init__(self, path, library, seed):
         self.ports, self.instances = read_netlist(path)
-        self.directions, self.functions, self.sequential = library
+        self.directions, self.functions, self.sequential, _ = library
         self.seed = seed
         self.driver = {}
         for port, direction in self.ports.items():
@@ -304,49 +308,92 @@ def main():
             return abs(x - anchor[0]) + abs(y - anchor[1])
         return min(candidates, key=lambda net: (distance(net), net))
 
-    # CONES
-    cells = []
-    references = {}
-    sys.setrecursionlimit(100000)
+    # RELEASE LOADS
+    # A release net takes new loads only while it stays within the library's
+    # fanout limit. The gate of a value whose nets are full is copied instead,
+    # and the cones are walked again until no net overflows.
+    fanout_limit = library[3]
+    if fanout_limit is None:
+        sys.exit('eco_cones: the Liberty files give no default_max_fanout')
+    release_loads = {}
+    for name, (master, _) in old.instances.items():
+        if master == 'sg13g2_antennanp':
+            continue
+        for _, net in old.inputs(name):
+            release_loads[net] = release_loads.get(net, 0) + 1
+    for port, direction in old.ports.items():
+        if direction == 'output':
+            release_loads[port] = release_loads.get(port, 0) + 1
+    old_net_of = {}
+    for net, driver in old.driver.items():
+        old_net_of[driver[1:] if driver[0] == 'cell' else ('port', net)] = net
 
-    def reference(net, anchor):
-        if net in references:
-            return references[net]
-        value = new.value(net)
-        driver = new.driver.get(net)
-        if driver is None:
-            sys.exit(f'eco_cones: net {net} of the new netlist has no driver')
-        kind = 'port' if driver[0] == 'port' else new.kind(new.instances[driver[1]][0])
-        ones = bin(value).count('1')
-        # A net that is nearly always 0 or 1 in the patterns may still differ
-        # from a release net of the same values, so it is matched by name
-        # where it leaves a register, macro or port, and otherwise copied.
-        if kind == 'gate' and new.instances[driver[1]][0].startswith('sg13g2_tie'):
-            result = ('tie', 'hi' if value == MASK else 'lo')
-        elif value in old_by_value and RARE < ones < WIDTH - RARE:
-            old_net = nearest(old_by_value[value], anchor)
-            driver = old.driver[old_net]
-            result = ('port', old_net) if driver[0] == 'port' else ('driver', driver[1], driver[2])
-        elif kind == 'port':
-            result = ('port', net)
-        elif kind in ('register', 'macro'):
-            result = ('driver', driver[1], driver[2])
-        else:
-            master = new.instances[driver[1]][0]
-            if new.kind(master) == 'buffer':
-                result = reference(new.inputs(driver[1])[0][1], anchor)
-            elif new.kind(master) != 'gate':
-                sys.exit(f'eco_cones: net {net} comes from {master} {driver[1]}, which the routed netlist lacks')
+    def walk(full):
+        cells = []
+        references = {}
+
+        def reference(net, anchor):
+            if net in references:
+                return references[net]
+            value = new.value(net)
+            driver = new.driver.get(net)
+            if driver is None:
+                sys.exit(f'eco_cones: net {net} of the new netlist has no driver')
+            kind = 'port' if driver[0] == 'port' else new.kind(new.instances[driver[1]][0])
+            ones = bin(value).count('1')
+            candidates = [old_net for old_net in old_by_value.get(value, []) if old_net not in full]
+            # A net that is nearly always 0 or 1 in the patterns may still
+            # differ from a release net of the same values, so it is matched
+            # by name where it leaves a register, macro or port, and
+            # otherwise copied.
+            if kind == 'gate' and new.instances[driver[1]][0].startswith('sg13g2_tie'):
+                result = ('tie', 'hi' if value == MASK else 'lo')
+            elif candidates and RARE < ones < WIDTH - RARE:
+                old_net = nearest(candidates, anchor)
+                driver = old.driver[old_net]
+                result = ('port', old_net) if driver[0] == 'port' else ('driver', driver[1], driver[2])
+            elif kind == 'port':
+                result = ('port', net)
+            elif kind in ('register', 'macro'):
+                result = ('driver', driver[1], driver[2])
             else:
-                result = ('new', f'eco_net_{len(cells)}')
-                entry = [f'eco_cell_{len(cells)}', master, driver[2], result[1], []]
-                cells.append(entry)
-                references[net] = result
-                entry[4] = [(pin, reference(input_net, anchor)) for pin, input_net in new.inputs(driver[1])]
-        references[net] = result
-        return result
+                master = new.instances[driver[1]][0]
+                if new.kind(master) == 'buffer':
+                    result = reference(new.inputs(driver[1])[0][1], anchor)
+                elif new.kind(master) != 'gate':
+                    sys.exit(f'eco_cones: net {net} comes from {master} {driver[1]}, which the routed netlist lacks')
+                else:
+                    result = ('new', f'eco_net_{len(cells)}')
+                    entry = [f'eco_cell_{len(cells)}', master, driver[2], result[1], []]
+                    cells.append(entry)
+                    references[net] = result
+                    entry[4] = [(pin, reference(input_net, anchor)) for pin, input_net in new.inputs(driver[1])]
+            references[net] = result
+            return result
 
-    register_pins = [(name, pin, reference(net, positions[name])) for name, pin, net in changed]
+        register_pins = [(name, pin, reference(net, positions[name])) for name, pin, net in changed]
+        return cells, references, register_pins
+
+    full = set()
+    for attempt in range(20):
+        cells, references, register_pins = walk(full)
+        usage = {}
+        uses = [ref for _, _, _, _, inputs in cells for _, ref in inputs] + [ref for _, _, ref in register_pins]
+        for ref in uses:
+            key = ('port', ref[1]) if ref[0] == 'port' else (ref[1], ref[2]) if ref[0] == 'driver' else None
+            if key is not None:
+                usage[old_net_of[key]] = usage.get(old_net_of[key], 0) + 1
+        over = {net for net, count in usage.items() if release_loads.get(net, 0) + count > fanout_limit}
+        if not over:
+            break
+        boundary = [net for net in over if old.driver[net][0] == 'port'
+                    or old.kind(old.instances[old.driver[net][1]][0]) in ('register', 'macro')]
+        if boundary:
+            sys.exit(f'eco_cones: {len(boundary)} register, macro or port nets would exceed the fanout limit, '
+                     f'such as {boundary[0]}')
+        full |= over
+    else:
+        sys.exit('eco_cones: the fanout of the release nets did not settle in 20 walks')
 
     # OUTPUT
     # Instance names take the layout's escaped brackets; pin and port names don't.
@@ -374,6 +421,7 @@ def main():
         summary.write(f'changed register pins {len(register_pins)}\n')
         summary.write(f'new cells {len(cells)}\n')
         summary.write(f'nets of the release reused {len(reused)}\n')
+        summary.write(f'release nets too full for new loads {len(full)}, after {attempt + 1} walks\n')
         for name, pin, ref in register_pins:
             summary.write(f'register pin {name}/{pin} <- {" ".join(ref)}\n')
         for cell, master, pin, net, inputs in cells:

@@ -124,6 +124,7 @@ except = [
     "_18538_",
     "_18539_",
     "_18540_",
+    "_18541_",
     "_18543_",
     "_18544_",
     "_18545_",

@@ -87,7 +87,7 @@ reason = "scan chains are stitched after the first global placement"
 # Release 1.1). The release's cells are held, so none is resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 240
 
 [[goal]]
 figure = "cells_removed"
@@ -103,4 +103,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 850
+max = 950
