@@ -118,6 +118,7 @@ def main():
         for tile in tiles(segments(eco_nets[name][1]), units):
             changed_tiles.setdefault(tile, name)
     with open(arguments.out, 'w') as out:
+        out.write('# Written by scripts/eco_changes.py from the routed DEFs of release 1.0.1 and of the ECO.\n')
         out.write(f'cells added {len(added)}\n')
         out.write(f'cells removed {len(removed)}\n')
         out.write(f'cells resized {len(resized)}\n')
@@ -166,7 +167,7 @@ def main():
             out.write('reason = "the cells of the release that computed the old chi-square field and are dead after the '
                       'change; nothing else of the release is removed, moved or resized"\n')
     with open(arguments.out) as summary:
-        print(''.join(summary.readlines()[:9]), end='')
+        print(''.join(summary.readlines()[1:10]), end='')
 
 
 if __name__ == '__main__':
