@@ -142,8 +142,13 @@ def read_report(path, layout, level):
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise Unjudged(f"unreadable {path}: {error}")
-    recorded = [value for key, value in report.get("inputs", {}).items()
-                if key == f"{level}/final.def" or key.endswith(f"/{level}/final.def")]
+    named = {key: value for key, value in report.get("inputs", {}).items()
+             if key == f"{level}/final.def" or key.endswith(f"/{level}/final.def")}
+    # An ECO's run also names the release's DEF, its start, so the layout's
+    # own path decides between them.
+    if len(named) > 1:
+        named = {key: value for key, value in named.items() if Path(key) == layout}
+    recorded = list(named.values())
     if len(recorded) != 1:
         raise Unjudged(f"{path} names no final DEF of {level}")
     if not layout.is_file():

@@ -39,6 +39,7 @@ def main():
     parser.add_argument('--eco', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--width', type=int, default=800, help='picture width in pixels')
     arguments = parser.parse_args()
 
     units, start_cells, start_nets = read_def(arguments.start)
@@ -109,7 +110,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.zoom_box(window.to_dtype(layout.dbu))
     view.max_hier()
-    width = 800
+    width = arguments.width
     height = int(width * window.height() / window.width())
     view.save_image(arguments.out, width, height)
     print(f'eco_picture: {len(added)} added, {len(removed)} removed, {len(changed)} changed nets, '
