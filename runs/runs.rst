@@ -233,6 +233,30 @@ them.
      - 0
      - 0
      - 462,630
+   * - top, ECO trial 1
+     - ECO on release 1.0.1's top, repair on placement estimates alone
+     - 0 (+0.00, flow after extraction)
+     - 0
+     - not recorded
+     - no global route of its own
+     - 0
+     - not recorded
+   * - top, ECO trial 2
+     - ECO with a repair round on extracted wires; sign-off failed electrical (fanout)
+     - 0 (+0.221 sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - no global route of its own
+     - 0
+     - 462,730
+   * - top, release 1.1 ECO
+     - ECO within the fanout limit, SIGNOFF PASS on the main build
+     - 0 (+0.229 sign-off, +0.052 flat)
+     - 0
+     - +0.083 (sign-off), +0.055 flat
+     - no global route of its own
+     - 0
+     - 462,964
 
 Partition runs
 --------------
@@ -325,3 +349,14 @@ sign-off command does not. ``make signoff`` from a fresh clone of ``3a6a4e9``
 gave SIGNOFF PASS at both levels and named three open targets, and
 ``signoff run --release`` passed at both levels. See *Top grid without
 Metal5* and *Release 1.0.1*.
+
+Release 1.1 ECO
+---------------
+
+The release 1.1 ECO carried the chi-square field's new scale into release
+1.0.1's routed top by script, with every release cell held. The first trial
+met timing only on placement estimates and matched a nearly constant net to
+a tie cell, which the equivalence check caught. The second passed every
+sign-off check but the fanout limit on eight release nets. The third, with
+release nets kept within the fanout limit, gave SIGNOFF PASS on the ECO's
+configuration with its ``[frozen]`` table. See *Release 1.1 ECO*.

@@ -19,6 +19,26 @@ spitfire,setup_slack_ns,0.476272
 spitfire,synth_cells,16159
 spitfire,timed_endpoints,20608
 spitfire,wire_length_um,1.91382e+06
+spitfire_eco,bench_chip_cycles_per_1000_fits,764
+spitfire_eco,bench_cycles,11644
+spitfire_eco,bench_latency_bound_core_cycles,67
+spitfire_eco,bench_latency_core_cycles,46
+spitfire_eco,bench_workload_end_ns,85636
+spitfire_eco,bench_workload_fits,9984
+spitfire_eco,bench_workload_start_ns,26017
+spitfire_eco,cell_area_um2,462964
+spitfire_eco,core_area_um2,1.0443e+06
+spitfire_eco,die_area_um2,8.59879e+06
+spitfire_eco,excepted_endpoints,5204
+spitfire_eco,exceptions,16
+spitfire_eco,hold_slack_ns,0.083045
+spitfire_eco,max_delays_ns,7.8
+spitfire_eco,period_ns,7.8125
+spitfire_eco,power_mw,139.016
+spitfire_eco,setup_slack_ns,0.228693
+spitfire_eco,synth_cells,16161
+spitfire_eco,timed_endpoints,20608
+spitfire_eco,wire_length_um,1.92882e+06
 wedge,bench_cycles_per_1000_fits,3000
 wedge,bench_cycles_per_1000_strips,1000
 wedge,cell_area_um2,751918

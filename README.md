@@ -37,6 +37,26 @@ are in `runs/signoff_excerpts.rst`, and the figures below come from that run.
 The RTL was frozen at commit `5f27339`; the port-register change since then
 is named in its commits.
 
+**Release 1.1 ECO: built and signed off on the main build, not yet
+released.** Release 1.1 changes the track word's chi-square field from
+min(chi2 >> 8, 255) to min(chi2 >> 4, 255) (specification, section Release
+1.1). The change is an ECO on release 1.0.1's routed top: the frozen RTL,
+model, bench and scripts are untouched, the patches in `eco/` are applied to a
+copy, and `make LEVEL=spitfire eco` carries the new logic into the top's
+database with every release cell held (`runs/eco_1_1.rst`). On the main
+build at commit `aea39ad`, `signoff run signoff/spitfire_eco.toml` gave
+SIGNOFF PASS (31 checks) with its `[frozen]` table against release 1.0.1's
+routed DEF and the ECO's own targets, and every own check that applies to
+the ECO passed on its database. `make signoff SIGNOFF_REUSE=1` on that build,
+which repeats the own checks of both releases and the verdict on the three
+sign-off runs, ended with
+
+    make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets, floorplan_wedge_aspect
+
+Release 1.1 has not been made yet: `make signoff` from a fresh clone with
+an empty build folder, `signoff run --release` and `make handoff` of the ECO
+remain to be run, and the same three targets stay open for it.
+
 ## Targets and results
 
 Figures come from the release 1.0.1 run (`make signoff` from a fresh clone of
@@ -71,6 +91,31 @@ of the project's own (the plan's section Targets and their checks lists them).
 | RC correlation | 90% of long nets within 10% | 55.6% | 56.7% | | targets check | open |
 | RC correlation | 200 worst endpoints within 0.25 ns | 0.076 ns, 200 of 200 | 0.155 ns, 200 of 200 | | targets check | met |
 | stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,507 | | stage-margin check | met |
+
+### Release 1.1 ECO
+
+Figures of the ECO on the main build at commit `aea39ad`, whose release
+1.0.1 databases equal the release build's (`runs/eco_1_1.rst`). Sign-off
+figures are those of `signoff run signoff/spitfire_eco.toml`, which includes
+the top's locked limits unchanged.
+
+| target | requirement | release 1.0.1 top | ECO | judged by | state |
+|---|---|---|---|---|---|
+| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.476 ns | +0.229 ns | sign-off | met |
+| hold | met at the fast corner | +0.081 ns | +0.083 ns | sign-off | met |
+| shift, setup / hold | 25 MHz | +2.872 / +0.081 ns | +2.839 / +0.083 ns | sign-off | met |
+| flat die, setup / hold | as above | +0.048 / +0.055 ns | +0.052 / +0.055 ns | flat timing | met |
+| DRC, LVS, IR drop, equivalence | clean, 1.5% per level | passed | passed | sign-off | met |
+| ports, pins, pin order, outline, clock tree | unchanged from release 1.0.1 | | 0 changes | sign-off, `[frozen]` | met |
+| placement of the release's cells | unchanged but the removed logic | | 0 moved, 0 resized, 174 removed as listed | sign-off, `[frozen]` | met |
+| cells added | at most 240 (plan, Release 1.1) | | 219 | sign-off goal | met |
+| cells removed | at most 200 | | 174 | sign-off goal | met |
+| nets rerouted | at most 950 | | 867 (486 changed, 174 removed, 207 moved by the router) | sign-off goal | met |
+| port registers | within 100 um of their pins | 0 of 257 beyond | 0 of 257 beyond, farthest 83.6 um | floorplan check | met |
+| scan shift | every chain through the routed netlists | passed | passed | scan bench | met |
+| partitions | release 1.0.1's layouts and views | | linked, final GDS `81dc20f5...` | the ECO's build | met |
+
+![Spine around the changed units: added cells red, removed blue, changed wires green, wires that the router moved orange](doc/images/eco_spine.png)
 
 The correlation figures come from the flow's reports of the same build
 (`build/<level>/reports/correlation.txt`). The best long-net figure reached
@@ -124,6 +169,17 @@ Closed:
 - `make handoff`, which collects each level's views, set-up and reports
   (built from the release build of `3a6a4e9`).
 
+- The release 1.1 ECO: the chi-square field at min(chi2 >> 4, 255) in the
+  specification and interface notes, the RTL, model and bench changes as
+  patches in `eco/`, the patched benches with a directed run on the field
+  and two planted faults that they catch, the ECO script on release 1.0.1's
+  routed top (`make LEVEL=spitfire eco`, repeatable at eight threads), its
+  own sign-off configuration with a `[frozen]` table and targets, SIGNOFF
+  PASS on it and every applicable own check passing on the main build, and
+  the ECO's hand-off rule (`make eco-handoff`, part of `make handoff`).
+  `make signoff` rebuilds release 1.0.1 and then the ECO and judges both,
+  and CI runs the ECO through extraction on its own build.
+
 Open, each in `signoff/pending` with its figure:
 
 - Die area is 8.60 mm2 against the 7.0 mm2 allocation. The partition
@@ -141,7 +197,23 @@ Open, each in `signoff/pending` with its figure:
   levels; the top is 1.591:1 against about 1.6:1. The floorplan was not
   changed for this.
 
+Open for release 1.1: the release run itself. `make signoff` from a fresh
+clone with an empty build folder, `signoff run --release` on the ECO's
+configuration and on the partition, and `make handoff` of the ECO's views
+have not been run; the ECO's figures above come from the main build.
+
 Known weaknesses, not yet addressed:
+
+- The ECO finds changed registers and reusable nets by simulation on biased
+  random patterns, which can miss a rare difference; the equivalence checks
+  then fail, as they did once in the trial (`runs/eco_1_1.rst`). A release
+  net that gains a pin is rerouted whole, so 267 release nets were rerouted
+  for the change, with 30.0 mm of wire, where a branch would have done.
+- At chip level the planted fault that restores the old scale is caught by
+  the limits run's scoreboard before the run reaches its chi-square section;
+  the unit bench catches it at the directed values. Chi-square values of the
+  form 4^a(8b+7), such as 15, 2,047, 4,079 and 4,080, cannot come out of a
+  fit, so only the unit bench drives them.
 
 - Two partition mutants survive: the road reader's reading flag without reset
   (a synchronous reset always holds a clock edge, so no port shows it) and the
@@ -191,10 +263,15 @@ sign-off command `signoff` is required: it is the project's sign-off.
 | `make LEVEL=<level> scan-shift` | flush, then load, capture and unload of every scan chain in the routed netlist under the tester's `scan_en` protocol |
 | `make flat-timing` | flat timing of the whole die, with clock insertion and skew |
 | `make xprop` | four-state reset check |
-| `make signoff` | every level from a clean build to GDS, the sign-off command at both levels and the project's own checks, ending with the status by the specification's definition |
-| `make handoff` | each level's GDS, LEF, Liberty, netlists, SPEF and SDC with the set-up, margins and reports in `build/handoff/` |
+| `make signoff` | every level from a clean build to GDS and then the ECO, the sign-off command at both levels and on the ECO, and the project's own checks, ending with the status by the specification's definition |
+| `make handoff` | each level's GDS, LEF, Liberty, netlists, SPEF and SDC with the set-up, margins and reports in `build/handoff/`, the ECO's top in `build/handoff/spitfire_eco/` |
 | `make check-targets` | the specification's targets that the sign-off command does not judge (reads the sign-off runs of the build) |
 | `make stage-margins` | the stage-margin rule at both levels (reads a sign-off timing run) |
 | `make LEVEL=<level> view-arcs` | every port of the level's LEF against the arcs of its timing views |
+| `make LEVEL=spitfire eco` | the release 1.1 ECO on the top's routed database, to GDS with fill and views, in `build/eco/spitfire/` |
+| `make LEVEL=spitfire eco-changes` | the ECO's size and its `[frozen]` table, which must equal `signoff/spitfire_eco.frozen.toml` |
+| `make eco-bench`, `make eco-bench-faults` | the patched unit and chip benches in the simulator, and the planted faults that they must catch |
+| `make LEVEL=spitfire eco-equiv` | proof that the ECO's routed netlist equals the patched RTL |
+| `signoff run signoff/spitfire_eco.toml` | the sign-off of the ECO, with its `[frozen]` table and own targets |
 | `bash .ci/run` | everything that CI runs |
 | `signoff run signoff/<level>.toml` | the sign-off of a level |
