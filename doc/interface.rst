@@ -274,8 +274,9 @@ Release 1.1 changes one field at the ports, the chi-square of a track word
 (``track_data[7:0]``, kind 00). It carries min(chi2 >> 4, 255) in place of
 min(chi2 >> 8, 255), where chi2 is the 32-bit chi-square of the fit kept for
 the road. Code 255 stands for 4,080 or more. The kept fit is still chosen on
-the full 32-bit chi-square, not on the code. All other fields of the track word, the end-of-event track word and every other
-port are those of release 1.0.1.
+the full 32-bit chi-square, not on the code. All other fields of the track
+word, the end-of-event track word and every other port are those of release
+1.0.1.
 
 .. list-table::
    :header-rows: 1
