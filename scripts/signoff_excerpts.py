@@ -15,6 +15,11 @@ parser.add_argument("--commit", required=True)
 parser.add_argument("--record", required=True, help="title of the run record, e.g. 'Release 1.0.1'")
 parser.add_argument("--release-logs", nargs=2, metavar=("WEDGE", "SPITFIRE"),
                     help="logs of the release runs on the same build")
+parser.add_argument("--eco", action="store_true",
+                    help="also the whole run on the ECO's configuration (signoff_spitfire_eco.log)")
+parser.add_argument("--release-log", nargs=2, action="append", default=[],
+                    metavar=("CONFIGURATION", "LOG"),
+                    help="log of a release run on the same build, by configuration, in run order")
 parser.add_argument("--out", default="runs/signoff_excerpts.rst")
 args = parser.parse_args()
 build = Path(args.build).resolve()
@@ -64,6 +69,35 @@ Top
 .. code-block:: text
 
 {excerpt(build / "signoff_spitfire.log")}
+"""
+
+if args.eco:
+    text += f"""
+ECO of the top
+--------------
+
+``signoff run signoff/spitfire_eco.toml``, after the top.
+
+.. code-block:: text
+
+{excerpt(build / "signoff_spitfire_eco.log")}
+"""
+
+if args.release_log:
+    text += """
+Release runs
+------------
+
+``signoff run signoff/<configuration>.toml --release`` on the same build, in
+this order.
+"""
+    for configuration, log in args.release_log:
+        text += f"""
+``{configuration}``:
+
+.. code-block:: text
+
+{excerpt(Path(log))}
 """
 
 if args.release_logs:
