@@ -15,6 +15,7 @@ parser.add_argument("--commit", required=True)
 parser.add_argument("--record", required=True, help="title of the run record, e.g. 'Release 1.0.1'")
 parser.add_argument("--release-logs", nargs=2, metavar=("WEDGE", "SPITFIRE"),
                     help="logs of the release runs on the same build")
+parser.add_argument("--title", default="Sign-off report excerpts")
 parser.add_argument("--eco", action="store_true",
                     help="also the whole run on the ECO's configuration (signoff_spitfire_eco.log)")
 parser.add_argument("--release-log", nargs=2, action="append", default=[],
@@ -36,6 +37,7 @@ def excerpt(path):
                 or line.startswith("figures:") or line.startswith("SIGNOFF"):
             verdict = verdict or line.startswith("SIGNOFF")
             line = line.replace(str(build) + "/", "build/")
+            line = line.replace("../" + build.name + "/", "build/")
             if len(line) > 160:
                 line = line[:157] + "..."
             kept.append("   " + line)
@@ -44,8 +46,8 @@ def excerpt(path):
     return "\n".join(kept)
 
 
-text = f"""Sign-off report excerpts
-========================
+text = f"""{args.title}
+{"=" * len(args.title)}
 
 Written by ``scripts/signoff_excerpts.py`` from the logs of the whole sign-off
 runs that ``make signoff`` made from a clean checkout of commit
