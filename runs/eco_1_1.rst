@@ -269,4 +269,5 @@ Not run or not applicable
   LEVEL=spitfire eco-handoff`` ran once on the main build and collected 23
   files (GDS, LEF, three Liberty views, routed and scan netlists, the chain
   list, three SPEF corners, two SDC modes, the technology set-up, the view
-  check and the change list).
+  check and the change list). The release run came later, from a fresh clone
+  of ``2a97da0``, and is recorded in *Release 1.1*.

@@ -257,6 +257,14 @@ them.
      - no global route of its own
      - 0
      - 462,964
+   * - top, release 1.1
+     - ``make signoff`` from a fresh clone of ``2a97da0``: release 1.0.1 rebuilt, the ECO, SIGNOFF PASS on all three configurations and on both release runs
+     - 0 (+0.229 sign-off, +0.052 flat)
+     - 0
+     - +0.083 (sign-off), +0.055 flat
+     - no global route of its own
+     - 0
+     - 462,964
 
 Partition runs
 --------------
@@ -360,3 +368,13 @@ a tie cell, which the equivalence check caught. The second passed every
 sign-off check but the fanout limit on eight release nets. The third, with
 release nets kept within the fanout limit, gave SIGNOFF PASS on the ECO's
 configuration with its ``[frozen]`` table. See *Release 1.1 ECO*.
+
+Release 1.1
+-----------
+
+``make signoff`` from a fresh clone of ``2a97da0`` rebuilt release 1.0.1 byte
+for byte, ran the ECO to the same DEF and GDS as the main build, and gave
+SIGNOFF PASS on the partition, the top and the ECO's configuration, with the
+same three targets open. ``signoff run --release`` passed on the ECO's
+configuration and on the partition, and ``make handoff`` collected the
+views of release 1.1's top. See *Release 1.1*.

@@ -12,67 +12,69 @@ and the track FIFO. The core runs at 128 MHz on IHP SG13G2.
 
 ![Routed top: four partitions around the spine](doc/images/spitfire_final.png)
 
-**Status: release 1.0.1, commit `3a6a4e9`, is not signed off by the
-specification's definition, although the sign-off command gives SIGNOFF PASS
-at both levels.** The specification counts the design as signed off when one
-run gives SIGNOFF PASS at every level and the project's own checks, which
-judge each target that the command does not measure, pass as well. Three of
-those targets are missed and stay open in `signoff/pending`: the die area
+**Status: release 1.1 is commit `2a97da0` and release 1.0.1 is commit
+`3a6a4e9`. Neither is signed off by the specification's definition, although
+the sign-off command gives SIGNOFF PASS on every configuration of both.** The
+specification counts the design as signed off when one run gives SIGNOFF PASS
+at every level and the project's own checks, which judge each target that
+the command does not measure, pass as well. Three of those targets are missed
+in both releases and stay open in `signoff/pending`: the die area
 (`die_area`, 8.60 mm2 against the 7.0 mm2 allocation), the long-net RC
 correlation (`rc_correlation_nets`, 55.6% and 56.7% against 90%) and the
 partition's aspect (`floorplan_wedge_aspect`, 1.405:1 against about 1.3:1).
-`make signoff` from a fresh clone of `3a6a4e9`, with an empty build folder at
-eight threads, ended with
 
+| release | commit | content | record |
+|---|---|---|---|
+| 1.0.1 | `3a6a4e9` | the partition and the top as frozen, with the port-register change | `runs/release_1_0_1.rst` |
+| 1.1 | `2a97da0` | release 1.0.1's partition unchanged, and an ECO of its routed top: the track word's chi-square field at min(chi2 >> 4, 255) in place of min(chi2 >> 8, 255) (specification, section Release 1.1) | `runs/release_1_1.rst` |
+
+Release 1.1: `make signoff` from a fresh clone of `2a97da0`, with an empty
+build folder at eight threads, rebuilt release 1.0.1 at both levels, ran the
+ECO on its routed top (`make LEVEL=spitfire eco`, with every release cell
+held), ran the sign-off command on the partition, the top and the ECO's
+configuration (`signoff/spitfire_eco.toml`, which includes the top's locked
+limits unchanged and adds a `[frozen]` table and the ECO's own targets), ran
+the project's own checks of both releases, and ended with
+
+    SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS spitfire_eco: 32 passed; not applicable: rebuilt, faults
     make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets, floorplan_wedge_aspect
 
-Apart from those three items, every own check passed: the floorplan check
-of both levels at placement and after routing, the targets check, the flow
-check, the four-state reset check, scan shift, capture and the `scan_en`
-protocol through all 24 chains, flat timing, equivalence of both routed
-netlists, stage margins and the port arcs of the timing views. `signoff run
---release` then gave SIGNOFF PASS at both levels on that build.
-The release record is `runs/release_1_0_1.rst`, the report excerpts
-are in `runs/signoff_excerpts.rst`, and the figures below come from that run.
-The RTL was frozen at commit `5f27339`; the port-register change since then
-is named in its commits.
-
-**Release 1.1 ECO: built and signed off on the main build, not yet
-released.** Release 1.1 changes the track word's chi-square field from
-min(chi2 >> 8, 255) to min(chi2 >> 4, 255) (specification, section Release
-1.1). The change is an ECO on release 1.0.1's routed top: the frozen RTL,
-model, bench and scripts are untouched, the patches in `eco/` are applied to a
-copy, and `make LEVEL=spitfire eco` carries the new logic into the top's
-database with every release cell held (`runs/eco_1_1.rst`). On the main
-build at commit `aea39ad`, `signoff run signoff/spitfire_eco.toml` gave
-SIGNOFF PASS (31 checks) with its `[frozen]` table against release 1.0.1's
-routed DEF and the ECO's own targets, and every own check that applies to
-the ECO passed on its database. `make signoff SIGNOFF_REUSE=1` on that build,
-which repeats the own checks of both releases and the verdict on the three
-sign-off runs, ended with
-
-    make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets, floorplan_wedge_aspect
-
-Release 1.1 has not been made yet: `make signoff` from a fresh clone with
-an empty build folder, `signoff run --release` and `make handoff` of the ECO
-remain to be run, and the same three targets stay open for it.
+`signoff run --release` then gave SIGNOFF PASS on the ECO's configuration
+(32 passed) and on the partition (30 passed) on that build, and `make
+handoff` collected the views of both releases' tops and of the partition
+(77 files, `build/handoff/spitfire_eco/` for release 1.1's top). The
+partition's files and release 1.0.1's top are byte for byte those of release
+1.0.1's own release build (`runs/release_1_1.rst`,
+section The same layouts). Apart from the three open targets, every own check
+passed; of the ECO's own checks, the stage-margin, flow and placement-stage
+checks do not apply, since the ECO has no such stages, and neither does the
+long-net correlation, since it has no global route of its own. The ECO itself
+is described in `runs/eco_1_1.rst`, the report excerpts of release 1.1 are in
+`runs/signoff_excerpts_1_1.rst` (those of release 1.0.1 in
+`runs/signoff_excerpts.rst`), and the figures below come from the release
+1.1 run. The RTL was frozen at commit `5f27339`; the port-register change and
+the ECO's patches in `eco/` since then are named in their commits.
 
 ## Targets and results
 
-Figures come from the release 1.0.1 run (`make signoff` from a fresh clone of
-`3a6a4e9`) unless a row names another. Slack is the sign-off command's, with
-extracted parasitics, 5% derates and the specification's uncertainty, setup at
-slow_1p08V_125C and hold at fast_1p32V_m40C. The top's own figures rest on the
-partition's timing views; the flat column times the whole die from every
-level's netlist and SPEF (`make flat-timing`, in the same run). The last
-column names the check that judges each target: the sign-off command, or one
-of the project's own (the plan's section Targets and their checks lists them).
+Figures come from the release 1.1 run (`make signoff` from a fresh clone of
+`2a97da0`) unless a row names another. The top is release 1.1's, the ECO's
+database; the partition is the same in both releases. Slack is the sign-off
+command's, with extracted parasitics, 5% derates and the specification's
+uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The top's
+own figures rest on the partition's timing views; the flat column times the
+whole die from every level's netlist and SPEF (`make LEVEL=spitfire
+eco-flat-timing`, in the same run). The last column names the check that
+judges each target: the sign-off command, or one of the project's own (the
+plan's section Targets and their checks lists them).
 
-| target | requirement | partition | top | flat die | judged by | state |
+| target | requirement | partition | top, release 1.1 | flat die, release 1.1 | judged by | state |
 |---|---|---|---|---|---|---|
-| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.524 ns | +0.476 ns | +0.048 ns | sign-off | met |
-| hold | met at the fast corner | +0.058 ns | +0.081 ns | +0.055 ns | sign-off | met |
-| shift, setup / hold | 25 MHz | met | met | +2.822 / +0.055 ns | sign-off | met |
+| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.524 ns | +0.229 ns | +0.052 ns | sign-off | met |
+| hold | met at the fast corner | +0.058 ns | +0.083 ns | +0.055 ns | sign-off | met |
+| shift, setup / hold | 25 MHz | +11.243 / +0.058 ns | +2.839 / +0.083 ns | +2.823 / +0.055 ns | sign-off | met |
 | link ports | 5.0 ns in, 5.6 ns out at 80 MHz | | inside the setup figure | | sign-off | met |
 | port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 83.6 um | | floorplan check | met |
 | static IR drop | 1.5% per level, 3% in all per rail | 0.05% | 0.24% | VDD 0.28%, VSS 0.21% | sign-off per level, targets check in all | met |
@@ -81,25 +83,24 @@ of the project's own (the plan's section Targets and their checks lists them).
 | aspect | partition about 1.3:1, top about 1.6:1, within 5% | 1.405:1 | 1.591:1 | | floorplan check | partition open |
 | plain channels | at most 25 um | | 10.00 um | | floorplan check | met |
 | die area | inside 7.0 mm2 | 1614 x 1149 um | 3699 x 2325 um, 8.60 mm2 | | targets check | open |
-| cells | partition about 28,000 | 34,996 | 16,159 own | | sign-off (at most 1.5 times) | over the estimate |
+| cells | partition about 28,000 | 34,996 | 16,161 own | | sign-off (at most 1.5 times) | over the estimate |
 | fit rate | at most 3,000 cycles per 1,000 fits | 3,000 | 764 for the chip | | sign-off | met |
 | strip rate | at most 1,000 cycles per 1,000 strips | 1,000 | | | sign-off | met |
 | latency | at most 48 core cycles, seed to track FIFO | share at most 34, bench 24 | 46 pin to pin, bound 67 | | targets check | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | | sign-off | met |
 | coverage | 90% of lines and branches | 99.9% / 98.0% | 99.8% / 98.3% | | sign-off | met |
-| global-route overflow | none before detailed routing | 0 | 0 | | the flow (global routing stops on overflow) | met |
-| RC correlation | 90% of long nets within 10% | 55.6% | 56.7% | | targets check | open |
-| RC correlation | 200 worst endpoints within 0.25 ns | 0.076 ns, 200 of 200 | 0.155 ns, 200 of 200 | | targets check | met |
-| stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,507 | | stage-margin check | met |
+| global-route overflow | none before detailed routing | 0 | 0 (release 1.0.1's route; the ECO routes incrementally) | | the flow (global routing stops on overflow) | met |
+| RC correlation | 90% of long nets within 10% | 55.6% | 56.7% (release 1.0.1's top; not applicable to the ECO) | | targets check | open |
+| RC correlation | 200 worst endpoints within 0.25 ns | 0.076 ns, 200 of 200 | 0.155 ns, 200 of 200 (release 1.0.1's top) | | targets check | met |
+| stage margins | no endpoint positive with margin at global routing fails | 0 of 13,684 | 0 of 10,507 (release 1.0.1's top) | | stage-margin check | met |
 
 ### Release 1.1 ECO
 
-Figures of the ECO on the main build at commit `aea39ad`, whose release
-1.0.1 databases equal the release build's (`runs/eco_1_1.rst`). Sign-off
-figures are those of `signoff run signoff/spitfire_eco.toml`, which includes
-the top's locked limits unchanged.
+Figures of both tops from the same release 1.1 run. Sign-off figures of the
+ECO are those of `signoff run signoff/spitfire_eco.toml`, which includes the
+top's locked limits unchanged.
 
-| target | requirement | release 1.0.1 top | ECO | judged by | state |
+| target | requirement | release 1.0.1 top | release 1.1 top | judged by | state |
 |---|---|---|---|---|---|
 | core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.476 ns | +0.229 ns | sign-off | met |
 | hold | met at the fast corner | +0.081 ns | +0.083 ns | sign-off | met |
@@ -122,11 +123,12 @@ The correlation figures come from the flow's reports of the same build
 was 82.0% in the partition, with a spacing rule for long nets and lower
 global-route adjustments, but that rule overflowed the partition's global
 route by 176 tracks, so it is not in the released flow (`runs/rc_correlation.rst`).
-Clock insertion delay at the slow corner, in flat timing: the partitions'
-registers at 2.24 to 2.45 ns (skew 0.187 ns), their SRAM clock pins about
-0.47 ns earlier by the planned tap, and the top's registers at 2.58 to 2.65 ns
-(skew 0.076 ns). The layout pictures are of the main build, whose routed DEF
-of both levels the release build gives again byte for byte.
+Clock insertion delay at the slow corner, in flat timing of release 1.1's
+die: the partitions' registers at 2.24 to 2.45 ns (skew 0.187 ns), their SRAM
+clock pins about 0.47 ns earlier by the planned tap, and the top's registers
+at 2.58 to 2.65 ns (skew 0.077 ns). The layout pictures are of the main
+build, whose routed DEF of every level and of the ECO the release build gives
+again byte for byte.
 
 ![Routed partition](doc/images/wedge_final.png)
 
@@ -167,18 +169,19 @@ Closed:
 - The partition's DRC with the kit's extra rules: 862 rules, no marker
   (`runs/drc_extra_rules.rst`, on the layout of commit `d36b9e5`).
 - `make handoff`, which collects each level's views, set-up and reports
-  (built from the release build of `3a6a4e9`).
-
-- The release 1.1 ECO: the chi-square field at min(chi2 >> 4, 255) in the
-  specification and interface notes, the RTL, model and bench changes as
-  patches in `eco/`, the patched benches with a directed run on the field
-  and two planted faults that they catch, the ECO script on release 1.0.1's
-  routed top (`make LEVEL=spitfire eco`, repeatable at eight threads), its
-  own sign-off configuration with a `[frozen]` table and targets, SIGNOFF
-  PASS on it and every applicable own check passing on the main build, and
-  the ECO's hand-off rule (`make eco-handoff`, part of `make handoff`).
-  `make signoff` rebuilds release 1.0.1 and then the ECO and judges both,
-  and CI runs the ECO through extraction on its own build.
+  (built from the release builds of `3a6a4e9` and `2a97da0`).
+- Release 1.1 (`runs/release_1_1.rst`): the chi-square field at
+  min(chi2 >> 4, 255) in the specification and interface notes, the RTL,
+  model and bench changes as patches in `eco/`, the patched benches with a
+  directed run on the field and two planted faults that they catch, the ECO
+  script on release 1.0.1's routed top (`make LEVEL=spitfire eco`,
+  repeatable at eight threads), its own sign-off configuration with a
+  `[frozen]` table and targets, `make signoff` from a fresh clone of
+  `2a97da0` with SIGNOFF PASS on all three configurations and every
+  applicable own check passing on the ECO's database, `signoff run
+  --release` on the ECO's configuration and on the partition, and the ECO's
+  hand-off views (`build/handoff/spitfire_eco/`). CI runs the ECO through
+  extraction on its own build.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -197,10 +200,8 @@ Open, each in `signoff/pending` with its figure:
   levels; the top is 1.591:1 against about 1.6:1. The floorplan was not
   changed for this.
 
-Open for release 1.1: the release run itself. `make signoff` from a fresh
-clone with an empty build folder, `signoff run --release` on the ECO's
-configuration and on the partition, and `make handoff` of the ECO's views
-have not been run; the ECO's figures above come from the main build.
+The same three targets are open for release 1.1: the ECO changes neither
+the die, nor the partition, nor the top's global route.
 
 Known weaknesses, not yet addressed:
 
@@ -239,6 +240,11 @@ Known weaknesses, not yet addressed:
   only.
 - The scan stitch leaves the buffer that the RTL's tie drove onto each scan
   output port; its net is renamed, and repair removes or reuses the buffer.
+- No own check runs a stricter antenna deck. The sign-off command's antenna
+  check and the kit's deck can pass a net across a partition's edge whose
+  diode only a higher metal joins. A stricter deck ran once, as a probe, on
+  release 1.1's GDS and wrote no marker (`runs/release_1_1.rst`, section
+  Antenna probe).
 - The project runs no check of its own on the current density of the grid;
   the per-stack currents in the plan are read from the IR run.
 - `make stage-margins` reruns a timing-only sign-off into a level's sign-off
