@@ -1125,7 +1125,7 @@ It sits in the four best_select units of the top (``rtl/top/best_select.sv``).
   in ``eco/``, which ``make eco-sources`` applies to a copy under
   ``build/eco``.
 - The partitions are not touched. Their layouts and views stay those of
-  release 1.0.1, and the ECO's build links them from the main build.
+  release 1.0.1, and the ECO's build links them from the same build folder.
 - The ECO has its own sign-off configuration, which includes the top's
   limits.
 
