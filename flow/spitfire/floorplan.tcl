@@ -14,9 +14,9 @@ set wedge_height [expr {[$wedge getHeight] / double($dbu)}]
 
 # SPINE GEOMETRY
 # These figures are used again by macros.tcl, pins.tcl and cts.tcl. SRAM halos are 10.08 um at the
-# sides (21 sites) and 12.6 um above and below, which also closes the 24 um gaps within the SRAM
-# column. Wires to the east partitions can pass the column through the gaps below Metal5; with
-# 12 um gaps the global route overflowed at their mouths. The keep-out along a partition edge is
+# sides (21 sites) and 12.6 um above and below. Wires to the east partitions can pass the column
+# through the 48 um gaps below Metal5. With 12 um gaps, and again with 24 um gaps once the partitions
+# grew taller, the global route overflowed at their mouths. The keep-out along a partition edge is
 # narrower, so that the diodes of the partition inputs can stand right at their pins. The die
 # margin is one row on the north and eight sites at the sides, and three rows on the south for the
 # link pins. The pin band lifts the SRAM column's halo clear of the port register boxes (72 um
@@ -29,7 +29,7 @@ set halo_x 10.08
 set halo_y 12.6
 set keep_out 5.04
 set pin_band 96.0
-set stack_gap 24.0
+set stack_gap 48.0
 set partition_gap 15.12
 set core_height [expr {ceil((2 * $wedge_height + $channel) / 3.78) * 3.78}]
 
@@ -64,8 +64,11 @@ set free_area [expr {$cell_area * $allowance / $utilization}]
 set column_area [expr {($halo_x + $column_width + $partition_gap - $keep_out) * ($column_height + 2 * $halo_y)}]
 set spine_width [expr {2 * $keep_out + ($free_area + $column_area) / $core_height}]
 
-# The spine keeps at least 160 um free of macros beside the column, whatever the cell area.
-set narrowest [expr {$keep_out + 160.0 + $halo_x + $column_width + $partition_gap}]
+# The spine keeps at least 295.5 um free of macros beside the column, whatever the cell area. Its
+# north-south wiring is set by the netlist and not by the core height, and a narrower free run
+# overflowed on the upright layers beside the column.
+set free_run 295.5
+set narrowest [expr {$keep_out + $free_run + $halo_x + $column_width + $partition_gap}]
 set spine_width [expr {ceil(max($spine_width, $narrowest) / 0.48) * 0.48}]
 
 # DIE AND CORE

@@ -37,8 +37,8 @@ set column_y1 [expr {$y - $stack_gap}]
 set free [expr {$column_x0 - $spine_x0 - $keep_out - $halo_x}]
 puts [format "macros: SRAM column from %.2f to %.2f um, %.2f um of spine free beside it" \
   [expr {$margin_y + $pin_band}] $column_y1 $free]
-if {$free < 160.0} {
-  error "less than 160 um of the spine is free beside the SRAM column"
+if {$free < $free_run} {
+  error [format "less than %.1f um of the spine is free beside the SRAM column" $free_run]
 }
 
 # HALOS

@@ -1,13 +1,13 @@
 # PARTITION OUTLINE
 # The core holds 62% cells in the area that the SRAMs, halos and channels
 # leave (0.65 mm2), sized from the 0.745 mm2 of cells that the routed
-# partition carries, at 1.40:1. Width and height are whole sites and rows.
+# partition carries, at 1.35:1. Width and height are whole sites and rows.
 # The die adds a few sites on the east edge for the pins, and the core runs
 # to the other three edges, since the top's channels keep its cells apart.
 set site_width 0.48
 set row_height 3.78
-set core_sites 3355
-set core_rows 304
+set core_sites 3290
+set core_rows 310
 set pin_margin [expr {8 * $site_width}]
 
 set core_width [expr {$core_sites * $site_width}]
