@@ -17,12 +17,19 @@ if not special:
     raise SystemExit("no SPECIALNETS section in " + args.def_file)
 
 # HORIZONTAL STRAPS PER NET
+die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+if not die:
+    raise SystemExit("no DIEAREA in " + args.def_file)
+die_width = (int(die.group(3)) - int(die.group(1))) / units
+
+# A strap counts when it spans nine tenths of the die. The grid of the upright SRAMs can add a
+# short piece of the layer over the SRAM column, which carries no bump.
 straps = {}
 for block in re.split(r"^\s*- ", special.group(0), flags=re.M)[1:]:
     net = block.split()[0]
     pattern = (r"%s \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)" % args.layer)
     for x1, y1, x2, y2 in re.findall(pattern, block):
-        if y1 == y2 and int(x2) - int(x1) > args.pitch * units:
+        if y1 == y2 and int(x2) - int(x1) > 0.9 * die_width * units:
             straps.setdefault(net, []).append((int(y1) / units, int(x1) / units, int(x2) / units))
 
 if set(straps) != {"VDD", "VSS"}:
