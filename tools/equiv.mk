@@ -21,7 +21,7 @@ define equiv_run
 	    for step in $(EQUIV_STEPS); do \
 	        start=$$(date +%s); \
 	        timeout $$(($(EQUIV_BUDGET) + 300)) $(EQCHECK) --config $$step.yaml > $$step.out 2>&1; result=$$?; \
-	        echo "eqcheck $(LEVEL) $$step: exit $$result after $$(($$(date +%s) - start)) s"; \
+	        echo "equivalence $(LEVEL) $$step: exit $$result after $$(($$(date +%s) - start)) s"; \
 	        grep -h 'Verdict:' $$step.out | sed 's/^.*Verdict:/Verdict:/'; \
 	        if [ $$result -ne 0 ]; then status=$$result; break; fi; \
 	    done; \
