@@ -103,10 +103,13 @@ The own checks of that run:
    SCAN SHIFT PASS: 4 chains, 3106 shift cycles, longest chain 1521
    SCAN SHIFT PASS: 20 chains, 4244 shift cycles, longest chain 2090
    flat timing: clean
-   eqcheck wedge layout: exit 0       eqcheck spitfire layout: exit 0
+   equivalence wedge layout: exit 0   equivalence spitfire layout: exit 0
    stage margins wedge: PASS          stage margins spitfire: PASS
    view arcs wedge: 264 signal pins, 0 faults
    view arcs spitfire: 298 signal pins, 0 faults
+
+The equivalence lines are quoted as the make include prints them from
+release 1.2 on, while the run printed them in the older wording.
 
 Flat timing of the whole die, worst slack (ns):
 

@@ -77,14 +77,12 @@ again on extracted wires, with the release held. That round resized three
 new cells and added six buffers, and the worst path came to +0.14 ns.
 
 The first round also matched a new net that was 0 in all 16,384 patterns to
-a tie cell. The ECO's own equivalence check failed on it:
-
-::
-
-    Found difference for PO: u_track_fifo.u_sram_fifo_lo.u_macro.A_DIN[1] (index 0)
-    diagnosis: points that differ ... (1): u_best_select3.out_fields[1]$_DFFE_PP_:data
-    diagnosis: suspect: eco_tie_0 (sg13g2_tielo) net eco_tie_net_0, may have to be the golden's _07339_
-    Verdict: NOT-EQUIVALENT (exit 1)
+a tie cell. The ECO's own equivalence check failed on it with exit 1. It
+found the difference at the SRAM input
+``u_track_fifo.u_sram_fifo_lo.u_macro.A_DIN[1]``, traced it to the data input
+of register ``u_best_select3.out_fields[1]``, and named the new tie cell
+``eco_tie_0`` (sg13g2_tielo, net ``eco_tie_net_0``) as the suspect, where the
+reference has net ``_07339_``.
 
 A net whose rarer value shows in fewer than 64 patterns is now copied rather
 than matched, and both proofs then passed.
@@ -227,7 +225,7 @@ lists are links to the release's.
      - 298 signal pins, 0 faults in the ECO's LEF and timing views
    * - ``eco-equiv``
      - synthesis against the patched RTL and the routed netlist against the
-       synthesis both EQUIVALENT
+       synthesis, both proved equal (exit 0)
    * - ``eco-check-targets``
      - die area open as for the release (listed), IR drop of both levels
        VDD 0.046 + 0.236 = 0.282% and VSS 0.049 + 0.156 = 0.206%, latency

@@ -83,10 +83,13 @@ Own checks of the ``make signoff`` run
    SCAN CAPTURE PASS: 32 captures of 28946 flops, 306159 clocked, 620113 gated off, 0 with an unknown clock, 408 X bits
    SCAN PROTOCOL PASS: 64 changes of scan_en at 4 pins, at least 40.0000 ns before the next core_clk edge
    flat timing: clean
-   eqcheck wedge layout: exit 0       eqcheck spitfire layout: exit 0
+   equivalence wedge layout: exit 0   equivalence spitfire layout: exit 0
    stage margins wedge: PASS          stage margins spitfire: PASS
    view arcs wedge: 264 signal pins, 0 faults
    view arcs spitfire: 298 signal pins, 0 faults
+
+The equivalence lines are quoted as the make include prints them from
+release 1.2 on, while the run printed them in the older wording.
 
 The floorplan check of the partition fails on its aspect alone, at both
 stages. Every other item of it passed. ``make check-targets-selftest`` then

@@ -103,13 +103,16 @@ own checks, on its database in ``build/eco``:
    SCAN PROTOCOL PASS: 64 changes of scan_en at 4 pins, at least 40.0000 ns before the next core_clk edge
    flat timing: clean
    view arcs spitfire: 298 signal pins, 0 faults
-   eqcheck spitfire synthesis: exit 0    eqcheck spitfire layout: exit 0   (patched RTL)
+   equivalence spitfire synthesis: exit 0    equivalence spitfire layout: exit 0   (patched RTL)
    OPEN die_area: die 3698.88 x 2324.70 um, 8.599 mm2 (at most 7.000 mm2); listed in signoff/pending
    N/A rc_correlation_nets, rc_correlation_endpoints: the ECO has no global-route stage
    PASS ir_drop_split: VDD 0.046 + 0.236 = 0.282%, VSS 0.049 + 0.156 = 0.206%
    PASS latency: 46 core cycles from seed pins to track pins (at most 66.8)
    PASS fit_lanes, clock_gating, dont_use_reasons
    targets: 5 passed, 1 open (die_area), 0 failed, 2 not applicable
+
+The equivalence lines are quoted as the make include prints them from
+release 1.2 on, while the run printed them in the older wording.
 
 The floorplan check on the ECO's final DEF found 257 port registers behind
 252 link ports, 0 pairs beyond 100 um and the farthest at 83.6 um, as in
