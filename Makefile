@@ -142,6 +142,14 @@ picture-%: $(RESULTS)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$*.def PICTURE_PNG=$(RESULTS)/$*.png \
 	    openroad -exit flow/picture.tcl > $(RESULTS)/logs/picture_$*.log 2>&1
 
+# README PICTURE
+# The README shows a reduced copy of the routed top's picture, which is about
+# four thousand pixels wide.
+README_PICTURE_WIDTH := 1000
+doc/images/spitfire_final_small.png: doc/images/spitfire_final.png scripts/scale_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/scale_picture.py \
+	    -rd png_in=$< -rd png_out=$@ -rd width=$(README_PICTURE_WIDTH)
+
 # ABSTRACT VIEWS
 # Each corner's timing view is written in a session of its own, so that no
 # corner takes another's clock to output.
