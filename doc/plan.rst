@@ -650,7 +650,9 @@ and the die keeps one row on the north, eight sites at the sides and three
 rows on the south for the link pins.
 
 Both outlines are sized from the placed cell area of the first full pass at
-62% utilization of the area that macros, halos and channels leave.
+62% utilization of the area that macros, halos and channels leave. Release
+1.2 turned the partition to 1.35:1 at the same area (section Release 1.2),
+and the table gives its outlines.
 
 .. list-table::
    :header-rows: 1
@@ -661,27 +663,27 @@ Both outlines are sized from the placed cell area of the first full pass at
      - area (mm2)
      - aspect
    * - partition core
-     - 1610.40
-     - 1149.12
+     - 1579.20
+     - 1171.80
      - 1.851
-     - 1.40
+     - 1.35
    * - partition
-     - 1614.24
-     - 1149.12
+     - 1583.04
+     - 1171.80
      - 1.855
-     - 1.40
+     - 1.35
    * - spine
      - 462.72
-     - 2309.58
-     - 1.064
+     - 2354.94
+     - 1.090
      -
    * - die
-     - 3698.88
-     - 2324.70
-     - 8.599
-     - 1.59
+     - 3636.48
+     - 2370.06
+     - 8.619
+     - 1.53
 
-The die is 1.60 mm2 over the 7.0 mm2 allocation, because each partition
+The die is 1.62 mm2 over the 7.0 mm2 allocation, because each partition
 synthesizes to about 35,000 cells against the 28,000 planned, and the four
 partitions alone take 7.42 mm2. The first full pass had 25 um channels and
 wider margins, which gave 3712.80 x 2362.50 um (8.771 mm2). The locked limits
@@ -696,10 +698,10 @@ The specification asks for partitions of about 1.3:1 and a die of about
 1.6:1, both as width over height, with the die's long side on the south edge.
 The floorplan ties the two together. The die is two partitions wide plus the
 spine and its side margins, and two partitions high plus the channel and its
-north and south margins. With the outlines above, a partition of width w and
-height h gives a die of (2w + 470.40) x (2h + 26.46) um. We keep the
-partition's area (1.855 mm2) and the spine's width, and vary the partition's
-aspect:
+north and south margins. With the spine of release 1.1 (462.72 um), a
+partition of width w and height h gives a die of (2w + 470.40) x (2h + 26.46)
+um before the core height is rounded to whole rows. We keep the partition's
+area (1.855 mm2) and the spine's width, and vary the partition's aspect:
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +718,7 @@ aspect:
      - 1583.8 x 1171.2
      - 3637.9 x 2368.9
      - 1.536
-   * - 1.405 (built)
+   * - 1.405 (release 1.1)
      - 1614.24 x 1149.12
      - 3698.88 x 2324.70
      - 1.591
@@ -730,11 +732,56 @@ partitions 8.7% above 1.3:1. The smallest equal relative tolerance about both
 figures that one partition shape meets at both levels is 4.0%, at a
 partition of 1.352:1 and a die of 1.536:1. We round it up to 5%, so the
 floorplan check holds the partition to 1.235 to 1.365 and the die to 1.520 to
-1.680. Partitions from 1.337:1 to 1.365:1 at the same area meet both bands.
+1.680.
 
-The built partition (1.405:1) lies outside its band and stands in
-``signoff/pending`` as ``floorplan_wedge_aspect``. The die (1.591:1) lies
-inside its band.
+The range of partitions that meets both bands is narrow, and it depends on
+how the spine follows the partition. The partition's width is whole sites
+and its height whole rows, and the top's core height is rounded up to whole
+rows. When the spine is derived again for 62% from the taller core, it
+narrows as the partitions grow taller, and the die narrows with it. At the
+partition's area, whole rows give these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition rows
+     - partition (um)
+     - partition aspect
+     - die aspect, spine at 62%
+     - die aspect, spine 462.72 um
+   * - 308
+     - 1593.12 x 1164.24
+     - 1.368 (out)
+     - 1.550
+     - 1.553
+   * - 309
+     - 1588.32 x 1168.02
+     - 1.360
+     - 1.541
+     - 1.544
+   * - 310
+     - 1583.04 x 1171.80
+     - 1.351
+     - 1.531
+     - 1.534
+   * - 311
+     - 1577.76 x 1175.58
+     - 1.342
+     - 1.521
+     - 1.525
+   * - 312
+     - 1572.96 x 1179.36
+     - 1.334
+     - 1.511 (out)
+     - 1.516 (out)
+
+The spine at 62% is taken with the 24 um gaps of release 1.1's SRAM column.
+Only 309 to 311 rows put both levels inside their bands, and 311 leaves the
+die 0.001 above the foot of its band when the spine follows the core. An
+earlier version of this section gave partitions of 1.337:1 to 1.365:1, which
+held the spine's width fixed and left out the rounding. We build 310 rows
+(section Release 1.2), which keeps both levels at least 0.014 inside their
+bands with either spine.
 
 Die allocation
 ~~~~~~~~~~~~~~
@@ -1207,3 +1254,159 @@ the 207 nets that the router moved beyond the changed ones, 206 have a
 changed segment within 10 um of a changed net's wire, which the router
 ripped up while it cleared the 321 faults of its first pass. The other one
 keeps its segments and differs only in their order.
+
+Release 1.2
+-----------
+
+Release 1.2 carries release 1.1's function on a partition at the
+specification's aspect. Both levels are laid out again from synthesis.
+
+Sources
+~~~~~~~
+
+Release 1.1's change to the chi-square field is folded into the RTL, the
+reference model and the testbench, as it would be for any later layout. The
+RTL is otherwise that of release 1.0.1. Release 1.1's ECO configuration and
+its checks are retired at this release, because its cone comparison would
+find no changed register in a top that already has the change. Releases
+1.0.1 and 1.1 stay buildable from their own commits. The ECO stage's scripts
+stay in the flow for the next change, but no run exercises them on release
+1.2.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition keeps the core area of release 1.1 (1,850,543 um2) and takes
+310 rows, the middle of the three row counts that meet both aspect bands
+(section Aspect).
+
+- The core is 1,850,543 / (310 x 3.78 um) = 1579.2 um wide, which is 3290
+  sites of 0.48 um. The pin margin of 8 sites on the east edge gives an
+  outline of 1583.04 x 1171.80 um (1.855 mm2), against 1614.24 x 1149.12 um
+  in release 1.1.
+- The aspect is 1.351:1, 0.116 above the foot of its band and 0.014 below
+  its top.
+- SRAMs, halos and channels take 650,675 um2 as before, which leaves
+  1,199,832 um2 for cells. The 745,000 um2 of routed cells of release 1.1's
+  partition fill 62.1% of it.
+
+The macro and pin placement follows from the outline by query, as in release
+1.1, and everything still fits with room to spare:
+
+- The north row (three hit SRAMs with two 20 um channels) takes 1,247.83 um
+  of the 1,579.20 um core width and leaves 331.4 um east of it for the
+  cluster unit. The south row (a hit SRAM and the constant SRAM) takes
+  1,207.09 um and leaves 372.1 um for the constant loader and the lanes'
+  ends.
+- Pins of both rows still face the middle band, where the road reader and
+  combiner sit. The band between the rows' halos grows from 685.6 um to
+  708.3 um, and the upright fifth hit SRAM (402.61 um tall) stands in its
+  middle with 152.8 um above and below.
+- The 264 pins and the empty slots between their five groups take 1,039.5
+  um of the east edge at a 3.78 um pitch, centred from 66.2 to 1,105.7 um,
+  so the seeds and the clock still sit beside the road reader in the middle
+  and the fits beside the constant SRAM.
+- The grid's TopMetal1 straps keep their 50 um pitch from the core's west
+  edge, and the SRAM grids follow the SRAMs.
+
+Top outline
+~~~~~~~~~~~
+
+The top takes its core height from the partitions: ceil((2 x 1171.80 + 10) /
+3.78) = 623 rows, 2354.94 um, where release 1.1 had 611 rows. The spine's
+width follows from two bounds, and the larger one holds.
+
+- Cell area at 62%. The top's 402,907 um2 of cells with scan flops, plus 15%
+  for the clock tree and repair, need 747,328 um2 of free core. With the
+  SRAM column and the keep-outs this gives 457.44 um at 48 um column gaps.
+  At the release 1.1 column's 24 um gaps and the taller core it gives only
+  454.08 um.
+- Wiring. The spine carries the top's north-south wiring beside the SRAM
+  column, and its demand comes from the netlist, not from the core height.
+  The first layout at the new outline (spine 454.08 um, 286.9 um free beside
+  the column) overflowed its first global route by 10 tracks on Metal2 and
+  Metal4, beside the column's west edge at the mouths of its gaps and in the
+  strip east of the column at its north end. Release 1.1 routed with 295.5
+  um free and no overflow, so the spine keeps at least 295.5 um free beside
+  the column.
+
+The wiring bound holds, at 462.72 um, the width of release 1.1. By the
+plan's definition the top then stands at 747,328 / 760,558 x 62% = 60.9%,
+not 62%. We accept the lower figure, because the cell-area bound alone would
+cost the route its overflow. The floorplan check's band (58 to 66% at the
+routed stage) holds it.
+
+The SRAM column stays upright at the spine's east side, stacked from the
+pin band. Its two gaps grow from 24 to 48 um, so that the wires to the east
+partitions pass it through wider mouths. The column runs from 107.34 to
+2,025.64 um with 328.0 um of core left above its halo, where release 1.1 had
+330.7 um. The table still stands between the two
+FIFO SRAMs, and the 96 um pin band still lifts the column's halo 83.4 um
+above the core's south edge, above the 72 um deep port-register boxes. With
+the spine's width unchanged, the 298 link pins keep their pitch of 1.519
+um.
+
+The partitions sit as before: the west column R0, the east column MY so that
+every pin edge faces the spine, and a 10 um channel between each pair. The
+rounding of the core height leaves a strip of 1.34 um above the north
+partitions, which is blocked.
+
+The die is 2 x 1583.04 + 462.72 + 2 x 3.84 = 3,636.48 um wide and 2,354.94 +
+11.34 + 3.78 = 2,370.06 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - partition (um)
+     - 1614.24 x 1149.12
+     - 1583.04 x 1171.80
+   * - partition aspect (band 1.235 to 1.365)
+     - 1.405
+     - 1.351
+   * - top core height (rows)
+     - 611
+     - 623
+   * - spine width (um)
+     - 462.72
+     - 462.72
+   * - free beside the SRAM column (um)
+     - 295.50
+     - 295.51
+   * - column gaps (um)
+     - 24
+     - 48
+   * - die (um)
+     - 3698.88 x 2324.70
+     - 3636.48 x 2370.06
+   * - die aspect (band 1.520 to 1.680)
+     - 1.591
+     - 1.534
+   * - die area (mm2)
+     - 8.599
+     - 8.619
+
+The die's aspect lies 0.014 above the foot of its band and 0.146 below its
+top. Its area of 8,618,658 um2 is inside the locked goal of at most
+8,771,490 um2, and 1.62 mm2 over the 7.0 mm2 allocation, which stays open.
+
+Other values
+~~~~~~~~~~~~
+
+Every size above is set once per level (the partition's sites and rows,
+the top's free run and column gap) or follows by query. Four other places
+had to change:
+
+- The supply bumps for static IR analysis (``signoff/spitfire.power.toml``)
+  come from the routed top's TopMetal2 straps, so they are written again for
+  the new die. The grid of the upright SRAMs now adds a short TopMetal2
+  piece over the column, so the bump script takes only straps that span the
+  die.
+- The floorplan check's self-test expected the outline of release 1.1 in two
+  cases (a tall die and a square partition). Their expectations now follow
+  the outline, and each case still fails on its damage.
+- The top's macro script stops when less than the spine's free run is left
+  beside the column. The floorplan check keeps its own floor of 160 um.
+- The ECO configuration and checks leave CI and ``make signoff``.
