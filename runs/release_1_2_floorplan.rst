@@ -110,8 +110,9 @@ own reported none:
    Vertical congestion    capacity:24 usage:25  bbox = (1864.8, 1317.6)
    Horizontal congestion  capacity:20 usage:21  bbox = (1728.0, 986.4)
 
-The two runs differ in the extraction rules that the flow sets for its
-estimates before the route. We did not find why that moves one track. The
+Both read the same clock-tree database. The flow's script also sets the
+extraction rules for its estimates before it routes, but we did not find
+which difference moves one track. The
 detailed router finished with no violation. Setup slack at the slow corner,
 on the flow's estimates, was +0.243 ns placed, +0.149 ns after the clock
 tree, +0.235 ns after the first global route and +0.386 ns after repair,
