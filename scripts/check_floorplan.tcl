@@ -63,13 +63,14 @@ if {$stage eq "place"} {
 # the smallest equal tolerance about both targets that one partition shape
 # meets at both levels, rounded up to a whole percent. The SRAM halo is the
 # narrowest that either level gives, and it is held even where the DEF has lost
-# a blockage. Chains of one clock may differ by 5%, because the longest sets
-# the shift time.
+# a blockage. The spine's free run beside the SRAM column carries the top's
+# north-south wiring, and the global route overflowed below 295.5 um. Chains
+# of one clock may differ by 5%, because the longest sets the shift time.
 set aspect_band 0.05
 set channel_limit 25.0
 set sram_halo 10.0
 set register_reach 100.0
-set spine_free_limit 160.0
+set spine_free_limit 295.5
 set chain_spread 1.05
 
 set lefs [list $::env(CHECK_TECH_LEF) $::env(CHECK_CELL_LEF)]
