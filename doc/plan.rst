@@ -649,8 +649,13 @@ two rows. The partition keeps a margin of eight sites on its pin edge only,
 and the die keeps one row on the north, eight sites at the sides and three
 rows on the south for the link pins.
 
-Both outlines are sized from the placed cell area of the first full pass at
-62% utilization of the area that macros, halos and channels leave. Release
+Both outlines are sized from the cell area of the first full pass at 62%
+utilization of the area that macros, halos and channels leave. The
+partition's figure is its routed cell area, and the top's is its
+synthesized cell area with scan flops plus 15% for the clock tree and repair.
+The floorplan check measures the placed and routed cell area against the
+same free area, in a band of 54 to 66% after placement and 58 to 66% after
+routing. Release
 1.2 turned the partition to 1.35:1 at the same area (section Release 1.2),
 and the table gives its outlines.
 
@@ -699,8 +704,9 @@ The specification asks for partitions of about 1.3:1 and a die of about
 The floorplan ties the two together. The die is two partitions wide plus the
 spine and its side margins, and two partitions high plus the channel and its
 north and south margins. With the spine of release 1.1 (462.72 um), a
-partition of width w and height h gives a die of (2w + 470.40) x (2h + 26.46)
-um before the core height is rounded to whole rows. We keep the partition's
+partition of width w and a whole number of rows of height h gives a die of
+(2w + 470.40) x (2h + 26.46) um, where 1.34 um of the height is the rounding
+of the top's core to whole rows. We keep the partition's
 area (1.855 mm2) and the spine's width, and vary the partition's aspect:
 
 .. list-table::
@@ -752,36 +758,37 @@ partition's area, whole rows give these outlines:
    * - 308
      - 1593.12 x 1164.24
      - 1.368 (out)
-     - 1.550
+     - 1.552
      - 1.553
    * - 309
      - 1588.32 x 1168.02
      - 1.360
-     - 1.541
+     - 1.542
      - 1.544
    * - 310
      - 1583.04 x 1171.80
      - 1.351
-     - 1.531
+     - 1.532
      - 1.534
    * - 311
      - 1577.76 x 1175.58
      - 1.342
-     - 1.521
+     - 1.522
      - 1.525
    * - 312
      - 1572.96 x 1179.36
      - 1.334
-     - 1.511 (out)
+     - 1.513 (out)
      - 1.516 (out)
 
-The spine at 62% is taken with the 24 um gaps of release 1.1's SRAM column.
-Only 309 to 311 rows put both levels inside their bands, and 311 leaves the
-die 0.001 above the foot of its band when the spine follows the core. An
-earlier version of this section gave partitions of 1.337:1 to 1.365:1, which
-held the spine's width fixed and left out the rounding. We build 310 rows
-(section Release 1.2), which keeps both levels at least 0.014 inside their
-bands with either spine.
+The spine at 62% is taken with release 1.2's SRAM column, whose gaps are
+48 um. With release 1.1's 24 um gaps it is a little narrower, and 311 rows
+then leave the die at 1.521, 0.001 above the foot of its band. Only 309 to
+311 rows put both levels inside their bands. An earlier version of this
+section gave partitions of 1.337:1 to 1.365:1, which held the spine's width
+fixed and left out the rounding. We build 310 rows (section Release 1.2),
+which keeps the partition 0.014 below the top of its band and the die at
+least 0.012 above the foot of its band with either spine.
 
 Die allocation
 ~~~~~~~~~~~~~~
@@ -1330,17 +1337,26 @@ width follows from two bounds, and the larger one holds.
   um free and no overflow, so the spine keeps at least 295.5 um free beside
   the column.
 
-The wiring bound holds, at 462.72 um, the width of release 1.1. By the
-plan's definition the top then stands at 747,328 / 760,558 x 62% = 60.9%,
-not 62%. We accept the lower figure, because the cell-area bound alone would
-cost the route its overflow. The floorplan check's band (58 to 66% at the
-routed stage) holds it.
+The wiring bound holds, at 462.72 um, the width of release 1.1. At the
+cell-area width with the same 48 um gaps (457.44 um, 290.2 um free) the
+first global route still overflowed by 3 tracks, two in the middle of the
+spine and one in the strip east of the column's north end (run record
+*Release 1.2 floorplan*, run 3). By the plan's definition the top then
+stands at 747,328 / 760,558 x 62% = 60.9%, not 62%. We accept the lower
+figure, because the cell-area bound alone would cost the route its overflow,
+and the floorplan check's band (58 to 66% after routing) holds it. The
+floorplan check also holds the free run to 295.5 um.
 
 The SRAM column stays upright at the spine's east side, stacked from the
 pin band. Its two gaps grow from 24 to 48 um, so that the wires to the east
-partitions pass it through wider mouths. The column runs from 107.34 to
-2,025.64 um with 328.0 um of core left above its halo, where release 1.1 had
-330.7 um. The table still stands between the two
+partitions pass it through wider mouths. In die coordinates the column runs
+from 107.34 to 2,025.64 um (96.00 to 2,014.30 um above the core's south
+edge), with 328.0 um of core left above its halo, where release 1.1 had
+330.7 um. The taller column has a cost. The north-east partition's seed
+pins start at about 1,977 um, so the column's north end now covers about
+48 um more of them, and their wires turn south into the 15 um strip between
+the column and the partition. That strip overflowed in runs 1 and 3 of the
+run record, and the free run of 295.5 um cleared it. The table still stands between the two
 FIFO SRAMs, and the 96 um pin band still lifts the column's halo 83.4 um
 above the core's south edge, above the 72 um deep port-register boxes. With
 the spine's width unchanged, the 298 link pins keep their pitch of 1.519
@@ -1389,8 +1405,13 @@ The die is 2 x 1583.04 + 462.72 + 2 x 3.84 = 3,636.48 um wide and 2,354.94 +
      - 8.619
 
 The die's aspect lies 0.014 above the foot of its band and 0.146 below its
-top. Its area of 8,618,658 um2 is inside the locked goal of at most
+top. Its area of 8,618,676 um2 is inside the locked goal of at most
 8,771,490 um2, and 1.62 mm2 over the 7.0 mm2 allocation, which stays open.
+The section Die allocation still rests on the first full pass's channels
+and margins. On release 1.2's outline its partition of 1419 x 1014 um would
+also lie outside the aspect band (1.399:1), and its pin edge would be
+shorter than the 1,039.5 um that the partition's pins take, so a die of 7.0
+mm2 needs a new derivation as well as a smaller partition.
 
 Other values
 ~~~~~~~~~~~~
@@ -1401,12 +1422,16 @@ had to change:
 
 - The supply bumps for static IR analysis (``signoff/spitfire.power.toml``)
   come from the routed top's TopMetal2 straps, so they are written again for
-  the new die. The grid of the upright SRAMs now adds a short TopMetal2
-  piece over the column, so the bump script takes only straps that span the
-  die.
+  the new die. There are still 216 of each net, on every other strap of the
+  net (12 rows) and 200 um apart along it (18 columns). The grid of the
+  upright SRAMs now adds a 242 um piece of TopMetal2 over the column, in the
+  gap between the table and the north FIFO SRAM, between two die straps. The
+  bump script takes only straps that span the die, so the piece carries no
+  bump.
 - The floorplan check's self-test expected the outline of release 1.1 in two
   cases (a tall die and a square partition). Their expectations now follow
   the outline, and each case still fails on its damage.
 - The top's macro script stops when less than the spine's free run is left
-  beside the column. The floorplan check keeps its own floor of 160 um.
+  beside the column, and the floorplan check's floor rises from 160 to
+  295.5 um.
 - The ECO configuration and checks leave CI and ``make signoff``.
