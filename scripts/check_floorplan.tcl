@@ -847,7 +847,7 @@ if {$level eq "wedge"} {
             }
         }
         list [expr {$narrowest >= $spine_free_limit * $dbu}] \
-            [format "narrowest free run %s um of the %s um spine, at y %s um (at least %.0f um)" \
+            [format "narrowest free run %s um of the %s um spine, at y %s um (at least %.1f um)" \
                 [um $narrowest] [um [expr {$spine_x1 - $spine_x0}]] [um $where] $spine_free_limit]
     }
 }
