@@ -4,8 +4,8 @@ Spitfire-SVT integration notes
 Spitfire-SVT is delivered as one hard block, ``spitfire``, on IHP SG13G2. It
 contains four hardened partitions (``wedge``, instances ``u_wedge0`` to
 ``u_wedge3``) and a spine of top logic between them that holds the link
-interface, the crossings and three SRAMs. The die is 3698.88 x 2324.70 um and
-each partition 1614.24 x 1149.12 um. Every signal pin is on the
+interface, the crossings and three SRAMs. The die is 3636.48 x 2370.06 um and
+each partition 1583.04 x 1171.80 um. Every signal pin is on the
 south edge, and the supply is taken from TopMetal2.
 
 Ports, word formats and the reset rules are given in the specification
@@ -147,15 +147,15 @@ faces the spine.
      - R0
    * - ``u_wedge1``
      - north-west
-     - 3.84, 1170.46
+     - 3.84, 1193.14
      - R0
    * - ``u_wedge2``
      - south-east
-     - 2080.80, 11.34
+     - 2049.60, 11.34
      - MY
    * - ``u_wedge3``
      - north-east
-     - 2080.80, 1170.46
+     - 2049.60, 1193.14
      - MY
 
 We join the partitions to the top as follows:
@@ -355,7 +355,7 @@ Pin order
 
 The pin order is the one in the interface notes (Spitfire-SVT interface,
 section Pin order), west to east along the south edge. The 298 signal pins
-stand within the spine from x = 1623.84 um to 2075.04 um at a pitch of about
+stand within the spine from x = 1592.64 um to 2043.84 um at a pitch of about
 1.5 um, on Metal2 and Metal4 in turn. The floorplan check found none of them
 out of order.
 
