@@ -1712,6 +1712,7 @@ module spitfire_tb;
     expect_case(end_with(36) || end_with(37) || end_with(38) || end_with(39), "strip events dropped in wedge 3");
 
     full_superstrips();
+    chi_square_steps();
   endtask
 
   // Every fill counter of every wedge counts up to eight, in both buffers. Each road reads one superstrip
@@ -1753,6 +1754,87 @@ module spitfire_tb;
       send_event(number);
     end
     wait_drained();
+  endtask
+
+  // CHI-SQUARE STEPS
+  // A residual row with no coefficients equals its offset, so every combination of such a sector has the
+  // chi-square of the three offsets. No sum of three squares is 15, 2,047, 4,079 or 4,080 (each has the form
+  // 4^a(8b+7)), so the points stand on either side of those values. Each wedge's points follow in azimuth.
+  localparam int CHI_POINTS = 10;
+  localparam int CHI_FIRST_SECTOR = 6;
+  int chi_residuals [CHI_POINTS][3] = '{
+    '{0, 0, 0},            // 0
+    '{3, 2, 1},            // 14
+    '{4, 0, 0},            // 16
+    '{43, 14, 1},          // 2,046
+    '{32, -32, 0},         // 2,048
+    '{63, 10, 3},          // 4,078
+    '{61, 18, -6},         // 4,081
+    '{63, 11, 2},          // 4,094
+    '{-64, 0, 0},          // 4,096
+    '{-32768, -32768, -32768}  // 3,221,225,472
+  };
+
+  function automatic void configure_residual_sector(int wedge, int sector, int residual [3]);
+    logic [15:0] coefficient [7];
+    logic [15:0] offset;
+    logic [31:0] data [$];
+    for (int row = 0; row < 6; row++) begin
+      foreach (coefficient[i]) coefficient[i] = '0;
+      offset = '0;
+      case (row)
+        0: for (int i = 0; i < 5; i++) coefficient[i] = 16'(stimulus.range(-300, 300));
+        1: coefficient[6] = 16'd4096;
+        2: coefficient[5] = 16'(stimulus.range(3000, 5000));
+        default: offset = 16'(residual[row - 3]);
+      endcase
+      data.push_back({coefficient[1], coefficient[0]});
+      data.push_back({coefficient[3], coefficient[2]});
+      data.push_back({coefficient[5], coefficient[4]});
+      data.push_back({offset, coefficient[6]});
+    end
+    send_packet(0, wedge, 12 * sector, data);
+  endfunction
+
+  task automatic chi_square_steps();
+    int number;
+    int wedge;
+    int position;
+    longint chi2;
+    logic [7:0] code;
+    logic [7:0] expected;
+    // The full superstrips leave every window a superstrip wide, which no road of add_road fits.
+    wait_drained();
+    for (int w = 0; w < 4; w++) configure_roads(w, 24, 40);
+    for (int i = 0; i < CHI_POINTS; i++)
+      configure_residual_sector(i % 4, CHI_FIRST_SECTOR + i, chi_residuals[i]);
+    number = take_event();
+    new_event();
+    for (int i = 0; i < CHI_POINTS; i++)
+      void'(add_road(i % 4, CHI_FIRST_SECTOR + i, '{1, 1, 1, 1, 1}, 6000 * i + 500, 6000 * i + 5500, 0));
+    for (int w = 0; w < 4; w++) tracks_seen[w].delete();
+    send_event(number);
+    wait_drained();
+
+    for (int i = 0; i < CHI_POINTS; i++) begin
+      wedge = i % 4;
+      position = i / 4;
+      chi2 = 0;
+      for (int r = 0; r < 3; r++) chi2 += longint'(chi_residuals[i][r]) * longint'(chi_residuals[i][r]);
+      expected = ((chi2 >> 4) > 255) ? 8'd255 : 8'(chi2 >> 4);
+      if (tracks_seen[wedge].size() <= position) begin
+        fail($sformatf("no track for chi-square %0d in wedge %0d", chi2, wedge));
+        continue;
+      end
+      code = tracks_seen[wedge][position][7:0];
+      $display("chi-square %0d: code %0d, expected %0d", chi2, code, expected);
+      if (code !== expected)
+        fail($sformatf("chi-square %0d gave code %0d in wedge %0d, expected %0d", chi2, code, wedge, expected));
+    end
+    for (int w = 0; w < 4; w++)
+      if (tracks_seen[w].size() != (CHI_POINTS + 3 - w) / 4)
+        fail($sformatf("wedge %0d gave %0d tracks in the chi-square event, expected %0d", w,
+                       tracks_seen[w].size(), (CHI_POINTS + 3 - w) / 4));
   endtask
 
   function automatic void send_event_strips_only(int number);
