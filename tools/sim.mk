@@ -83,3 +83,70 @@ scan-shift-selftest: scan-lengths
 	    done < $$bad/expected.txt || exit 1; \
 	    echo "PASS $$name: $$(sed -n 's/.*\(SCAN [A-Z]* FAIL: .*\)/\1/p' $$bad/shift.log | tr '\n' ' ')"; \
 	done
+
+# PLANTED BENCH FAULTS
+# Each case tests/cases/bench_*.patch is a fault in the RTL whose "caught by:"
+# lines name the runs that must catch it: a level and its run in the level's
+# design file, or a unit whose bench is tb/UNIT_tb.sv. Every named run must
+# pass on the committed sources and end on BENCH FAIL, with exit 1 to 125, on
+# a copy of the sources with the fault. A run with no verdict, a crash or a
+# signal fails the target.
+BENCH_FAULT_DIR = $(abspath $(BUILD))/bench_faults
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_THREADS ?= 4
+
+# $(1) sources folder, $(2) runs file, $(3) log folder; sets verdicts to RUN:PASS, RUN:FAIL or RUN:ERROR
+define bench_runs
+verdicts=""; \
+while read -r bench run; do \
+    label=$$bench$${run:+.$$run}; log=$(3)/$$label.log; \
+    (cd $(1) && python3 $(CURDIR)/scripts/bench_args.py $$bench $$run > $(3)/$$label.f \
+        && $(POPPY) sim $(SIM_MODELS) -f $(3)/$$label.f --seed 1 -nospecify --threads $(BENCH_THREADS)) \
+        < /dev/null > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+    elif [ $$status -ge 1 ] && [ $$status -le 125 ] && grep -q '^BENCH FAIL$$' $$log; then verdict=FAIL; \
+    else verdict=ERROR; fi; \
+    verdicts="$$verdicts $$label:$$verdict"; \
+done < $(2)
+endef
+
+.PHONY: bench-faults
+
+bench-faults:
+	@test -n "$(BENCH_FAULTS)" || { echo "FAIL bench-faults: no case tests/cases/bench_*.patch"; exit 1; }
+	@rm -rf $(BENCH_FAULT_DIR) && mkdir -p $(BENCH_FAULT_DIR)/clean
+	@for case in $(BENCH_FAULTS); do \
+	    name=$$(basename $$case .patch); \
+	    head -n 1 $$case | grep -q '^deliberate test bug: ' \
+	        || { echo "FAIL $$name: the first line is not 'deliberate test bug: ...'"; exit 1; }; \
+	    sed -n 's/^caught by: //p' $$case > $(BENCH_FAULT_DIR)/$$name.runs; \
+	    test -s $(BENCH_FAULT_DIR)/$$name.runs || { echo "FAIL $$name: no 'caught by:' line"; exit 1; }; \
+	done
+	@sort -u $(BENCH_FAULT_DIR)/*.runs > $(BENCH_FAULT_DIR)/clean/runs.txt
+	@$(call bench_runs,$(CURDIR),$(BENCH_FAULT_DIR)/clean/runs.txt,$(BENCH_FAULT_DIR)/clean); \
+	case "$$verdicts" in *:FAIL*|*:ERROR*) echo "FAIL bench-faults: the committed sources gave$$verdicts"; exit 1;; esac; \
+	echo "PASS committed sources:$$verdicts"
+	@failed=""; \
+	for case in $(BENCH_FAULTS); do \
+	    name=$$(basename $$case .patch); copy=$(BENCH_FAULT_DIR)/$$name; \
+	    mkdir -p $$copy/logs && cp -r rtl model tb designs $$copy/; \
+	    if ! patch -s -N -p1 -d $$copy < $$case > $$copy/logs/patch.log 2>&1; then \
+	        echo "FAIL $$name: the patch does not apply"; failed="$$failed $$name"; continue; fi; \
+	    if diff -r -q rtl $$copy/rtl > /dev/null; then \
+	        echo "FAIL $$name: the patch changes no RTL"; failed="$$failed $$name"; continue; fi; \
+	    if ! diff -r -q model $$copy/model > /dev/null || ! diff -r -q tb $$copy/tb > /dev/null \
+	        || ! diff -r -q designs $$copy/designs > /dev/null; then \
+	        echo "FAIL $$name: the patch changes the bench, not only the RTL"; failed="$$failed $$name"; continue; fi; \
+	    $(call bench_runs,$$copy,$(BENCH_FAULT_DIR)/$$name.runs,$$copy/logs); \
+	    for item in $$verdicts; do \
+	        run=$${item%:*}; log=$$copy/logs/$$run.log; \
+	        case $$item in \
+	            *:FAIL) echo "caught $$name in $$run: $$(grep -m 1 '^BENCH FAIL at\|^ERROR at' $$log | cut -c 1-160)";; \
+	            *:PASS) echo "FAIL $$name: $$run passed"; failed="$$failed $$name:$$run";; \
+	            *) echo "FAIL $$name: $$run gave no verdict: $$(tail -n 1 $$log)"; failed="$$failed $$name:$$run";; \
+	        esac; \
+	    done; \
+	done; \
+	test -z "$$failed" || { echo "FAIL bench-faults:$$failed (logs in $(BENCH_FAULT_DIR))"; exit 1; }; \
+	echo "PASS bench-faults: $(words $(BENCH_FAULTS)) planted faults, each caught by every run that it names"
