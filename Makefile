@@ -187,7 +187,7 @@ session:
 # (scan_shift_wedge). SIGNOFF_REUSE=1 keeps the build and the logs of the last
 # sign-off runs, and repeats the own checks and the verdict alone.
 SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
-    stage-margins view-arcs@wedge view-arcs@spitfire \
+    stage-margins view-arcs@wedge view-arcs@spitfire bench-faults \
     eco-changes@spitfire eco-bench eco-bench-faults eco-xprop eco-check-floorplan@spitfire eco-scan-shift@spitfire \
     eco-flat-timing@spitfire eco-view-arcs@spitfire eco-check-targets@spitfire eco-equiv@spitfire
 SIGNOFF_REUSE ?=
