@@ -175,10 +175,9 @@ session:
 	$(LAYOUT) $(SCRIPT)
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the release 1.1 ECO on the
-# top's database, the sign-off command at each level and on the ECO (the
-# partition first, since the top's levels check reads its run), and the
-# project's own checks, the ECO's among them. A failure is reported and the rest still runs. The
+# Every level from the committed files to GDS, the sign-off command at each
+# level (the partition first, since the top's levels check reads its run), and
+# the project's own checks. A failure is reported and the rest still runs. The
 # targets check reads the sign-off reports before the stage-margin check, which
 # may rerun a level's timing into the same folder.
 # An own check that fails is open when signoff/pending lists it: the floorplan
@@ -187,12 +186,10 @@ session:
 # (scan_shift_wedge). SIGNOFF_REUSE=1 keeps the build and the logs of the last
 # sign-off runs, and repeats the own checks and the verdict alone.
 SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
-    stage-margins view-arcs@wedge view-arcs@spitfire bench-faults \
-    eco-changes@spitfire eco-bench eco-bench-faults eco-xprop eco-check-floorplan@spitfire eco-scan-shift@spitfire \
-    eco-flat-timing@spitfire eco-view-arcs@spitfire eco-check-targets@spitfire eco-equiv@spitfire
+    stage-margins view-arcs@wedge view-arcs@spitfire bench-faults
 SIGNOFF_REUSE ?=
 PENDING ?= signoff/pending
-SIGNOFF_LEVELS := wedge spitfire spitfire_eco
+SIGNOFF_LEVELS := wedge spitfire
 .PHONY: signoff
 signoff:
 ifneq ($(SIGNOFF_REUSE),1)
@@ -201,7 +198,6 @@ ifneq ($(SIGNOFF_REUSE),1)
 	python3 scripts/bump_sources.py --def $(BUILD)/spitfire/final.def --out $(BUILD)/spitfire/power.toml
 	@cmp -s $(BUILD)/spitfire/power.toml signoff/spitfire.power.toml \
 	    || { echo "FAIL signoff: the supply straps moved; rewrite signoff/spitfire.power.toml"; exit 1; }
-	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) eco
 	@for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
 	    grep -E '^SIGNOFF [A-Z]+' $(BUILD)/signoff_$$level.log | tail -n 1; \
@@ -258,7 +254,6 @@ endif
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
-include tools/eco_sim.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/flat.mk

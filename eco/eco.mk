@@ -1,13 +1,25 @@
 # ECO SOURCES
-# Release 1.1 is an ECO on release 1.0.1, whose sources stay as they are. The
-# patches of eco/ are applied to a copy of the RTL, model and bench, which
-# stands beside links to the rest of the project, so that the project's own
-# rules run on the copy unchanged (make -C $(ECO_SRC) BUILD=...).
+# An ECO changes a release's routed top while the release's sources stay as
+# they are. Its RTL, model and bench changes are patches in eco/, applied to a
+# copy of rtl/, model/ and tb/ that stands beside links to the rest of the
+# project, so that the project's own rules run on the copy unchanged
+# (make -C $(ECO_SRC) BUILD=...).
+# eco/ holds no patch between changes, and every ECO goal then fails. No CI
+# or make signoff run exercises this stage, which last ran for release 1.1
+# (commit 2a97da0) before that change went into the sources.
 ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb
 ECO_LINKED := Makefile constraints designs doc eco flow runs scripts signoff tests tools
+
+# An ECO goal without a patch stops here, before make starts any stage that the
+# ECO's targets depend on, such as the top's own flow.
+ifeq ($(ECO_PATCHES),)
+ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+$(error FAIL $(filter eco eco-%,$(MAKECMDGOALS)): no change in eco/ (no eco/*.patch))
+endif
+endif
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patches.sha
@@ -30,10 +42,12 @@ $(ECO_SRC)/patches.sha: FORCE
 	@ln -sfn ../tech $(ECO_BUILD)/tech && ln -sfn ../wedge $(ECO_BUILD)/wedge
 
 # ECO LAYOUT
-# The ECO starts from the top's routed database of release 1.0.1 in
-# $(BUILD)/spitfire and writes its own under $(ECO_BUILD)/spitfire, where the
-# partition's views are those of the release, by link. Run with LEVEL=spitfire.
+# The ECO starts from the release's routed top in $(BUILD)/spitfire and writes
+# its own database under $(ECO_BUILD)/spitfire, where the partition's views are
+# those of the release, by link. Run with LEVEL=spitfire.
 ECO_RESULTS = $(ECO_BUILD)/spitfire
+# Instances whose registers the change may alter. Release 1.1 changed the four
+# best_select units, and the next change sets its own.
 ECO_UNITS := u_best_select[0-3]\.
 ECO_LIBERTY = $(LIB_SLOW) $(MACRO_LIB_SLOW)
 # Setup slack kept in hand at repair, in ns, for the new nets' estimates.
@@ -109,7 +123,9 @@ $(ECO_RESULTS)/$(TOP)_%.lib: $(ECO_RESULTS)/final.odb
 # ECO SIZE AND FROZEN TABLE
 # The cells and nets that the ECO changed, and the [frozen] table of its
 # sign-off configuration, whose exceptions are the release's cells that the
-# ECO removed. The committed table must equal the one written here.
+# ECO removed. Each change commits its own configuration
+# (signoff/spitfire_eco.toml) and table (signoff/spitfire_eco.frozen.toml),
+# and the committed table must equal the one written here.
 .PHONY: eco-changes
 eco-changes: $(ECO_RESULTS)/final.odb
 	python3 scripts/eco_changes.py --start $(RESULTS)/final.def --eco $(ECO_RESULTS)/final.def \
@@ -153,7 +169,7 @@ eco-check-targets: eco-links
 
 # ECO HAND-OFF VIEWS
 # The top's views from the ECO's database go to $(BUILD)/handoff/spitfire_eco,
-# beside the partition's of release 1.0.1, which the ECO leaves as they are.
+# beside the release's partition views, which the ECO leaves as they are.
 ECO_HANDOFF_DIR = $(BUILD)/handoff/spitfire_eco
 ECO_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(ECO_RESULTS)/$(TOP)_$(mode).sdc)
 

@@ -118,7 +118,7 @@ def main():
         for tile in tiles(segments(eco_nets[name][1]), units):
             changed_tiles.setdefault(tile, name)
     with open(arguments.out, 'w') as out:
-        out.write('# Written by scripts/eco_changes.py from the routed DEFs of release 1.0.1 and of the ECO.\n')
+        out.write('# Written by scripts/eco_changes.py from the routed DEFs of the release and of the ECO.\n')
         out.write(f'cells added {len(added)}\n')
         out.write(f'cells removed {len(removed)}\n')
         out.write(f'cells resized {len(resized)}\n')
@@ -156,7 +156,7 @@ def main():
         out.writelines(lines)
     if arguments.frozen:
         with open(arguments.frozen, 'w') as out:
-            out.write('# Written by scripts/eco_changes.py from the routed DEFs of release 1.0.1 and of the ECO.\n')
+            out.write('# Written by scripts/eco_changes.py from the routed DEFs of the release and of the ECO.\n')
             out.write('[frozen]\n')
             out.write(f'start = "{arguments.start}"\n')
             out.write('keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]\n')
@@ -164,8 +164,8 @@ def main():
             for name in removed:
                 out.write(f'    "{name}",\n')
             out.write(']\n')
-            out.write('reason = "the cells of the release that computed the old chi-square field and are dead after the '
-                      'change; nothing else of the release is removed, moved or resized"\n')
+            out.write('reason = "the cells of the release that the change leaves without a load; nothing else of the '
+                      'release is removed, moved or resized"\n')
     with open(arguments.out) as summary:
         print(''.join(summary.readlines()[1:10]), end='')
 

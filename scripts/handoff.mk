@@ -102,8 +102,7 @@ HANDOFF_MODES := func shift
 handoff:
 	$(MAKE) LEVEL=wedge BUILD=$(BUILD) THREADS=$(THREADS) handoff-level
 	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) handoff-level
-	$(MAKE) LEVEL=spitfire BUILD=$(BUILD) THREADS=$(THREADS) eco-handoff
-	@echo "handoff: views of wedge, spitfire and the release 1.1 ECO (spitfire_eco) in $(BUILD)/handoff"
+	@echo "handoff: views of wedge and spitfire in $(BUILD)/handoff"
 
 $(RESULTS)/$(TOP)_scan.v: $(RESULTS)/final.odb flow/abstract.tcl
 	ABSTRACT_CORNER=none ABSTRACT_VIEW=scan $(LAYOUT) flow/abstract.tcl $(LAYOUT_LOG) $(RESULTS)/logs/abstract_scan.log \

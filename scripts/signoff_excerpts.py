@@ -16,8 +16,6 @@ parser.add_argument("--record", required=True, help="title of the run record, e.
 parser.add_argument("--release-logs", nargs=2, metavar=("WEDGE", "SPITFIRE"),
                     help="logs of the release runs on the same build")
 parser.add_argument("--title", default="Sign-off report excerpts")
-parser.add_argument("--eco", action="store_true",
-                    help="also the whole run on the ECO's configuration (signoff_spitfire_eco.log)")
 parser.add_argument("--release-log", nargs=2, action="append", default=[],
                     metavar=("CONFIGURATION", "LOG"),
                     help="log of a release run on the same build, by configuration, in run order")
@@ -71,18 +69,6 @@ Top
 .. code-block:: text
 
 {excerpt(build / "signoff_spitfire.log")}
-"""
-
-if args.eco:
-    text += f"""
-ECO of the top
---------------
-
-``signoff run signoff/spitfire_eco.toml``, after the top.
-
-.. code-block:: text
-
-{excerpt(build / "signoff_spitfire_eco.log")}
 """
 
 if args.release_log:
