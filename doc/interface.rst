@@ -276,7 +276,7 @@ min(chi2 >> 8, 255), where chi2 is the 32-bit chi-square of the fit kept for
 the road. Code 255 stands for 4,080 or more. The kept fit is still chosen on
 the full 32-bit chi-square, not on the code. All other fields of the track
 word, the end-of-event track word and every other port are those of release
-1.0.1.
+1.0.1. Release 1.2 keeps release 1.1's ports and fields unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -280,8 +280,8 @@ Track word (64 bits, ``track_data``)
      - curvature [15:4]
      -
    * - [7:0]
-     - chi-square, min(chi2 >> 8, 255), changed in release 1.1 (see
-       Release 1.1)
+     - chi-square, min(chi2 >> 4, 255) from release 1.1 (see Release
+       1.1), min(chi2 >> 8, 255) before
      - event number
 
 Configuration rejected is set when, since the previous end-of-event track word,
@@ -1170,8 +1170,11 @@ No other field of the track word, the end-of-event track word or any other
 port changes. The interface notes (Spitfire-SVT interface, section Release
 1.1) give the codes at both ends of the scale beside those of release 1.0.1.
 
-We make the change as an ECO on the routed database of release 1.0.1's top.
+We made the change as an ECO on the routed database of release 1.0.1's top.
 It sits in the four best_select units of the top (``rtl/top/best_select.sv``).
+This section describes release 1.1 as built at its commit, ``2a97da0``.
+Release 1.2 folds the change into the sources and retires the ECO's
+configuration (section Release 1.2).
 
 - The frozen sources and scripts stay as they are, so make still rebuilds
   release 1.0.1.

@@ -273,8 +273,9 @@ Not covered
   wrong word or with wrong data.
 - After a reset every hit buffer is empty, so a stray hit write into a slot
   that the next event writes first cannot be seen at the ports.
-- The planted faults have no make target. They were applied by hand to a
-  copy of the RTL.
+- The planted faults had no make target then. They were applied by hand to
+  a copy of the RTL. Since release 1.2, ``make bench-faults`` applies each
+  to a copy and runs the runs that it names.
 - Gate-level simulation was not run.
 
 Core reset window and track port rate
@@ -378,8 +379,8 @@ Not covered:
   which the figure read literally would allow. The wording is left to the
   specification's owner.
 - The drain checks the rate of words already in the FIFO, not while it
-  refills. The planted faults have no make target, and gate-level simulation
-  was not run.
+  refills. The planted faults had no make target then (``make bench-faults``
+  runs them since release 1.2), and gate-level simulation was not run.
 
 Gate-level runs of the ready checks
 -----------------------------------
