@@ -110,6 +110,8 @@ own reported none:
    Vertical congestion    capacity:24 usage:25  bbox = (1864.8, 1317.6)
    Horizontal congestion  capacity:20 usage:21  bbox = (1728.0, 986.4)
 
+In both the router reported that the edge still had free tracks, so the
+overflow lies against the capacity that the layer adjustments keep back.
 Both read the same clock-tree database. The flow's script also sets the
 extraction rules for its estimates before it routes, but we did not find
 which difference moves one track. The
