@@ -265,6 +265,46 @@ them.
      - no global route of its own
      - 0
      - 462,964
+   * - partition, release 1.2 outline
+     - 310 rows of 3290 sites (1583.04 x 1171.80 um), from release 1.1's synthesis, detailed routing
+     - 0 (+0.539 flow)
+     - 0
+     - 0 (flow)
+     - 0
+     - 0
+     - 751,470
+   * - top, release 1.2 floorplan run 1
+     - spine at 62% (454.08 um), 24 um column gaps, clock tree and a global route
+     - not read
+     - not read
+     - not read
+     - 10 tracks
+     - not run
+     - not recorded
+   * - top, release 1.2 floorplan run 2
+     - spine 462.72 um, 24 um gaps
+     - not read
+     - not read
+     - not read
+     - 5 tracks
+     - not run
+     - not recorded
+   * - top, release 1.2 floorplan run 3
+     - spine at 62% (457.44 um), 48 um gaps
+     - not read
+     - not read
+     - not read
+     - 3 tracks
+     - not run
+     - not recorded
+   * - top, release 1.2 floorplan run 4
+     - spine 462.72 um, 48 um gaps, through fill and the whole sign-off on the main build
+     - 0 (+0.556 sign-off, +0.200 flat)
+     - 0
+     - +0.052 (sign-off), +0.037 flat
+     - 0 in a session of its own, 1 track over the adjusted capacity in the flow
+     - 0
+     - 466,170
 
 Partition runs
 --------------
@@ -378,3 +418,14 @@ SIGNOFF PASS on the partition, the top and the ECO's configuration, with the
 same three targets open. ``signoff run --release`` passed on the ECO's
 configuration and on the partition, and ``make handoff`` collected the
 views of release 1.1's top. See *Release 1.1*.
+
+Release 1.2
+-----------
+
+Release 1.2 moved the partition to 310 rows of 3290 sites (1.351:1) at the
+same area and laid out both levels again with release 1.1's function in the
+sources. At the top, a spine derived from its cell area alone overflowed
+the first global route beside the SRAM column. A spine that keeps release
+1.1's free run of 295.5 um and 48 um gaps in the column brought it to none
+in a session of its own. Run 4 passed the whole sign-off at both levels on
+the main build. See *Release 1.2 floorplan* and *Release 1.2*.
