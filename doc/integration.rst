@@ -441,12 +441,12 @@ and are listed for sign-off in ``signoff/pending``:
      - figure
      - cause
    * - ``die_area``
-     - 8.599 mm2 against the 7.0 mm2 allocation
+     - 8.619 mm2 against the 7.0 mm2 allocation (release 1.2)
      - each partition synthesizes to about 35,000 cells against the 28,000
        planned, and its scan flops alone take 81% of what 7.0 mm2 leaves it
    * - ``rc_correlation_nets``
-     - 53.7% of nets over 100 um within 10% of extraction in the partition
-       and 61.7% at the top, against 90%
+     - 53.3% of nets over 100 um within 10% of extraction in the partition
+       and 59.6% at the top, against 90% (release 1.2)
      - detailed routing decides which wires get neighbours; a spacing rule
        for long nets reached 82% in the partition but overflowed its global
        route

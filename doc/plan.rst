@@ -1348,7 +1348,9 @@ spine and one in the strip east of the column's north end (run record
 stands at 747,328 / 760,558 x 62% = 60.9%, not 62%. We accept the lower
 figure, because the cell-area bound alone would cost the route its overflow,
 and the floorplan check's band (58 to 66% after routing) holds it. The
-floorplan check also holds the free run to 295.5 um.
+routed top of the release 1.2 run measures 61.3% in the floorplan check,
+and the partition 62.6%. The floorplan check also holds the free run to
+295.5 um.
 
 The SRAM column stays upright at the spine's east side, stacked from the
 pin band. Its two gaps grow from 24 to 48 um, so that the wires to the east
