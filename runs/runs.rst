@@ -305,6 +305,14 @@ them.
      - 0 in a session of its own, 1 track over the adjusted capacity in the flow
      - 0
      - 466,170
+   * - top, release 1.2
+     - ``make signoff`` from a fresh clone of ``ec4efa1``: both levels from synthesis, SIGNOFF PASS at both levels and on both release runs, layouts equal to run 4
+     - 0 (+0.556 sign-off, +0.200 flat)
+     - 0
+     - +0.052 (sign-off), +0.037 flat
+     - 1 track over the adjusted capacity
+     - 0
+     - 466,170
 
 Partition runs
 --------------
@@ -428,4 +436,7 @@ sources. At the top, a spine derived from its cell area alone overflowed
 the first global route beside the SRAM column. A spine that keeps release
 1.1's free run of 295.5 um and 48 um gaps in the column brought it to none
 in a session of its own. Run 4 passed the whole sign-off at both levels on
-the main build. See *Release 1.2 floorplan* and *Release 1.2*.
+the main build. ``make signoff`` from a fresh clone of ``ec4efa1`` gave
+the same layouts byte for byte and SIGNOFF PASS at both levels, with the
+die area and the long-net correlation open, and ``signoff run --release``
+passed at both levels. See *Release 1.2 floorplan* and *Release 1.2*.
