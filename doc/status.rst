@@ -1,62 +1,74 @@
 Spitfire-SVT status
 ===================
 
-Spitfire-SVT has two releases. Release 1.0.1 is commit ``3a6a4e9``, the
-partition and the top as frozen, with the port-register change. Release 1.1
-is commit ``2a97da0``, release 1.0.1's partition unchanged and an ECO of its
-routed top that sets the track word's chi-square field to min(chi2 >> 4, 255)
-in place of min(chi2 >> 8, 255) (Spitfire-SVT specification, section Release
-1.1). The RTL was frozen at commit ``5f27339``, and the port-register change
-and the ECO's patches in ``eco/`` since then are named in their commits.
+Spitfire-SVT has three releases:
 
-Neither release is signed off by the specification's definition, although
-the sign-off command gives SIGNOFF PASS on every configuration of both. The
-specification counts the design as signed off when one run gives SIGNOFF PASS
-at every level and the project's own checks, which judge each target that the
-command does not measure, pass as well. Three of those targets are missed in
-both releases and stay open in ``signoff/pending`` (see Open below).
+- Release 1.0.1 is commit ``3a6a4e9``, the partition and the top as frozen,
+  with the port-register change. The RTL was frozen at commit ``5f27339``.
+- Release 1.1 is commit ``2a97da0``, release 1.0.1's partition unchanged and
+  an ECO of its routed top that sets the track word's chi-square field to
+  min(chi2 >> 4, 255) in place of min(chi2 >> 8, 255) (Spitfire-SVT
+  specification, section Release 1.1).
+- Release 1.2 is commit ``ec4efa1``. It carries release 1.1's function in
+  the sources and lays out both levels again from synthesis, with the
+  partition at 1.351:1 and the die at 1.534:1 (Spitfire-SVT specification,
+  section Release 1.2).
 
-The README gives the targets against the results of the release 1.1 run.
+No release is signed off by the specification's definition, although the
+sign-off command gives SIGNOFF PASS on every configuration of each. The
+specification counts the design as signed off when one run gives SIGNOFF
+PASS at every level and the project's own checks, which judge each target
+that the command does not measure, pass as well. Release 1.2 misses two of
+those targets, the die area and the long-net RC correlation, and both stay
+open in ``signoff/pending`` (see Open below). Releases 1.0.1 and 1.1 missed
+the partition's aspect as well.
 
-Release 1.1 run
+The README gives the targets against the results of the release 1.2 run.
+
+Release 1.2 run
 ---------------
 
-``make signoff`` ran from a fresh clone of ``2a97da0``, with an empty build
-folder at eight threads. It rebuilt release 1.0.1 at both levels, ran the ECO
-on its routed top (``make LEVEL=spitfire eco``, with every release cell
-held), ran the sign-off command on the partition, the top and the ECO's
-configuration, and ran the project's own checks of both releases. The ECO's
-configuration (``signoff/spitfire_eco.toml``) includes the top's locked
-limits unchanged and adds a ``[frozen]`` table and the ECO's own targets. The
-run ended with
+``make signoff`` ran from a fresh clone of ``ec4efa1``, with an empty build
+folder at eight threads. It built the partition and the top from synthesis
+to GDS with fill, ran the sign-off command at both levels and ran the
+project's own checks. The run ended with
 
 .. code-block:: text
 
    SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
-   SIGNOFF PASS spitfire_eco: 32 passed; not applicable: rebuilt, faults
-   make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets, floorplan_wedge_aspect
+   make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets
 
-``signoff run --release`` then gave SIGNOFF PASS on the ECO's configuration
-(32 passed) and on the partition (30 passed) on that build. ``make handoff``
-collected the views of both releases' tops and of the partition (77 files,
-``build/handoff/spitfire_eco/`` for release 1.1's top). The partition's files
-and release 1.0.1's top are byte for byte those of release 1.0.1's own
-release build (*Release 1.1*, section The same layouts).
+``signoff run --release`` then gave SIGNOFF PASS on the top and on the
+partition on that build, and ``make handoff`` collected the views of both
+levels in ``build/handoff/``. Apart from the two open targets, every own
+check passed, the planted bench faults among them. *Release 1.2* gives the
+figures against release 1.1 and the pictures, and *Sign-off report
+excerpts, release 1.2* quotes the reports. *Release 1.2 floorplan* gives the
+runs that decided the top's spine and SRAM column.
 
-Apart from the three open targets, every own check passed. Of the ECO's own
-checks, the stage-margin, flow and placement-stage checks do not apply,
-because the ECO has no such stages. The long-net correlation does not apply
-either, because the ECO has no global route of its own.
+At this commit the ECO stage's scripts (``eco/eco.mk``, ``flow/eco.tcl``,
+``flow/eco_finish.tcl``, ``flow/eco_cones.py``) stay in the flow for the
+next change, but no run exercises them. Their targets stop with "no change
+in eco/" while ``eco/`` holds no patch. Release 1.1's ECO configuration and
+checks left CI and ``make signoff`` with release 1.2, and release 1.1 is
+rebuilt from its own commit.
 
-The ECO is described in *Release 1.1 ECO*. The report excerpts of release
-1.1 are in *Sign-off report excerpts, release 1.1*, and those of release
-1.0.1 in *Sign-off report excerpts*.
+Earlier releases
+----------------
+
+Each earlier release is rebuilt by checking out its commit and running
+``make signoff`` in a fresh clone. *Release 1.0.1* and *Release 1.1* record
+their runs, and *Sign-off report excerpts* and *Sign-off report excerpts,
+release 1.1* quote their reports. Release 1.1's run rebuilt release 1.0.1 at
+both levels byte for byte, ran the ECO on its routed top, and gave SIGNOFF
+PASS on the partition, the top and the ECO's configuration, with the
+partition's aspect, the die area and the long-net correlation open.
 
 Release 1.1 ECO
----------------
+~~~~~~~~~~~~~~~
 
-The table gives figures of both tops from the same release 1.1 run. Sign-off
+The table gives figures of release 1.0.1's and release 1.1's tops from the release 1.1 run. Sign-off
 figures of the ECO are those of ``signoff run signoff/spitfire_eco.toml``,
 which includes the top's locked limits unchanged.
 
@@ -158,47 +170,57 @@ Correlation, clock insertion and pictures
 -----------------------------------------
 
 The correlation figures of the README come from the flow's reports of the
-same build (``build/<level>/reports/correlation.txt``). The best long-net
-figure reached was 82.0% in the partition, with a spacing rule for long nets
-and lower global-route adjustments, but that rule overflowed the partition's
-global route by 176 tracks, so it is not in the released flow (*RC
-correlation and calibration*).
+release build (``build/<level>/reports/correlation.txt``), which the targets
+check reads. The best long-net figure reached was 82.0% in the partition,
+with a spacing rule for long nets and lower global-route adjustments, but
+that rule overflowed the partition's global route by 176 tracks, so it is
+not in the released flow (*RC correlation and calibration*).
 
-Clock insertion delay at the slow corner, in flat timing of release 1.1's die:
+Clock insertion delay at the slow corner, in flat timing of release 1.2's
+die:
 
-- the partitions' registers at 2.24 to 2.45 ns (skew 0.187 ns)
-- the partitions' SRAM clock pins about 0.47 ns earlier, by the planned tap
-- the top's registers at 2.58 to 2.65 ns (skew 0.077 ns)
+- the partitions' registers at 2.40 to 2.61 ns (skew 0.173 ns within each)
+- the partitions' SRAM clock pins about 0.45 ns earlier, by the planned tap
+- the top's registers at 2.73 to 2.83 ns (skew 0.095 ns)
 
-The layout pictures are of the main build, whose routed DEF of every level
-and of the ECO the release build gives again byte for byte. The picture of
-the routed top is ``images/spitfire_final.png`` (3923 x 2553 pixels). The
-README shows a copy 1000 pixels wide, which ``make
-doc/images/spitfire_final_small.png`` generates from it.
+The layout pictures are of release 1.2's release build, made by ``make
+LEVEL=<level> picture-final`` from its final DEF and copied here. The picture
+of the routed top is ``images/spitfire_final.png``. The README shows a copy 1000
+pixels wide, which ``make doc/images/spitfire_final_small.png`` generates
+from it.
 
 .. figure:: images/wedge_final.png
    :alt: Routed partition
 
-   Routed partition.
+   Routed partition of release 1.2.
 
 Closed
 ------
 
 - Specification with floorplan, power grid, clocking, stage margins and RTL
   freeze, interface notes, integration notes with the hand-off views, and the
-  design review table (``doc/``).
+  design review table with the review of release 1.2's floorplan (``doc/``).
 - RTL of both levels at full size, with ``FIT_LANES`` = 2, frozen apart from
-  the port-register change.
+  the port-register change and release 1.1's chi-square scale.
 - Reference model, partition bench and top bench, with the same stimulus in
-  every simulator, coverage and mutants in CI.
+  every simulator, coverage and mutants in CI, and the directed chi-square
+  runs.
+- Six planted bench faults, each caught by every run that it names, in CI
+  and ``make signoff`` (``make bench-faults``).
 - Constraints by mode at both levels, the generated technology set-up,
   floorplan, grid, scan, placement, clock tree, routing, GDS with fill, and
   abstract views with every port's arcs.
-- Release 1.0.1. ``make signoff`` from a fresh clone of ``3a6a4e9`` gave
+- Both outlines inside their aspect bands: the partition at 1.351:1 and the
+  die at 1.534:1, by the floorplan check on the release 1.2 run. The top
+  keeps 295.5 um free beside its SRAM column, which the floorplan check
+  holds.
+- Release 1.2. ``make signoff`` from a fresh clone of ``ec4efa1`` gave
   SIGNOFF PASS at both levels, with DRC with fill and density, LVS, power, IR
   drop, crossings, gate-level simulation and equivalence. Every own check
-  passed but the three open targets, and ``signoff run --release`` passed at
-  both levels (*Release 1.0.1*).
+  passed but the two open targets, and ``signoff run --release`` passed at
+  both levels (*Release 1.2*).
+- Releases 1.0.1 and 1.1, each rebuilt from its own commit with SIGNOFF PASS
+  at every level and on the release runs (*Release 1.0.1*, *Release 1.1*).
 - ``make signoff`` judges every target of the specification that the
   sign-off command does not, through the floorplan check, the targets check
   (``scripts/check_targets.py``), the stage-margin check, flat timing and the
@@ -211,65 +233,58 @@ Closed
   top's cells are fed, with the current per stack (*Top grid without
   Metal5*).
 - Every GDS is written without timestamps, and two builds of one level give
-  the same file (*Release 1.0.1*).
-- The top's port registers are within 100 um of their pins, the top's global
-  route has no overflow (*Top global-route overflow*), and the endpoint
+  the same file (*Release 1.0.1*, *Release 1.2*).
+- The top's port registers are within 100 um of their pins, and the endpoint
   correlation and the stage-margin rule are met at both levels.
 - The partition's DRC with the kit's extra rules gave 862 rules and no
   marker, on the layout of commit ``d36b9e5`` (*Partition DRC with the kit's
   extra rules*).
 - ``make handoff`` collects each level's views, set-up and reports. It was
-  built from the release builds of ``3a6a4e9`` and ``2a97da0``.
-- Release 1.1 (*Release 1.1*):
-
-  - the chi-square field at min(chi2 >> 4, 255) in the specification and
-    interface notes
-  - the RTL, model and bench changes as patches in ``eco/``
-  - the patched benches, with a directed run on the field and two planted
-    faults that they catch
-  - the ECO script on release 1.0.1's routed top (``make LEVEL=spitfire
-    eco``, repeatable at eight threads)
-  - its own sign-off configuration with a ``[frozen]`` table and targets
-  - ``make signoff`` from a fresh clone of ``2a97da0``, with SIGNOFF PASS on
-    all three configurations and every applicable own check passing on the
-    ECO's database
-  - ``signoff run --release`` on the ECO's configuration and on the partition
-  - the ECO's hand-off views (``build/handoff/spitfire_eco/``)
-  - the ECO in CI, through extraction on its own build
+  built from the release builds of ``3a6a4e9``, ``2a97da0`` and
+  ``ec4efa1``.
 
 Open
 ----
 
-Each open item is in ``signoff/pending`` with its figure.
+Each open item is in ``signoff/pending`` with its figure from the release
+1.2 run.
 
-- Die area is 8.60 mm2 against the 7.0 mm2 allocation. The partition
+- Die area is 8.62 mm2 against the 7.0 mm2 allocation. The partition
   synthesizes to about 35,000 cells against the 28,000 planned, and its scan
   flops alone take 81% of what 7.0 mm2 leaves a partition. Three area
   attempts recovered 2% (*Area of the frozen netlist*). The locked goal on
-  ``die_area_um2`` (at most 8,771,490 um2) is met.
-- RC correlation of long nets is 55.6% in the partition and 56.7% at the top
+  ``die_area_um2`` (at most 8,771,490 um2) is met. The specification's
+  section Die allocation still rests on the first full pass's margins and
+  needs a new derivation for the new outline.
+- RC correlation of long nets is 53.3% in the partition and 59.6% at the top
   against 90%. A spacing rule for long nets reached 82.0% in the partition
   but overflowed its global route by 176 tracks, and was left out (*RC
   correlation and calibration*).
-- The partition's aspect is 1.405:1 against about 1.3:1. With the spine's
-  width fixed the two aspects trade against each other, and the
-  specification derives a tolerance of 5% that a partition of 1.337:1 to
-  1.365:1 would meet at both levels. The top is 1.591:1 against about 1.6:1.
-  The floorplan was not changed for this.
-
-The same three targets are open for release 1.1, because the ECO changes
-neither the die, nor the partition, nor the top's global route.
 
 Known weaknesses
 ----------------
 
 These are not yet addressed.
 
-- The ECO finds changed registers and reusable nets by simulation on biased
-  random patterns, which can miss a rare difference. The equivalence checks
-  then fail, as they did once in the trial (*Release 1.1 ECO*). A release net
-  that gains a pin is rerouted whole, so 267 release nets were rerouted for
-  the change, with 30.0 mm of wire, where a branch would have done.
+- The ECO stage is not exercised at this commit. Its scripts still name
+  ``signoff/spitfire_eco.toml`` and the best_select units, which the next
+  change must replace, and it has no bench target of its own. It finds
+  changed registers and reusable nets by simulation on biased random
+  patterns, which can miss a rare difference (the equivalence checks then
+  fail, as they did once in release 1.1's trial), and a net that gains a pin
+  is rerouted whole.
+- The top's global route ends one track over the adjusted capacity at each
+  global route, where a global route of the same database in a session of
+  its own ends with none. The difference was not found (*Release 1.2
+  floorplan*).
+- The top stands at 61.3% routed utilization, under the 62% that the
+  specification asks, because its width is set by its north-south wiring.
+  The floorplan check's band (58 to 66%) holds it.
+- The floorplan check's self-test requires each bad input's expected line,
+  but not that every other item passes, so a case that fails more items
+  than its own still passes.
+- ``make bench-faults`` runs each fault in the simulator on the runs that it
+  names, while sign-off runs the bench in Verilator.
 - At chip level the planted fault that restores the old scale is caught by
   the limits run's scoreboard before the run reaches its chi-square section.
   The unit bench catches it at the directed values. Chi-square values of the
@@ -303,7 +318,7 @@ These are not yet addressed.
   check and the kit's deck can pass a net across a partition's edge whose
   diode only a higher metal joins. A stricter deck ran once, as a probe, on
   release 1.1's GDS and wrote no marker (*Release 1.1*, section Antenna
-  probe).
+  probe). It was not run on release 1.2.
 - The project runs no check of its own on the current density of the grid.
   The per-stack currents in the specification are read from the IR run.
 - ``make stage-margins`` reruns a timing-only sign-off into a level's
@@ -337,14 +352,18 @@ Commands
      - flat timing of the whole die, with clock insertion and skew
    * - ``make xprop``
      - four-state reset check
+   * - ``make bench-faults``
+     - every planted bench fault, which each run that it names must catch
+   * - ``make LEVEL=spitfire eco``
+     - the ECO stage on the top's routed database, with the patches in
+       ``eco/``; it stops with "no change in eco/" while there is none
    * - ``make signoff``
-     - every level from a clean build to GDS and then the ECO, the sign-off
-       command at both levels and on the ECO, and the project's own checks,
-       ending with the status by the specification's definition
+     - every level from a clean build to GDS, the sign-off command at both
+       levels, and the project's own checks, ending with the status by the
+       specification's definition
    * - ``make handoff``
      - each level's GDS, LEF, Liberty, netlists, SPEF and SDC with the
-       set-up, margins and reports in ``build/handoff/``, the ECO's top in
-       ``build/handoff/spitfire_eco/``
+       set-up, margins and reports in ``build/handoff/``
    * - ``make check-targets``
      - the specification's targets that the sign-off command does not judge
        (reads the sign-off runs of the build)
@@ -352,22 +371,9 @@ Commands
      - the stage-margin rule at both levels (reads a sign-off timing run)
    * - ``make LEVEL=<level> view-arcs``
      - every port of the level's LEF against the arcs of its timing views
-   * - ``make LEVEL=spitfire eco``
-     - the release 1.1 ECO on the top's routed database, to GDS with fill and
-       views, in ``build/eco/spitfire/``
-   * - ``make LEVEL=spitfire eco-changes``
-     - the ECO's size and its ``[frozen]`` table, which must equal
-       ``signoff/spitfire_eco.frozen.toml``
-   * - ``make eco-bench``, ``make eco-bench-faults``
-     - the patched unit and chip benches in the simulator, and the planted
-       faults that they must catch
-   * - ``make LEVEL=spitfire eco-equiv``
-     - proof that the ECO's routed netlist equals the patched RTL
    * - ``make doc/images/spitfire_final_small.png``
      - the README's picture, a copy of the routed top's picture 1000 pixels
        wide
-   * - ``signoff run signoff/spitfire_eco.toml``
-     - the sign-off of the ECO, with its ``[frozen]`` table and own targets
    * - ``bash .ci/run``
      - everything that CI runs
    * - ``signoff run signoff/<level>.toml``
