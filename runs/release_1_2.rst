@@ -28,7 +28,10 @@ project's own checks, and ended with
 partition (30 passed, exit 0). A first attempt that also asked for ``--record``
 stopped before any check with a configuration error, because the command
 writes its record only in a run of its own, so the release runs were
-repeated without it. *Sign-off report excerpts, release 1.2*
+repeated without it. Two whole runs with ``--record`` on the same build,
+the partition and then the top, then gave SIGNOFF PASS (29 and 30 passed,
+the record check not applicable to a run that writes it) and wrote
+``runs/signoff.csv``. *Sign-off report excerpts, release 1.2*
 quotes the reports.
 
 The layouts of this run equal those of the main build on which the floorplan

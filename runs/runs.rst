@@ -11,7 +11,8 @@ and partitions. Top timing rests on the partition's abstract timing views,
 except where a cell says flat. "Not run" marks a stage that the run did not reach, and "not
 recorded" a figure that was not kept. ``runs/signoff.csv`` holds the main
 figures of the last whole sign-off runs, as ``signoff run --record`` wrote
-them.
+them: those of release 1.2's build for the partition and the top, and
+release 1.1's for the retired ECO configuration (``spitfire_eco``).
 
 .. list-table::
    :header-rows: 1
