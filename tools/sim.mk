@@ -150,3 +150,22 @@ bench-faults:
 	done; \
 	test -z "$$failed" || { echo "FAIL bench-faults:$$failed (logs in $(BENCH_FAULT_DIR))"; exit 1; }; \
 	echo "PASS bench-faults: $(words $(BENCH_FAULTS)) planted faults, each caught by every run that it names"
+
+# WORKLOAD TRACE
+# The level's power workload (the run that the sign-off configuration's
+# [power] table names, else the bench's workload run) on the RTL, with every
+# signal and array dumped for the power breakdown's per-cycle counts. The
+# trace takes about 0.2 GB for the partition and 1.3 GB for the top.
+POWER_DIR = $(BUILD)/power/$(LEVEL)
+POWER_RUN = $(or $(shell sed -n 's/^workload *= *"test=\([a-z_]*\)".*/\1/p' signoff/$(LEVEL).toml),workload)
+POWER_TRACE = $(POWER_DIR)/trace.vcd
+
+.PHONY: power-trace
+power-trace:
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_TRACE)
+	@python3 scripts/bench_args.py $(LEVEL) $(POWER_RUN) > $(POWER_DIR)/bench.f
+	$(POPPY) sim $(SIM_MODELS) -f $(POWER_DIR)/bench.f --seed 1 -nospecify --threads $(BENCH_THREADS) \
+	    -vcd $(POWER_TRACE) +vcd_arrays > $(POWER_DIR)/trace.log 2>&1 || { tail -5 $(POWER_DIR)/trace.log; exit 1; }
+	@grep -q '^BENCH PASS$$' $(POWER_DIR)/trace.log \
+	    || { tail -5 $(POWER_DIR)/trace.log; echo "FAIL power-trace: the $(POWER_RUN) run gave no BENCH PASS"; exit 1; }
+	@echo "power-trace: $(LEVEL) run $(POWER_RUN), $$(grep -m 1 'hash' $(POWER_DIR)/trace.log)"
