@@ -419,27 +419,34 @@ def main():
         group_table.add(key, f"{figures[key]:.3f}", f"{value:.3f}", ", ".join(sign_off_groups[key]))
     group_table.show(args.rst)
 
+    # At the top a share of the own power is given beside the share of the whole.
+    def shares_of(power, partition):
+        whole = [share(power * 1e3, figures["power_mw"])]
+        return whole + ([""] if partition else [share(power * 1e3, own_mw)]) if top else whole
+
+    own_column = ["% own"] if top else []
     class_table = Table(f"Power by cell class, {level_title}",
-                        ["class", "cells", "mW", "%", "internal", "switching", "leakage"])
+                        ["class", "cells", "mW", "%"] + own_column + ["internal", "switching", "leakage"])
     for label in CLASSES:
         cells_in, power, internal, switching, leakage = by_class[label]
         if cells_in:
-            class_table.add(label, cells_in, mw(power), share(power * 1e3, figures["power_mw"]),
+            class_table.add(label, cells_in, mw(power), *shares_of(power, label == "partitions"),
                             mw(internal), mw(switching), f"{leakage * 1e6:.1f} uW")
     total = [sum(by_class[label][i] for label in CLASSES) for i in range(5)]
-    class_table.add("total", total[0], mw(total[1]), share(total[1] * 1e3, figures["power_mw"]),
+    class_table.add("total", total[0], mw(total[1]), *shares_of(total[1], True),
                     mw(total[2]), mw(total[3]), f"{total[4] * 1e6:.1f} uW")
     class_table.show(args.rst)
 
     columns = [("tree", ["clock-tree buffers"]), ("gates", ["clock gates"]), ("flops", ["flops"]),
                ("SRAM", ["SRAMs", "partitions"]), ("repair", ["repair buffers", "port buffers"]),
                ("logic", ["lane arithmetic", "other logic"])]
-    unit_table = Table(f"Power by unit, {level_title} (mW)", ["unit", "mW", "%"] + [c for c, _ in columns])
+    unit_table = Table(f"Power by unit, {level_title} (mW)", ["unit", "mW", "%"] + own_column + [c for c, _ in columns])
     for unit in sorted(by_unit, key=lambda u: -sum(by_unit[u].values())):
         power = sum(by_unit[unit].values())
-        unit_table.add(unit, f"{power * 1e3:.3f}", share(power * 1e3, figures["power_mw"]),
+        unit_table.add(unit, f"{power * 1e3:.3f}", *shares_of(power, unit in partitions),
                        *[f"{sum(by_unit[unit][label] for label in labels) * 1e3:.3f}" for _, labels in columns])
-    unit_table.add("total", f"{sum(sum(u.values()) for u in by_unit.values()) * 1e3:.3f}", "100.0",
+    unit_table.add("total", f"{sum(sum(u.values()) for u in by_unit.values()) * 1e3:.3f}",
+                   *shares_of(sum(sum(u.values()) for u in by_unit.values()), True),
                    *[f"{sum(by_unit[u][label] for u in by_unit for label in labels) * 1e3:.3f}"
                      for _, labels in columns])
     unit_table.show(args.rst)
