@@ -3,6 +3,7 @@ import argparse
 import json
 import re
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -238,6 +239,10 @@ class Table:
         print("\n".join(lines if rst else lines[1:2] + lines[3:-1]))
 
 
+def say(text):
+    print("\n" + textwrap.fill(text, 90))
+
+
 def mw(watts):
     return f"{watts * 1e3:.3f}"
 
@@ -404,7 +409,7 @@ def main():
             figure_table.add(key, f"{figures[key]:.3f}")
     figure_table.show(args.rst)
     if top:
-        print(f"\nThe top counts each of its {len(partitions)} partitions at the partition run's power_mw "
+        say(f"The top counts each of its {len(partitions)} partitions at the partition run's power_mw "
               f"({partition_mw:.3f} mW) inside macro_power_mw, and its power table gives them none. "
               f"Its own share is {figures['power_mw']:.3f} - {len(partitions)} x {partition_mw:.3f} = {own_mw:.3f} mW.")
 
@@ -481,7 +486,7 @@ def main():
     gated = [name for name in flops if not tree.source[name].startswith("port ")]
     flop_power = sum(instances[name][4] for name in flops)
     gated_power = sum(instances[name][4] for name in gated)
-    print(f"\n{len(gated)} of {len(flops)} flops ({share(len(gated), len(flops))}%) are behind a clock gate, "
+    say(f"{len(gated)} of {len(flops)} flops ({share(len(gated), len(flops))}%) are behind a clock gate, "
           f"with {gated_power * 1e3:.3f} of {flop_power * 1e3:.3f} mW of flop power.")
 
     gates = [name for name, (master_name, _) in cells.items() if masters[master_name].clock_gate]
@@ -535,7 +540,10 @@ def main():
             toggles.append(activity[pin][0] / clock_cycles_per_second(name))
         return power, duty, edges, held, clocked, sum(toggles) / len(toggles)
 
-    register_table = Table(f"Register groups by power, the {args.rows} largest of {len(groups)}",
+    def largest(count):
+        return f"the {args.rows} largest of {count}" if count > args.rows else f"all {count}"
+
+    register_table = Table(f"Register groups by power, {largest(len(groups))}",
                            ["register", "flops", "mW", "uW/flop", "gate duty", "clocked/cycle", "held",
                             "D toggles/cycle"])
     rows = []
@@ -554,7 +562,7 @@ def main():
     held_rows = [row for row in rows if row[4] and row[5] / row[4] > NEARLY_ALWAYS_HELD]
     held_rows.sort(key=lambda row: -row[2])
     held_table = Table(f"Registers that held their value in more than {100 * NEARLY_ALWAYS_HELD:.0f}% of their "
-                       f"clocked cycles, the {args.rows} largest of {len(held_rows)}",
+                       f"clocked cycles, {largest(len(held_rows))}",
                        ["register", "flops", "mW", "uW/flop", "gate duty", "clocked/cycle", "held"])
     for group, members, power, duty, edges, held, clocked, toggles in held_rows[:args.rows]:
         held_table.add(group, len(members), mw(power), f"{power * 1e6 / len(members):.2f}", duty, f"{clocked:.3f}",
@@ -566,7 +574,7 @@ def main():
                    "", "", "", "")
     held_table.show(args.rst)
     ungated = [row for row in held_rows if row[3] == "no gate"]
-    print(f"\nOf these, {sum(len(row[1]) for row in ungated)} flops in {len(ungated)} groups "
+    say(f"Of these, {sum(len(row[1]) for row in ungated)} flops in {len(ungated)} groups "
           f"({mw(sum(row[2] for row in ungated))} mW) have no clock gate.")
 
     # A flop behind a closed gate still draws power when its D input toggles.
@@ -574,7 +582,7 @@ def main():
               and float(row[3]) < CLOSED_GATE]
     closed.sort(key=lambda row: -row[2])
     closed_table = Table(f"Registers behind gates open in less than {100 * CLOSED_GATE:.0f}% of cycles, "
-                         f"the {args.rows} largest of {len(closed)}",
+                         f"{largest(len(closed))}",
                          ["register", "flops", "mW", "uW/flop", "gate duty", "D toggles/cycle"])
     for group, members, power, duty, edges, held, clocked, toggles in closed[:args.rows]:
         closed_table.add(group, len(members), mw(power), f"{power * 1e6 / len(members):.2f}", duty, f"{toggles:.3f}")
@@ -702,7 +710,7 @@ def main():
         need_table.add(label, done, needed, f"{done / roads:.2f}" if roads else "",
                        f"{needed / roads:.2f}" if roads else "")
     need_table.show(args.rst)
-    print(f"\nTotals agree with report.json within {100 * TOLERANCE:.1f}%: power_mw {figures['power_mw']:.3f} mW"
+    say(f"Totals agree with report.json within {100 * TOLERANCE:.1f}%: power_mw {figures['power_mw']:.3f} mW"
           + (f", own share {own_mw:.3f} mW" if top else "") + ".")
 
 
