@@ -141,7 +141,7 @@ POWER_FROM ?= $(BUILD)
 POWER_LEVEL = $(if $(BLOCKS),top,partition)
 POWER_VIEWS = --liberty $(LIB_TYP) --lef $(CELL_LEF) $(foreach m,$(MACRO_MASTERS),$(SRAMS)/lef/$(m).lef) \
     --partition-lef $(foreach b,$(BLOCKS),$(POWER_FROM)/$(b)/$(b).lef) --layout $(POWER_FROM)/$(LEVEL)/final.def
-POWER_ARGS = --level $(POWER_LEVEL) --top $(TOP) $(POWER_VIEWS) \
+POWER_ARGS = --level $(POWER_LEVEL) $(POWER_VIEWS) \
     --sram-liberty $(foreach m,$(MACRO_MASTERS),$(SRAMS)/lib/$(m)_typ_1p20V_25C.lib) \
     $(foreach b,$(BLOCKS),--partition-signoff $(POWER_FROM)/signoff/$(b)) --hold $(POWER_DIR)/hold.tsv --rst
 

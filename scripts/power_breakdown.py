@@ -312,7 +312,6 @@ def condition_probability(terms, probability):
 def main():
     parser = argparse.ArgumentParser(description="Power of a level by unit, cell class, clock gate, register and SRAM.")
     parser.add_argument("--level", choices=["partition", "top"], required=True)
-    parser.add_argument("--top", required=True, help="module name of the level")
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder (report.json, power/, activity/)")
     parser.add_argument("--partition-signoff", help="the partition's sign-off folder, for the top")
     parser.add_argument("--liberty", nargs="+", required=True, help="standard-cell Liberty")
