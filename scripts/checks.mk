@@ -16,28 +16,75 @@ check-floorplan:
 	    $(CHECK_RUN) scripts/check_floorplan.tcl
 
 # BAD INPUTS
-# Every case in tests/cases/floorplan must make the check fail with the line
-# that expected.txt gives for it. A .tcl case damages a copy of the level's DEF
-# in the database, a .sh case edits its text, a .patch case changes the
-# level's settings, and a folder stands in for the technology set-up.
+# Each case in tests/cases/floorplan damages an input of one level and stage.
+# A .tcl case damages a copy of the level's DEF in the database, a .sh case
+# edits its text, a .patch case changes the level's settings, and a folder
+# stands in for the technology set-up. expected.txt gives a case's lines as
+# "case level stage kind text". A case that reaches the items has a "fails"
+# line for each item that must fail, with the text of its FAIL line, and every
+# other item must keep its verdict on the clean input of that level and stage.
+# A case that stops before the items has one "stops" line. A "misses" line
+# names an item that the case breaks without a "fails" line, and the self-test
+# must reject the case for exactly those items.
 CHECK_CASE_DIR := tests/cases/floorplan
 CHECK_SELFTEST_DIR = $(BUILD)/check-floorplan-selftest
 CHECK_CASES := $(sort $(basename $(notdir $(filter-out %/damage.tcl %/expected.txt,$(wildcard $(CHECK_CASE_DIR)/*)))))
+CHECK_CLEAN := $(sort $(shell awk '{ print $$2 "_" $$3 }' $(CHECK_CASE_DIR)/expected.txt))
+CHECK_CLEAN_VERDICTS = $(foreach run,$(CHECK_CLEAN),$(CHECK_SELFTEST_DIR)/clean/$(run)/verdicts.txt)
+
+# Item verdicts of a run as "PASS item" or "FAIL item", the summary line left out
+CHECK_VERDICTS = sed -n -E 's/^(PASS|FAIL) ([^:]+): .*/\1 \2/p'
 
 check-floorplan-selftest: $(foreach case,$(CHECK_CASES),$(CHECK_SELFTEST_DIR)/$(case)/check.log)
 	@test -n "$(CHECK_CASES)" || { echo "FAIL check-floorplan-selftest: no cases in $(CHECK_CASE_DIR)"; exit 1; }
 	@for name in $$(cut -d ' ' -f 1 $(CHECK_CASE_DIR)/expected.txt); do \
 	    case " $(CHECK_CASES) " in *" $$name "*) ;; *) echo "FAIL check-floorplan-selftest: no case $$name"; exit 1 ;; esac; \
 	done
-	@echo "PASS check-floorplan-selftest: $(words $(CHECK_CASES)) bad inputs failed as expected"
+	@rejected=$$(awk '$$4 == "misses" { print $$1 }' $(CHECK_CASE_DIR)/expected.txt | sort -u | wc -l); \
+	echo "PASS check-floorplan-selftest: $$(( $(words $(CHECK_CASES)) - rejected )) bad inputs failed as expected, $$rejected with an unlisted damage rejected"
 
 check-floorplan-always:
 
-$(CHECK_SELFTEST_DIR)/%/check.log: check-floorplan-always
+# CLEAN INPUTS
+# An item that fails on the clean input can't show a case's damage. It must be
+# listed in signoff/pending as CI lists it, and every case must fail it too.
+$(CHECK_SELFTEST_DIR)/clean/%/verdicts.txt: check-floorplan-always
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@set -f; set -- $$(grep "^$* " $(CHECK_CASE_DIR)/expected.txt); \
-	if [ $$# -lt 4 ]; then echo "FAIL $*: no expected line in $(CHECK_CASE_DIR)/expected.txt"; exit 1; fi; \
-	level=$$2; stage=$$3; shift 3; expected="$$*"; \
+	@level=$(firstword $(subst _, ,$*)); stage=$(lastword $(subst _, ,$*)); \
+	export $(CHECK_VIEWS) CHECK_LEVEL=$$level CHECK_STAGE=$$stage; \
+	CHECK_DEF=$(BUILD)/$$level/$$stage.def CHECK_CONFIG=flow/$$level/config.mk CHECK_TECH_DIR=$(BUILD)/tech \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl > $(@D)/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -gt 1 ] || ! grep -q -E "^(PASS|FAIL) $$level $$stage: " $(@D)/check.log; then \
+	    tail -3 $(@D)/check.log; echo "FAIL clean $$level $$stage: the check ended with status $$status before its summary"; exit 1; \
+	fi; \
+	$(CHECK_VERDICTS) $(@D)/check.log | grep -v -x "[A-Z]* $$level $$stage" > $@.run; \
+	test -s $@.run || { echo "FAIL clean $$level $$stage: no item verdicts"; exit 1; }; \
+	sed -n 's/^FAIL //p' $@.run | while read -r item; do \
+	    key=floorplan_$${level}_$$(echo "$$item" | tr ' ' _); \
+	    if grep -q "^$$key " signoff/pending; then \
+	        echo "OPEN clean $$level $$stage: $$item fails on the clean input and is listed as $$key"; \
+	    else \
+	        echo "FAIL clean $$level $$stage: $$item fails on the clean input and signoff/pending has no $$key"; exit 1; \
+	    fi; \
+	done || exit 1; \
+	mv $@.run $@; \
+	echo "PASS clean $$level $$stage: $$(grep -c '^PASS' $@) of $$(wc -l < $@) items pass"
+
+# CASES
+$(CHECK_SELFTEST_DIR)/%/check.log: check-floorplan-always $(CHECK_CLEAN_VERDICTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@grep "^$* " $(CHECK_CASE_DIR)/expected.txt > $(@D)/expected.txt \
+	    || { echo "FAIL $*: no expected line in $(CHECK_CASE_DIR)/expected.txt"; exit 1; }; \
+	set -f; set -- $$(head -1 $(@D)/expected.txt); level=$$2; stage=$$3; \
+	kinds=$$(cut -d ' ' -f 4 $(@D)/expected.txt | sort -u | tr '\n' ' '); \
+	if [ $$(cut -d ' ' -f 2,3 $(@D)/expected.txt | sort -u | wc -l) -ne 1 ]; then \
+	    echo "FAIL $*: its expected lines name more than one level or stage"; exit 1; \
+	fi; \
+	case "$$kinds:$$(wc -l < $(@D)/expected.txt)" in \
+	    "stops :1" | "fails :"* | "fails misses :"*) ;; \
+	    *) echo "FAIL $*: expected lines of kinds '$$kinds' are neither one stops line nor fails lines"; exit 1 ;; \
+	esac; \
 	bad=$(CHECK_CASE_DIR)/$*; def=$(BUILD)/$$level/$$stage.def; config=flow/$$level/config.mk; tech=$(BUILD)/tech; \
 	export $(CHECK_VIEWS) CHECK_LEVEL=$$level CHECK_STAGE=$$stage; \
 	if [ -f $$bad.tcl ]; then \
@@ -56,12 +103,66 @@ $(CHECK_SELFTEST_DIR)/%/check.log: check-floorplan-always
 	else \
 	    echo "FAIL $*: no .tcl, .sh or .patch file and no folder"; exit 1; \
 	fi; \
-	if CHECK_DEF=$$def CHECK_CONFIG=$$config CHECK_TECH_DIR=$$tech $(CHECK_RUN) scripts/check_floorplan.tcl > $@.run 2>&1; then \
-	    echo "FAIL $*: the check passed"; exit 1; \
+	CHECK_DEF=$$def CHECK_CONFIG=$$config CHECK_TECH_DIR=$$tech $(CHECK_RUN) scripts/check_floorplan.tcl > $@.run 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL $*: the check passed"; exit 1; fi; \
+	while read -r name line_level line_stage kind text; do \
+	    if [ $$kind != misses ] && ! grep -q -- "^FAIL $$text" $@.run; then \
+	        echo "FAIL $*: no line 'FAIL $$text' in $@.run"; exit 1; \
+	    fi; \
+	done < $(@D)/expected.txt || exit 1; \
+	$(CHECK_VERDICTS) $@.run | grep -v -x "[A-Z]* $$level $$stage" > $(@D)/verdicts.txt; \
+	if [ "$$kinds" = "stops " ]; then \
+	    if grep -q -v -x "FAIL inputs" $(@D)/verdicts.txt; then \
+	        echo "FAIL $*: the check reached the items, where the case expects it to stop before them"; exit 1; \
+	    fi; \
+	    mv $@.run $@; \
+	    echo "PASS $*: stops before the items with $$(grep -m 1 '^FAIL inputs' $@ | cut -c 1-120)"; \
+	    exit 0; \
 	fi; \
-	if ! grep -q -- "^$$expected" $@.run; then echo "FAIL $*: no line '$$expected' in $@.run"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -q -E "^FAIL $$level $$stage: " $@.run; then \
+	    tail -3 $@.run; echo "FAIL $*: the check ended with status $$status before its summary"; exit 1; \
+	fi; \
+	awk -F '\t' -v OFS='\t' ' \
+	    FILENAME == ARGV[1] { \
+	        split($$0, field, " "); \
+	        item = $$0; \
+	        sub(/^[^ ]+ [^ ]+ [^ ]+ [^ ]+ /, "", item); \
+	        if (field[4] == "fails") { sub(/:.*/, "", item); expected[item] = 1 } \
+	        next \
+	    } \
+	    { verdict = substr($$0, 1, 4); item = substr($$0, 6) } \
+	    FILENAME == ARGV[2] { clean[item] = verdict; next } \
+	    { \
+	        seen[item] = 1; \
+	        if (!(item in clean)) print item, item " is not reported on the clean input"; \
+	        else if (item in expected && clean[item] == "FAIL") print item, item " fails on the clean input as well"; \
+	        else if (!(item in expected) && verdict == "FAIL" && clean[item] == "PASS") \
+	            print item, item " fails, but passes on the clean input and no fails line names it"; \
+	        else if (!(item in expected) && verdict == "PASS" && clean[item] == "FAIL") \
+	            print item, item " passes, but fails on the clean input"; \
+	    } \
+	    END { for (item in clean) if (!(item in seen)) print item, item " is missing from the output" } \
+	    ' $(@D)/expected.txt $(CHECK_SELFTEST_DIR)/clean/$${level}_$$stage/verdicts.txt $(@D)/verdicts.txt \
+	    | sort > $(@D)/differences.txt; \
+	sed -n 's/^[^ ]* [^ ]* [^ ]* misses //p' $(@D)/expected.txt | sort > $(@D)/misses.txt; \
+	if [ -s $(@D)/misses.txt ]; then \
+	    if cut -f 1 $(@D)/differences.txt | sort | cmp -s - $(@D)/misses.txt; then \
+	        mv $@.run $@; \
+	        cut -f 2 $(@D)/differences.txt | sed "s/^/PASS $*: rejected as it must be, /"; \
+	        exit 0; \
+	    fi; \
+	    cut -f 2 $(@D)/differences.txt | sed "s/^/    /"; \
+	    echo "FAIL $*: the differences above are not exactly the items of its misses lines"; exit 1; \
+	fi; \
+	if [ -s $(@D)/differences.txt ]; then \
+	    cut -f 2 $(@D)/differences.txt | sed "s/^/FAIL $*: /"; exit 1; \
+	fi; \
 	mv $@.run $@; \
-	echo "PASS $*: $$(grep -m 1 -- "^$$expected" $@ | cut -c 1-160)"
+	failing=$$(sed -n 's/^[^ ]* [^ ]* [^ ]* fails \([^:]*\):.*/\1/p' $(@D)/expected.txt); \
+	others=$$(( $$(wc -l < $(@D)/verdicts.txt) - $$(echo "$$failing" | wc -l) )); \
+	echo "PASS $*: $$(echo "$$failing" | paste -s -d , - | sed 's/,/, /g') failed as expected, the other $$others items as on the clean input"; \
+	grep -E "^FAIL [^:]+: " $@ | grep -v "^FAIL $$level $$stage: " | cut -c 1-150 | sed 's/^/    /'
 
 # FLOW CHECK BAD INPUTS
 # A damaged copy of the partition's results carries one fault of each kind,
