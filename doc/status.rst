@@ -280,9 +280,11 @@ These are not yet addressed.
 - The top stands at 61.3% routed utilization, under the 62% that the
   specification asks, because its width is set by its north-south wiring.
   The floorplan check's band (58 to 66%) holds it.
-- The floorplan check's self-test requires each bad input's expected line,
-  but not that every other item passes, so a case that fails more items
-  than its own still passes.
+- The floorplan check's self-test names the utilization item among the
+  failures of the overlapping-partitions case, where the top's placed
+  utilization falls to 52.8% against the band's 54%. A top that places more
+  cells can stay inside the band, and the self-test then fails on that case
+  until its expected lines are corrected.
 - ``make bench-faults`` runs each fault in the simulator on the runs that it
   names, while sign-off runs the bench in Verilator.
 - At chip level the planted fault that restores the old scale is caught by
