@@ -17,7 +17,13 @@ foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)] {
 # REFERENCE
 # The RTL ties scan_out off while the netlist drives it from the stitched
 # chains, so the port is taken off every design. The jobs hold scan_en low.
-read_rtl -top $top {*}$::env(RTL_FILES)
+# EQUIV_BASE_FILES names an earlier release's RTL, which the release job
+# proves the synthesis netlist against.
+set reference_files $::env(RTL_FILES)
+if {[info exists ::env(EQUIV_BASE_FILES)]} {
+    set reference_files $::env(EQUIV_BASE_FILES)
+}
+read_rtl -top $top {*}$reference_files
 remove_ports scan_out
 write_reference -findings $input_dir/findings.txt $input_dir/ref.v
 
@@ -108,5 +114,12 @@ proc write_job {name golden candidate keys} {
     close $job
 }
 
-write_job synthesis in/ref.v in/synth.v [list "golden_x: $golden_x" "coarse_cells: true" "hints: \['in/stages'\]"]
-write_job layout in/synth.v in/net.v {}
+if {[info exists ::env(EQUIV_BASE_FILES)]} {
+    # The release job lets a clock gate of the netlist stand for a load
+    # enable of the earlier RTL. The synthesis hints describe the current RTL,
+    # so they are not given.
+    write_job release in/ref.v in/synth.v [list "golden_x: $golden_x" "coarse_cells: true" "clock_gates: as_enables" "hints: \['in/stages'\]"]
+} else {
+    write_job synthesis in/ref.v in/synth.v [list "golden_x: $golden_x" "coarse_cells: true" "hints: \['in/stages'\]"]
+    write_job layout in/synth.v in/net.v {}
+}
