@@ -3,6 +3,7 @@ module seed_split (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_abort,    // first cycle of a link reset seen in the core
+  input  logic             scan_en,
 
   // STREAM FROM THE CROSSING
   input  logic             head_valid,
@@ -87,14 +88,23 @@ module seed_split (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      if (load_abort[w]) begin
-        wedge_data[w] <= {SEED_ABORT, 45'd0};
-      end else if (load_head[w]) begin
-        wedge_data[w] <= head_data;
-      end
+  // Each wedge's data register has its own clock gate in place of a load multiplexer on 48 flops.
+  for (genvar w = 0; w < 4; w++) begin : g_wedge
+    logic        word_clk;
+    logic [47:0] word;
+
+    clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (load_abort[w] || load_head[w]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= load_abort[w] ? {SEED_ABORT, 45'd0} : head_data;
     end
+
+    assign wedge_data[w] = word;
   end
 
   // EVENT STATE

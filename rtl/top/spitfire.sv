@@ -234,6 +234,7 @@ module spitfire (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .link_abort           (link_abort),
+    .scan_en              (scan_en),
     .head_valid           (head_valid),
     .head_data            (head_data),
     .head_ready           (head_ready),
