@@ -93,14 +93,23 @@ module strip_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      if (load_abort[w]) begin
-        wedge_data[w] <= {STRIP_ABORT, 30'd0};
-      end else if (load_lane[w]) begin
-        wedge_data[w] <= lane_data[source_lane[w]];
-      end
+  // Each wedge's data register has its own clock gate in place of a load multiplexer on 32 flops.
+  for (genvar w = 0; w < 4; w++) begin : g_wedge
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (load_abort[w] || load_lane[w]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= load_abort[w] ? {STRIP_ABORT, 30'd0} : lane_data[source_lane[w]];
     end
+
+    assign wedge_data[w] = word;
   end
 
   // MAP SWITCH
