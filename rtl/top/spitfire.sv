@@ -424,6 +424,7 @@ module spitfire (
   track_arb u_track_arb (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .in_valid  (best_valid),
     .in_end    (best_end),
     .in_fields (best_fields),

@@ -2,6 +2,7 @@
 module track_arb (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // FROM THE BEST SELECTORS
   input  logic [3:0]       in_valid,
@@ -28,6 +29,8 @@ module track_arb (
   logic [1:0]  grant;
   logic        emit_end;
   logic [62:0] end_word;
+  logic        out_load;
+  logic        out_clk;
 
   assign out_free = !out_valid || out_ready;
 
@@ -90,12 +93,18 @@ module track_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_end) begin
-      out_word <= end_word;
-    end else if (out_free && grant_valid) begin
-      out_word <= {TRACK_TRACK[0], grant, in_fields[grant]};
-    end
+  // The output word has its own clock gate in place of a load multiplexer on 63 flops.
+  assign out_load = out_free && (grant_valid || all_ended);
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= grant_valid ? {TRACK_TRACK[0], grant, in_fields[grant]} : end_word;
   end
 
 endmodule
