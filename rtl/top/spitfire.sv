@@ -365,8 +365,25 @@ module spitfire (
   assign scan_out[19:16] = 4'd0;
 
   // RESULT COLLECTION
+  // Each selector runs on a gated clock that is enabled when it takes a fit, hands a word to the arbiter or clears
+  // its road-end pulse, since its registers hold in every other cycle. The gate stays open during reset. A reset
+  // that is low from the first cycle has no falling edge, so the registers behind the gate take it on a clock edge.
+  logic [3:0] select_enable;
+  logic [3:0] select_clk;
+
+  for (genvar w = 0; w < 4; w++) begin : g_select
+    assign select_enable[w] = (fit_valid[w] && fit_ready[w]) || best_take[w] || road_empty[w] || !core_reset_n;
+
+    clock_gate u_select_gate (
+      .clk       (core_clk),
+      .enable    (select_enable[w]),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk[w])
+    );
+  end
+
   best_select u_best_select0 (
-    .clk        (core_clk),
+    .clk        (select_clk[0]),
     .rst_n      (core_reset_n),
     .fit_valid  (fit_valid[0]),
     .fit_last   (fit_last[0]),
@@ -380,7 +397,7 @@ module spitfire (
   );
 
   best_select u_best_select1 (
-    .clk        (core_clk),
+    .clk        (select_clk[1]),
     .rst_n      (core_reset_n),
     .fit_valid  (fit_valid[1]),
     .fit_last   (fit_last[1]),
@@ -394,7 +411,7 @@ module spitfire (
   );
 
   best_select u_best_select2 (
-    .clk        (core_clk),
+    .clk        (select_clk[2]),
     .rst_n      (core_reset_n),
     .fit_valid  (fit_valid[2]),
     .fit_last   (fit_last[2]),
@@ -408,7 +425,7 @@ module spitfire (
   );
 
   best_select u_best_select3 (
-    .clk        (core_clk),
+    .clk        (select_clk[3]),
     .rst_n      (core_reset_n),
     .fit_valid  (fit_valid[3]),
     .fit_last   (fit_last[3]),
