@@ -34,6 +34,9 @@ module link_rx #(
   logic             write;
   logic             input_valid_next;
   logic             skid_valid_next;
+  logic             skid_load;
+  logic             input_clk;
+  logic             skid_clk;
 
   // LOCAL RESET COPY
   // Each receiver takes its own registered copy of the core reset seen in the link domain, so that its ready pin
@@ -87,13 +90,29 @@ module link_rx #(
   // The data register loads on the ready flop alone, so that the valid pin loads only input_valid and the ready pin
   // drives no enables. A word already in it always leaves in a cycle with ready high, because ready is low while the
   // skid is full. In the first cycle of a flush it may take an idle word, which the flush discards.
-  always_ff @(posedge link_clk) begin
-    if (ready) begin
-      input_data <= pin_data;
-    end
-    if (skid_valid_next && !(skid_valid && !write)) begin
-      skid_data <= input_data;
-    end
+  // Both data registers have their own clock gate in place of a load multiplexer.
+  assign skid_load = skid_valid_next && !(skid_valid && !write);
+
+  clock_gate u_input_gate (
+    .clk       (link_clk),
+    .enable    (ready),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= pin_data;
+  end
+
+  clock_gate u_skid_gate (
+    .clk       (link_clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= input_data;
   end
 
   // CROSSING
