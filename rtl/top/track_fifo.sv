@@ -46,6 +46,8 @@ module track_fifo (
   logic        dout_move;
   logic        track_load;
   logic        track_clk;
+  logic        write_pointer_clk;
+  logic        skid_clk;
 
   // WRITE POINTER
   // The FIFO reads as full while the link side is in reset, so that tracks wait in beam correction.
@@ -53,7 +55,16 @@ module track_fifo (
   assign write = write_valid && !full;
   assign write_bin_next = write_bin + 9'd1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The gate stays open during reset. A reset that is low from the first cycle
+  // has no falling edge, so the registers behind the gate take it on a clock edge.
+  clock_gate u_write_pointer_gate (
+    .clk       (core_clk),
+    .enable    (write || !link_reset_in_core_n || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_bin <= '0;
       write_gray_low <= '0;
@@ -162,10 +173,15 @@ module track_fifo (
 
   // The skid copies every word that leaves the output register, so that its load does not wait for track_ready.
   // Its valid flag alone says whether the port took the word instead.
-  always_ff @(posedge link_clk) begin
-    if (dout_move) begin
-      skid_data <= dout_data;
-    end
+  clock_gate u_skid_gate (
+    .clk       (link_clk),
+    .enable    (dout_move),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= dout_data;
   end
 
   // TRACK PORT
