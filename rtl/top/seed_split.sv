@@ -122,7 +122,18 @@ module seed_split (
   end
 
   // SEEDS IN FLIGHT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters change only when a counted seed leaves or a road ends. The gate stays open during reset. A reset
+  // that is low from the first cycle has no falling edge, so the registers behind the gate take it on a clock edge.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    ((head_take && is_seed && event_open) || (|road_empty) || track_done || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
