@@ -72,6 +72,8 @@ module cfg_decode (
   logic [31:0]  read_low;
   logic [31:0]  read_high;
   logic         out_clk;
+  logic         header_clk;
+  logic         apply_clk;
   logic         beam_clk;
   logic [MAX_PAYLOAD-1:0] payload_clk;
 
@@ -108,13 +110,18 @@ module cfg_decode (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (take_header) begin
-      target <= stream_word[44:42];
-      wedge <= stream_word[41:40];
-      start <= stream_word[39:31];
-      count_m1 <= stream_word[30:22];
-    end
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (take_header),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    target <= stream_word[44:42];
+    wedge <= stream_word[41:40];
+    start <= stream_word[39:31];
+    count_m1 <= stream_word[30:22];
   end
 
   // PACKET COLLECTION
@@ -202,11 +209,18 @@ module cfg_decode (
 
   assign busy = (state != IDLE);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_apply_gate (
+    .clk       (clk),
+    .enable    (packet_done || issue),
+    .scan_en   (scan_en),
+    .gated_clk (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
     if (packet_done) begin
       read_index <= '0;
       apply_address <= {(target == TARGET_ROAD), start};
-    end else if (issue) begin
+    end else begin
       read_index <= read_index + ((target == TARGET_CONST) ? 5'd2 : 5'd1);
       apply_address <= apply_address + 10'd1;
     end
