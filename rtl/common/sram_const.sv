@@ -1,6 +1,7 @@
 // Constant memory of one wedge on a single port.
 module sram_const (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
@@ -30,8 +31,25 @@ module sram_const (
     .A_BIST_BM   (64'd0)
   );
 
-  // Clock to DOUT leaves no room for logic, so the read data goes straight into this register.
+  // READ DATA REGISTER
+  // DOUT changes only after a read, so the register is clocked only in the cycle after one. The enable
+  // comes from a flop, which keeps it clear of the macro's late output.
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_issued <= select & ~write;
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  // Clock to DOUT leaves no room for logic, so the read data goes straight into this register.
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 

@@ -1,6 +1,7 @@
 // Hit memory of one layer, written on port A and read on port B.
 module sram_hit (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [15:0] write_data,
@@ -48,8 +49,24 @@ module sram_hit (
     .B_BIST_BM   (16'd0)
   );
 
-  // Clock to DOUT leaves no room for logic, so the read data goes straight into this register.
+  // READ DATA REGISTER
+  // DOUT changes only after a read on port B, so the register is clocked only in the cycle after one.
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_issued <= read_enable;
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  // Clock to DOUT leaves no room for logic, so the read data goes straight into this register.
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 

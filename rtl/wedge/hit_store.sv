@@ -261,6 +261,7 @@ module hit_store
   // MEMORIES
   sram_hit u_sram_hit0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -271,6 +272,7 @@ module hit_store
 
   sram_hit u_sram_hit1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -281,6 +283,7 @@ module hit_store
 
   sram_hit u_sram_hit2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[2]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -291,6 +294,7 @@ module hit_store
 
   sram_hit u_sram_hit3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[3]),
     .write_address (write_address),
     .write_data    (write_data),
@@ -301,6 +305,7 @@ module hit_store
 
   sram_hit u_sram_hit4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable[4]),
     .write_address (write_address),
     .write_data    (write_data),

@@ -298,6 +298,7 @@ module wedge
 
   sram_const u_sram_const (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .select     (memory_select),
     .write      (memory_write),
     .address    (memory_address),
