@@ -151,12 +151,14 @@ module hit_store
 
   // Every counter has its own clock gate and all of them take the same data, so no counter holds its value
   // through a multiplexer. Counters are cleared by the begin word of each event, so they need no reset.
+  // The shared data is held at zero outside stores and clears. Otherwise it follows the lookups through
+  // fill_now, and every toggle reaches the inputs of all 1280 counter flops.
   logic [3:0]              fill_data;
   logic [HIT_BUFFERS-1:0]  buffer_clear;
   logic [HIT_BUFFERS-1:0][LAYERS-1:0] layer_store;
   logic [SUPERSTRIPS-1:0]  superstrip_select;
 
-  assign fill_data = clear ? 4'd0 : fill_now + 4'd1;
+  assign fill_data = (store && !clear) ? fill_now + 4'd1 : 4'd0;
 
   always_comb begin
     for (int b = 0; b < HIT_BUFFERS; b++) begin
