@@ -69,19 +69,58 @@ module hit_store
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_buffer <= 1'b0;
-      commit_event <= '0;
     end else begin
       commit_pending <= command == STORE_COMMIT;
       commit_buffer <= write_buffer;
+    end
+  end
+
+  // The event number is taken only with a commit, and is read only while the commit is pending.
+  // The event gates stay open during reset, so that a reset low from the first cycle reaches the
+  // registers behind them on a clock edge.
+  logic commit_clk;
+
+  clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    ((command == STORE_COMMIT) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_event <= '0;
+    end else begin
       commit_event <= command_event;
     end
+  end
+
+  for (genvar b = 0; b < HIT_BUFFERS; b++) begin : g_event
+    logic       event_clk;
+    logic [7:0] value;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    ((commit_pending && commit_buffer == 1'(b)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= commit_event;
+      end
+    end
+
+    assign buffer_event[b] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < HIT_BUFFERS; b++) begin
         state[b] <= EMPTY;
-        buffer_event[b] <= '0;
       end
       oldest <= 1'b0;
     end else begin
@@ -94,7 +133,6 @@ module hit_store
         end
         if (commit_pending && commit_buffer == 1'(b)) begin
           state[b] <= STORED;
-          buffer_event[b] <= commit_event;
         end
         if ((take || discard) && stored_buffer == 1'(b)) begin
           state[b] <= take ? READING : EMPTY;
@@ -245,7 +283,17 @@ module hit_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data are taken only for a store, since port A ignores them while its enable is low.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= {write_buffer, write_superstrip, fill_now[2:0]};
     write_data <= write_hit;
   end
