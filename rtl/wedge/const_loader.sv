@@ -201,6 +201,21 @@ module const_loader
   assign memory_address = const_write ? cfg_address[8:0] : load_address;
   assign memory_write_data = cfg_word;
 
+  // HALF-BANK DATA
+  // Each half bank (words 0 to 5 or 6 to 11) sees the read data only while one of its own words is written,
+  // and zero otherwise. A flop with its clock off still draws power on every change at its input, and
+  // without this every read would reach all 1536 bank flops.
+  logic [1:0][1:0][63:0] half_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_half
+    for (genvar h = 0; h < 2; h++) begin : g_data
+      logic open;
+
+      assign open = tag2_valid && tag2_bank == 1'(b) && (tag2_word >= FIRST_WORD) == 1'(h);
+      assign half_data[b][h] = open ? memory_read_data : '0;
+    end
+  end
+
   // CONSTANT BANK
   // Each bank word has its own clock gate in place of a load enable on 64 flops.
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -217,7 +232,7 @@ module const_loader
       logic [63:0] value;
 
       always_ff @(posedge word_clk) begin
-        value <= memory_read_data;
+        value <= half_data[b][w >= CONST_WORDS / 2];
       end
 
       assign bank[b][w] = value;
