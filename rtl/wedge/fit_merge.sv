@@ -194,6 +194,13 @@ module fit_merge
     end
   end
 
+  // Queue entries see the word only while one of them can be written, which takes a held port register or
+  // a word already queued. While the fit port takes every word the queue stays empty, and without this
+  // the 364 entry flops would see every word at their inputs with their clocks off.
+  logic [90:0] queue_word;
+
+  assign queue_word = (!port_load || stored != 3'd0) ? word : '0;
+
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
     logic queue_clk;
 
@@ -207,7 +214,7 @@ module fit_merge
     logic [90:0] value;
 
     always_ff @(posedge queue_clk) begin
-      value <= word;
+      value <= queue_word;
     end
 
     assign queue[index] = value;
