@@ -177,8 +177,6 @@ module fit_merge
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
-      port_valid <= 1'b0;
-      port_word <= '0;
     end else begin
       if (enqueue) begin
         write_pointer <= write_pointer + 2'd1;
@@ -187,10 +185,28 @@ module fit_merge
         read_pointer <= read_pointer + 2'd1;
       end
       stored <= stored + {2'd0, enqueue} - {2'd0, dequeue};
-      if (port_load) begin
-        port_valid <= dequeue | bypass;
-        port_word <= dequeue ? queue[read_pointer] : word;
-      end
+    end
+  end
+
+  // The port register is clocked only when a load can change it. A free port register holds zero, and with
+  // nothing written and the queue empty it would load zero again. The gate stays open during reset, so
+  // that a reset low from the first cycle reaches the register on a clock edge.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    ((port_load && (port_valid || write || stored != 3'd0)) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_word <= '0;
+    end else begin
+      port_valid <= dequeue | bypass;
+      port_word <= dequeue ? queue[read_pointer] : word;
     end
   end
 
