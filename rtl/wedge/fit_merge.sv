@@ -67,8 +67,18 @@ module fit_merge
     end
   end
 
-  // The square is taken in byte parts, which are added into the running sum one cycle later.
-  always_ff @(posedge clk) begin
+  // The square is taken in byte parts, which are added into the running sum one cycle later. The parts are
+  // clocked only for a residual row and hold otherwise, since the sum takes them only then.
+  logic square_clk;
+
+  clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (|residual_valid),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     high_square <= $signed(residual_selected[15:8]) * $signed(residual_selected[15:8]);
     cross_product <= $signed(residual_selected[15:8]) * $signed({1'b0, residual_selected[7:0]});
     low_square <= residual_selected[7:0] * residual_selected[7:0];
