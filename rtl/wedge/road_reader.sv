@@ -359,7 +359,6 @@ module road_reader
       sequence_pointer <= 1'b0;
       reading <= 1'b0;
       slot <= '0;
-      count <= '0;
     end else if (reading) begin
       if (finish) begin
         reading <= 1'b0;
@@ -371,9 +370,27 @@ module road_reader
     end else if (sequence_start) begin
       reading <= 1'b1;
       slot <= {2'd0, early_read};
-      count <= lookup_count;
     end else if (!sequence_wait) begin
       sequence_pointer <= ~sequence_pointer;
+    end
+  end
+
+  // The gate stays open during reset. A reset that is low from the first cycle
+  // has no falling edge, so the registers behind the gate take it on a clock edge.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (sequence_start || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= lookup_count;
     end
   end
 
