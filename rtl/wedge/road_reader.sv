@@ -565,17 +565,41 @@ module road_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reserve) begin
-      entry_masks[write_pointer] <= '0;
-    end
-    if (r2_valid) begin
-      for (int l = 0; l < LAYERS; l++) begin
-        if (r2_layers[l]) begin
-          entry_masks[r2_entry][l][r2_slot] <= in_window[l];
+  // WINDOW MASKS
+  // An entry's masks are cleared when its road starts filling, not when the entry is reserved, so that the
+  // clear and the compare writes both come from registers and the masks can sit behind a clock gate. Masks
+  // are read only from a ready road entry, whose compare has written them since that clear. The clear also
+  // acts during reset, which opens the gate.
+  for (genvar e = 0; e < 2; e++) begin : g_masks
+    logic                   clear;
+    logic                   write;
+    logic                   masks_clk;
+    logic [LAYERS-1:0][7:0] value;
+
+    assign clear = (product_valid && product_layer == 3'(LAYERS - 1) && front_entry == 1'(e)) || !rst_n;
+    assign write = r2_valid && r2_entry == 1'(e);
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (clear || write),
+      .scan_en   (scan_en),
+      .gated_clk (masks_clk)
+    );
+
+    always_ff @(posedge masks_clk) begin
+      if (clear) begin
+        value <= '0;
+      end
+      if (write) begin
+        for (int l = 0; l < LAYERS; l++) begin
+          if (r2_layers[l]) begin
+            value[l][r2_slot] <= in_window[l];
+          end
         end
       end
     end
+
+    assign entry_masks[e] = value;
   end
 
 endmodule
