@@ -73,7 +73,6 @@ module seed_queue
       read_pointer <= '0;
       stored <= '0;
       head_valid <= 1'b0;
-      head <= '0;
       seed_ready <= 1'b0;
     end else begin
       if (enqueue) begin
@@ -83,11 +82,6 @@ module seed_queue
         read_pointer <= (read_pointer == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
       stored <= stored + {2'd0, enqueue} - {2'd0, dequeue};
-      if (dequeue) begin
-        head <= entry[read_pointer];
-      end else if (accept && head_open) begin
-        head <= word;
-      end
       if (pop || !head_valid) begin
         head_valid <= dequeue | bypass;
       end
@@ -115,6 +109,25 @@ module seed_queue
   end
 
   // HEAD
+  // The head has its own clock gate in place of a load enable. The gate stays open during reset, so that a
+  // reset low from the first cycle reaches the register on a clock edge.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (dequeue || (accept && head_open) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= dequeue ? entry[read_pointer] : word;
+    end
+  end
+
   assign head_kind = head[39:38];
   assign head_word = head[37:0];
 
