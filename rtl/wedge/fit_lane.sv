@@ -78,8 +78,6 @@ module fit_lane
     if (!rst_n) begin
       armed <= 1'b0;
       step <= '0;
-      lane_bank <= 1'b0;
-      start_tag_held <= '0;
       coefficient_valid <= 1'b0;
       coefficient_step <= '0;
       product_valid <= 1'b0;
@@ -89,13 +87,8 @@ module fit_lane
       residual_first <= 1'b0;
       residual_last <= 1'b0;
       done <= 1'b0;
-      tag <= '0;
     end else begin
       armed <= start;
-      if (start) begin
-        lane_bank <= start_bank;
-        start_tag_held <= start_tag;
-      end
       if (load) begin
         step <= (load_step == 3'd5) ? 3'd0 : load_step + 3'd1;
       end
@@ -108,9 +101,43 @@ module fit_lane
       residual_first <= product_step == 3'd0;
       residual_last <= product_step == 3'd2;
       done <= final_row;
-      if (product_valid && product_step == 3'd3) begin
-        tag <= start_tag_held;
-      end
+    end
+  end
+
+  // The start fields and the tag load once per combination, so they have clock gates of their own rather
+  // than the lane clock. These gates also stay open during reset.
+  logic start_clk;
+  logic tag_clk;
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    ((product_valid && product_step == 3'd3) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_bank <= 1'b0;
+      start_tag_held <= '0;
+    end else begin
+      lane_bank <= start_bank;
+      start_tag_held <= start_tag;
+    end
+  end
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= '0;
+    end else begin
+      tag <= start_tag_held;
     end
   end
 
