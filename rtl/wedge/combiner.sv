@@ -272,14 +272,29 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_start <= '0;
+    end else begin
+      lane_start <= issue ? chosen : '0;
+    end
+  end
+
+  // The start fields have a clock gate of their own in place of a load enable. The gate stays open during
+  // reset, so that a reset low from the first cycle reaches the registers behind it on a clock edge.
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (issue || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_bank <= 1'b0;
       start_tag <= '0;
     end else begin
-      lane_start <= issue ? chosen : '0;
-      if (issue) begin
-        start_bank <= road_bank;
-        start_tag <= {road_number, capped, four_layer, last};
-      end
+      start_bank <= road_bank;
+      start_tag <= {road_number, capped, four_layer, last};
     end
   end
 
