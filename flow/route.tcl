@@ -9,6 +9,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
+# The router writes no congestion report when it ends without overflow, so an
+# earlier run's reports are removed first.
+file delete $reports/route_congestion.rpt $reports/route_congestion_repaired.rpt
 tool_hook route_estimates
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
