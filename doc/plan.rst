@@ -1440,3 +1440,251 @@ had to change:
   beside the column, and the floorplan check's floor rises from 160 to
   295.5 um.
 - The ECO configuration and checks leave CI and ``make signoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 takes power out of release 1.2 at the same function, core clock,
+outline and workload. Nothing changes at the ports, cycle for cycle, and the
+locked benches, reference model and design descriptions stay as they are.
+The reasons and figures below come from the run record *Where release 1.2's
+power goes*, which takes release 1.2's sign-off power apart by class, unit,
+clock gate, register and SRAM, at the typical corner and 128 MHz.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - partition
+     - top's own
+   * - clock-tree buffers
+     - 5.02
+     - 5.46
+   * - clock gates
+     - 0.81
+     - 0.13
+   * - flops
+     - 11.71
+     - 9.46
+   * - SRAMs
+     - 3.16
+     - 0.61
+   * - repair, port and synthesis buffers, logic
+     - 9.46
+     - 1.58
+   * - total
+     - 30.16
+     - 17.24
+
+The top's own share is its ``power_mw`` less the four partitions, which the
+power check counts at the partition's own ``power_mw`` inside
+``macro_power_mw`` (121.24 = 0.61 + 4 x 30.16 mW). The same share is the sum
+of the top's internal, switching and leakage figures (13.14 + 4.09 + 0.01 =
+17.24 mW), because the partitions enter no other figure.
+
+Two kinds of waste stand out, and both follow from the flop's clock pin,
+which costs about 4.5 uW at 128 MHz whether the flop loads or not:
+
+- Registers whose clock runs in every cycle while they hold. The partition
+  has 695 flops without a clock gate (4.09 mW), and 1,395 of all its flops
+  hold in more than 90% of their clocked cycles. At the top 1,725 flops have
+  no gate (7.47 mW on both clocks), and 2,239 flops hold in more than 90% of
+  their cycles (6.98 mW).
+- Registers whose clock is gated off while their data input toggles. A
+  gated-off flop draws about 6 uW for each toggle per cycle at its D pin.
+  The partition's 1,536 constant-bank flops (1.72 mW), 1,280 hit counters
+  (0.82 mW) and 364 fit-queue flops (0.48 mW) all hang on shared buses that
+  toggle with every read or lookup.
+
+The fit lanes (12.8 mW in the partition) are open in 83% of the cycles, which
+is what the fits need, and they are left alone. Their coefficient, offset and
+row-sum registers change in about half of their clocked cycles.
+
+Changes
+~~~~~~~
+
+Every new gate is the kit's integrated clock gate behind the ``clock_gate``
+wrapper. Its scan enable opens it in scan shift, so every flop stays on its
+chain, and a gate in front of registers with an asynchronous reset also
+opens during reset. A gate's enable is the register's old load condition, or
+a wider condition in every extra cycle of which the register would load the
+value that it already holds. A saving is estimated as 4.5 uW per flop times
+the share of cycles that the gate is closed, plus 1 uW per flop for the main
+tree's buffers where the flop leaves it, less one flop's clock pin for each
+new gate. Isolation saves the share of D toggles that it removes.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - change
+     - registers
+     - enable or isolation
+     - estimate (mW)
+   * - SRAM read data registers gated
+     - constant read data (64), five hit read data (16 each)
+     - a registered read flag (open 38% and 33% of cycles)
+     - 0.37
+   * - hit counters' shared data held at zero outside stores and clears
+     - 1,280 fill counters
+     - store or clear
+     - 0.80
+   * - hit store's event and port A registers gated
+     - ``buffer_event``, ``commit_event``, ``write_address``, ``write_data`` (49)
+     - commit, store
+     - 0.24
+   * - constant read data reaches a half bank only while that half is written
+     - 1,536 bank flops
+     - ``tag2`` bank and word
+     - 1.22
+   * - fit queue sees the word only while the port holds it or a word is queued
+     - 364 queue flops
+     - port load, queue count
+     - 0.45
+   * - fit port register gated
+     - ``port_word`` (91)
+     - write, queue or hold (28% of cycles)
+     - 0.18
+   * - squarer part registers gated
+     - 49 flops
+     - residual row
+     - 0.07
+   * - road reader's slot counts and window masks gated
+     - 20 and 80 flops
+     - sequence start; compare write or clear
+     - 0.47
+   * - seed queue head gated
+     - 40 flops
+     - dequeue or accept into an open head
+     - 0.18
+   * - lane start fields and tag, combiner start tag gated
+     - 38 and 10 flops
+     - start; issue
+     - 0.15
+   * - total
+     -
+     -
+     - 4.13
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - change
+     - registers
+     - enable
+     - estimate (mW)
+   * - seed split wedge registers, one gate a wedge
+     - 192
+     - abort or head load (3% of cycles)
+     - 1.00
+   * - strip route wedge registers, one gate a wedge
+     - 128
+     - abort or lane load (28%)
+     - 0.49
+   * - track arbiter output word
+     - 63
+     - free output and a grant or the end (11%)
+     - 0.30
+   * - each best-fit selector on a gated clock
+     - 140 a selector
+     - taken fit, taken word, road end or reset (36%)
+     - 1.97
+   * - link receivers' input and skid registers (link clock)
+     - 464
+     - ready flop; skid load
+     - 0.91
+   * - track FIFO skid register and write pointer
+     - 81
+     - output move; write, flush or reset
+     - 0.25
+   * - seeds-in-flight counters
+     - 28
+     - counted seed, road end or reset
+     - 0.12
+   * - configuration header and apply sequence
+     - 38
+     - header taken; packet done or issue
+     - 0.20
+   * - total
+     -
+     -
+     - 5.24
+
+Cost and ports
+~~~~~~~~~~~~~~
+
+- Area. A gate takes the place of a load-enable multiplexer on each flop
+  behind it, so gating saves area, and isolation adds an AND gate a bit
+  (the partition's ``and2_1`` cells rise from 378 to 608). Synthesis gives
+  the partition 1,182,100 um2 against 1,182,156 um2 with SRAMs, and the
+  top's cells 320,223 um2 against 334,718 um2. Both stay under the limit of
+  2% above release 1.2.
+- Registers and gates. The partition gains 6 flops (the registered read
+  flags) and 21 gates, and the top 28 gates.
+- Timing. A gate's enable is timed against the gate's clock, which arrives
+  before the flops' clocks, so the enables come from registers or from
+  shallow logic on them. Three partition enables (the seed-queue head, the
+  combiner start and the fit port) and five at the top (the strip router's
+  lane choice, the seed split's head handshake, the selectors' taken fit and
+  taken word, and the decoder's end of packet) pass through a few levels of
+  logic, and layout has to show their slack. Isolation puts an AND gate on
+  paths that had a full cycle to spare.
+- Hold. The new gated branches join the clock tree as leaves, so the tree
+  builder balances them like the old ones, and hold repair works as before.
+- Ports. Every gated register loads in every cycle in which release 1.2's
+  register changed, so its value is the same in every cycle. The
+  release-to-release proof (``make equiv-release``) checks this on the
+  synthesized netlist against release 1.2's RTL, with the clock gates standing
+  for enables. Five registers of the partition differ on purpose while
+  nothing reads them:
+
+  - the road reader's window masks are cleared when a road starts filling,
+    not when its entry is reserved, and only a ready road entry, whose masks
+    the compare has written, reaches the combiner;
+  - the hit store's ``commit_event`` loads only on a commit and is read only
+    while the commit is pending;
+  - its port A ``write_address`` and ``write_data`` load only on a store, and
+    the SRAM ignores them while its enable is low;
+  - the squarer's part registers hold between residual rows, where release
+    1.2 let them fall to zero, and the sum takes them only under
+    ``square_valid``.
+
+  For these the locked benches stand, with their cycle counts (24 cycles from
+  seed acceptance to the last fit, 16 and 8 cycles per road, 3,000 and 1,000
+  cycles per 1,000 fits and strips, and the chip's bound of 48).
+
+Targets
+~~~~~~~
+
+The estimates above come to more than a tenth, so the targets take them:
+
+- partition: ``power_mw`` at most 30.16 - 4.13 = 26.03 mW (a tenth alone would
+  give 27.14 mW);
+- top's own share: ``internal_power_mw + switching_power_mw +
+  leakage_power_mw`` at most 17.24 - 5.24 = 12.00 mW (a tenth would give 15.51
+  mW).
+
+Both stand as ``[[goal]]`` entries in the level's own sign-off configuration,
+and the locked limits are unchanged.
+
+What was not taken
+~~~~~~~~~~~~~~~~~~
+
+- The hit SRAMs' port B is read 12,252 times in the workload where the
+  function needs 5,912, because the combiner reads a layer's hit again within
+  the same road. A read whose address repeats the SRAM's last read, with no
+  write between, could be skipped and the read data register left as it is.
+  The sign-off figure counts SRAM power as the product of the enable
+  probabilities, so this would show more than linearly (about 1 mW), but it
+  needs a last-address register, a compare and a write guard for each SRAM,
+  and it is left for a later release.
+- The hit store's 320 counter gates draw 0.61 mW with their clocks running in
+  every cycle while they open in 0.01% of cycles. Fewer, wider gates would
+  open more often for each counter.
+- Beam correction's single pipeline gate is open in 38% of the cycles while
+  tracks pass in 9% of them.
+- The best-fit selectors are gated at their instances, because the selector's
+  own bench builds it without the wrapper, so their output registers still
+  open with the selector (36% of cycles) rather than on a word (3%).
