@@ -12,6 +12,14 @@ gds = "build/spitfire/final.gds"
 [decks]
 extra_rules = false
 
+# Release 1.3's power target for the top's own share. The partitions enter
+# only macro_power_mw, so the share is the sum of the other three figures:
+# release 1.2's 17.24 mW less the savings that the plan estimates.
+[[goal]]
+figure = "own_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 12.00
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spitfire_func.sdc"]

@@ -24,6 +24,12 @@ sdc = ["constraints/wedge_shift.sdc"]
 [power]
 workload = "test=fit_rate"
 
+# Release 1.3's power target: release 1.2's 30.16 mW less the savings that the
+# plan estimates (section Release 1.3, Targets).
+[[goal]]
+figure = "power_mw"
+max = 26.03
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
