@@ -86,6 +86,23 @@ def main():
         elif markers and not is_pending(keys, args.level, "routing", "*"):
             failures.append(f"{markers} router violations")
 
+    # GLOBAL-ROUTE OVERFLOW
+    # The route stage removes both congestion reports before it routes, and the
+    # router writes one only where a route ends over the adjusted capacity.
+    if (args.results / "logs" / "route.log").exists():
+        for name, route in (("route_congestion.rpt", "first global route"),
+                            ("route_congestion_repaired.rpt", "global route after repair")):
+            path = reports / name
+            if not path.exists():
+                continue
+            text = path.read_text()
+            edges = len(re.findall(r"^violation type", text, re.M))
+            tracks = sum(int(n) for n in re.findall(r"congestion:(\d+)", text))
+            if edges == 0:
+                failures.append(f"{name} holds no congestion marker that could be read")
+            elif not is_pending(keys, args.level, "global_route", "overflow"):
+                failures.append(f"{route}: {tracks} tracks over on {edges} edges")
+
     # SLACK
     text = read(reports / "final.txt", failures)
     if text is not None:

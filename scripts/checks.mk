@@ -166,16 +166,16 @@ $(CHECK_SELFTEST_DIR)/%/check.log: check-floorplan-always $(CHECK_CLEAN_VERDICTS
 
 # FLOW CHECK BAD INPUTS
 # A damaged copy of the partition's results carries one fault of each kind,
-# and the flow check must name all six.
+# and the flow check must name all seven.
 .PHONY: check-flow-selftest
 check-flow-selftest:
 	@sh tests/cases/flow/damage.sh $(BUILD)/wedge $(BUILD)/check-flow-selftest
 	@if python3 scripts/check_flow.py --level wedge --results $(BUILD)/check-flow-selftest \
 	    --pending signoff/pending > $(BUILD)/check-flow-selftest/check.log; then \
 	    echo "FAIL check-flow-selftest: the damaged results passed"; exit 1; fi
-	@test $$(grep -c '^FAIL' $(BUILD)/check-flow-selftest/check.log) -eq 6 \
+	@test $$(grep -c '^FAIL' $(BUILD)/check-flow-selftest/check.log) -eq 7 \
 	    || { echo "FAIL check-flow-selftest: not every planted fault was named"; cat $(BUILD)/check-flow-selftest/check.log; exit 1; }
-	@echo "PASS check-flow-selftest: six planted faults named"
+	@echo "PASS check-flow-selftest: seven planted faults named"
 
 # TARGETS CHECK
 # The specification's targets that the sign-off command does not judge, from

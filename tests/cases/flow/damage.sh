@@ -12,3 +12,4 @@ sed -i 's/^supply VSS connected/supply VSS open: planted/' "$target_dir/reports/
 echo "Warning: There are 2 unconstrained endpoints." >> "$target_dir/reports/final_check_setup.txt"
 echo "[WARNING STA-0366] port 'planted' not found." >> "$target_dir/logs/place.log"
 printf 'violation type: Short\n  srcs: net1 net2\n' >> "$target_dir/reports/route_drc.rpt"
+printf 'violation type: Vertical congestion\n\tsrcs: net:net1 net:net2\n\tcomment: capacity:24 usage:25 congestion:1\n' > "$target_dir/reports/route_congestion.rpt"
