@@ -307,3 +307,162 @@ that worked out are not listed.
      - The section names the cell area that sized each outline and the
        check's band at each stage.
      - none needed
+
+Review of the plan for release 1.3
+----------------------------------
+
+Release 1.3 gates registers and isolates shared buses to take power out of
+release 1.2 at the same function. Its section of the plan was reviewed by a
+reviewer who had no part in it, against the requirements, the plan's sections
+Release 1.3, the pipelines, Throughput and latency, Memories, Test and Clocks
+and modes, the run record *Where release 1.2's power goes* and the RTL changes
+since release 1.2 (commit ``ec4efa1``). Each case was worked through the RTL
+register by register. Open cases were settled by runs: every run of both
+locked benches on the RTL of both releases, the four-state check, synthesis
+of both levels, and the release-to-release proof at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The release-to-release proof cannot pass at the partition, yet the
+       section Release 1.3 (Cost and ports) names it as the check that every
+       gated register keeps release 1.2's value. ``make LEVEL=wedge
+       equiv-release`` on the release's synthesis netlist (1,182,100 um2,
+       6,088 registers) ends NOT-EQUIVALENT after 38 s at
+       ``u_hit_store.u_sram_hit0.u_macro.A_ADDR[2]`` in frame 2, just after
+       the two reset cycles. The SRAMs are boxes compared at their pins, so
+       ``write_address`` and ``write_data``, which the plan lets differ while
+       port A's enable is low, are compare points. Release 1.2's register
+       has loaded the store stage there, while the new one still holds its
+       power-up value. The proof stops at that point and decides nothing
+       about the partition's other gated registers. At the top the same proof
+       passes (EQUIVALENT after 60 s).
+     - medium
+     - Prove the partition against release 1.2's RTL with the plan's five
+       differences applied as a patch kept with the equivalence cases, so
+       that every other register is still held to release 1.2, and let the
+       locked benches stand for the patch. With such a patch (``commit_event``
+       loaded on a commit, port A's address and data on a store, the masks
+       cleared at the last product or in reset, the squarer's parts on a
+       residual row) the proof found no difference but gave no answer within
+       its 600 s budget (exit 2). The plan should cite the proof for the
+       partition only once it passes in this form.
+     - ``make LEVEL=wedge equiv-release`` (exit 1) and the same proof against
+       the patched RTL (exit 2); the locked benches meanwhile
+   * - 35
+     - The section Release 1.3 (Cost and ports, Timing) says that the
+       enables come from registers or from shallow logic on them, and names
+       three partition enables for layout. Thirteen of the 21 new partition
+       gates also take ``!rst_n`` (the hit store's commit gate and both event
+       gates, the road reader's count gate and both mask gates, the seed
+       queue head, the combiner start, the start and tag gates of both
+       lanes, and the fit port), and the fit port's enable takes
+       ``fit_ready`` through ``port_load``. Both are partition ports with
+       5.0 ns of the 7.8125 ns cycle given to the top and no register at the
+       edge, and a gate's clock arrives ahead of its flops. In release 1.2's
+       sign-off timing (func, slow corner) the partition's five worst setup
+       endpoints are already gates fed by these ports:
+       ``u_cluster.u_clock_gate`` (+0.528 ns) and the two lane gates
+       (+0.542 and +0.609 ns) on ``rst_n``, and ``u_fit_merge.g_queue[3]``
+       and ``g_queue[1]`` (+0.576 and +0.606 ns) on ``fit_ready``.
+     - low
+     - Name the port-fed enables in the Timing bullet beside the three, and
+       report their slack, the fit port's first, from the release run. The
+       reset term stays, because the simulator takes a reset that is low
+       from the first cycle only on a clock edge.
+     - sign-off timing of the release run, func mode at the slow corner
+   * - 36
+     - The plan says that masks are cleared when a road starts filling and
+       that only a ready road entry reaches the combiner. An empty-road or
+       end entry is never filled. It is ready from its reservation, and it
+       now keeps the masks of the road that held the entry before it, where
+       release 1.2 cleared them on the reservation. For example, if entry 0
+       held a road with mask 0x01 in layer 0 and the next word reserved into
+       entry 0 is an end word, ``head_masks`` shows 0x01 while that word is
+       the head, not zero. The combiner decodes these masks
+       (``head_empty_count``, ``head_first``) but uses them only under
+       ``head_kind == ENTRY_ROAD`` and loads ``road_masks`` only on
+       ``load``, so no port changes.
+     - low
+     - No RTL change. The plan's list of registers that differ on purpose
+       includes the masks of empty-road and end entries, and so does the
+       patch of row 34.
+     - ``wedge_tb`` runs ``events``, ``limits``, ``random`` (seeds 1 and 2)
+       and ``spitfire_tb`` run ``uneven``, all with output equal to release
+       1.2's
+
+Cases worked through that held:
+
+- Every gated register outside the five of the plan loads in exactly the
+  cycles in which release 1.2's register could change: the seed queue head
+  (dequeue, or accept into an open head), the road reader's counts
+  (``sequence_start``, which implies no sequence running), the combiner's and
+  the lanes' start fields, the lanes' tags, the hit store's ``buffer_event``,
+  and the fit port. The fit port skips only loads in which the port is free,
+  no word is written and the queue is empty. Such a load writes zero, and the
+  register already holds zero, because ``port_valid`` falls only through a
+  load with no word and an empty queue.
+  At the top the release proof shows the same for all 28 gates.
+- The five registers that differ on purpose are read only where the plan
+  says: ``commit_event`` by the event gates under ``commit_pending``, one
+  cycle after the commit that loads it; ``write_address`` and ``write_data``
+  by port A under ``write_enable``, which is registered from the same store;
+  the squarer's parts through ``sum`` into ``partial_sum`` and
+  ``chi_square``, whose gates open only on ``square_valid``, the cycle after
+  the residual row that loads them.
+- No enable is a cycle late. A hit or constant read asserted in cycle c is
+  taken by the macro at the edge that ends c, DOUT follows after about
+  6.4 ns, ``read_issued`` is high in cycle c+1, and the gate passes the edge
+  that ends c+1, where release 1.2 took DOUT too. Every gated register with an
+  asynchronous reset has ``!rst_n`` in its enable, and the masks' synchronous
+  clear acts in reset.
+- No stage expects a reload of a read data register. The road reader's
+  compare (r2 cycle), the lanes' hit operands (the cycle after the start) and
+  the bank words (the ``tag2`` cycle) each take the data in the cycle after
+  it loads. In both releases the register holds the last read's DOUT,
+  because the kit's SRAM models change DOUT only on a read or a write-through,
+  and a constant write has REN low. Port B never reads the filling buffer,
+  so no write is followed by a read of the same word.
+- Every new gate takes ``scan_en`` at SCE, the SRAM wrappers from the
+  partition's own port. The link receivers' and the track FIFO skid's gates
+  run on ``link_clk`` with enables from link-domain flops. The
+  ``read_issued`` flops have no reset and are known after the second clock
+  edge of a reset, while the data behind them is unknown until the first
+  read in both releases. The four-state check passes (349 cycles).
+- The cycle counts do not move. All 24 runs of the two locked benches pass on
+  the release's RTL with output equal, line for line, to release 1.2's: 24
+  cycles from seed to last fit, 12.00 cycles per road in changing sectors
+  and 6.00 in held ones, 3,000 and 1,000 cycles per 1,000 fits and strips,
+  46 core cycles of chip latency and 764 cycles per 1,000 fits for the chip.
+- Area is as the plan states. Synthesis gives the partition 1,182,100 um2
+  against release 1.2's 1,182,157 um2 (``and2_1`` from 378 to 608 cells), and
+  the top 14,495 um2 less than release 1.2 (7,712,897 against
+  7,727,392 um2 with partitions and SRAMs).
+- Isolation never hands a zero to a load. A bank word's gate and its half's
+  data select decode the same ``tag2_valid``, ``tag2_bank`` and
+  ``tag2_word``, so in the load order (words 6 to 11, then 0 to 5) and
+  across back-to-back loads a word is written only with its half open.
+  ``READY_WORD`` only marks the bank ready and writes nothing. The fit queue's data is the word whenever ``enqueue`` is
+  asserted. A fill counter's gate opens only for a clear or a store of the
+  same buffer, and with both in one cycle release 1.2 also wrote zero.
+- The targets add up. The partition's estimates sum to 4.13 mW (26.03 mW)
+  and the top's to 5.24 mW (12.00 mW). The own-share formula holds because
+  the top counts each partition only in ``macro_power_mw``: in release 1.2
+  13.144 + 4.086 + 0.006 = 17.236 mW = 137.872 - 4 x 30.159 mW, with the
+  top's own SRAMs (0.609 mW) in both. The plan's 121.24 = 0.61 + 4 x 30.16
+  should read 0.609 + 4 x 30.159 = 121.24, since the rounded terms give
+  121.25.
+
+Not run in this review: layout of either level, so the enables' setup and
+hold against their gates' early clocks, the tree with the new gates, and the
+port budgets of the link receivers' input registers, which now sit behind
+gates while the budgets count from the mean clock arrival; the scan shift
+check on routed netlists; the bench in the sign-off command's own simulator;
+and the sign-off power figures.
