@@ -339,9 +339,9 @@ of both levels, and the release-to-release proof at both levels.
        ``u_hit_store.u_sram_hit0.u_macro.A_ADDR[2]`` in frame 2, just after
        the two reset cycles. The SRAMs are boxes compared at their pins, so
        ``write_address`` and ``write_data``, which the plan lets differ while
-       port A's enable is low, are compare points. Release 1.2's register
-       has loaded the store stage there, while the new one still holds its
-       power-up value. The proof stops at that point and decides nothing
+       port A's enable is low, are compare points. By then release 1.2's
+       ``write_address`` has taken the store stage's address, while the new
+       one still holds its power-up value. The proof stops at that point and decides nothing
        about the partition's other gated registers. At the top the same proof
        passes (EQUIVALENT after 60 s).
      - medium
@@ -351,9 +351,13 @@ of both levels, and the release-to-release proof at both levels.
        locked benches stand for the patch. With such a patch (``commit_event``
        loaded on a commit, port A's address and data on a store, the masks
        cleared at the last product or in reset, the squarer's parts on a
-       residual row) the proof found no difference but gave no answer within
-       its 600 s budget (exit 2). The plan should cite the proof for the
-       partition only once it passes in this form.
+       residual row) the proof found no difference but gave no answer, with
+       a budget of 600 s (exit 2) or 1,500 s (exit 2 after 1,193 s). Both
+       runs name the hit store's ``commit_event`` and ``buffer_event[1]`` as
+       registers that they could not relate. The changed units are small, so
+       each can be proved on its own against its patched release 1.2
+       version. The plan should cite the proof for the partition only once
+       it passes in one of these forms.
      - ``make LEVEL=wedge equiv-release`` (exit 1) and the same proof against
        the patched RTL (exit 2); the locked benches meanwhile
    * - 35
@@ -389,7 +393,9 @@ of both levels, and the release-to-release proof at both levels.
        the head, not zero. The combiner decodes these masks
        (``head_empty_count``, ``head_first``) but uses them only under
        ``head_kind == ENTRY_ROAD`` and loads ``road_masks`` only on
-       ``load``, so no port changes.
+       ``load``, so no port changes. A probe on the road reader counted
+       465 such cycles in the ``events`` run and 235 in ``limits``, against
+       none on release 1.2's RTL.
      - low
      - No RTL change. The plan's list of registers that differ on purpose
        includes the masks of empty-road and end entries, and so does the
@@ -441,6 +447,8 @@ Cases worked through that held:
   cycles from seed to last fit, 12.00 cycles per road in changing sectors
   and 6.00 in held ones, 3,000 and 1,000 cycles per 1,000 fits and strips,
   46 core cycles of chip latency and 764 cycles per 1,000 fits for the chip.
+  The sign-off command's bench check also passes on the release's RTL at both
+  levels (15 and 16 items).
 - Area is as the plan states. Synthesis gives the partition 1,182,100 um2
   against release 1.2's 1,182,157 um2 (``and2_1`` from 378 to 608 cells), and
   the top 14,495 um2 less than release 1.2 (7,712,897 against
@@ -449,11 +457,11 @@ Cases worked through that held:
   data select decode the same ``tag2_valid``, ``tag2_bank`` and
   ``tag2_word``, so in the load order (words 6 to 11, then 0 to 5) and
   across back-to-back loads a word is written only with its half open.
-  ``READY_WORD`` only marks the bank ready and writes nothing. The fit queue's data is the word whenever ``enqueue`` is
-  asserted. A fill counter's gate opens only for a clear or a store of the
+  ``READY_WORD`` only marks the bank ready and writes nothing. The fit
+  queue's data is the word whenever ``enqueue`` is asserted. A fill counter's gate opens only for a clear or a store of the
   same buffer, and with both in one cycle release 1.2 also wrote zero.
-- The targets add up. The partition's estimates sum to 4.13 mW (26.03 mW)
-  and the top's to 5.24 mW (12.00 mW). The own-share formula holds because
+- The targets add up. The partition's estimates sum to 4.13 mW, which gives
+  26.03 mW, and the top's to 5.24 mW, which gives 12.00 mW. The own-share formula holds because
   the top counts each partition only in ``macro_power_mw``: in release 1.2
   13.144 + 4.086 + 0.006 = 17.236 mW = 137.872 - 4 x 30.159 mW, with the
   top's own SRAMs (0.609 mW) in both. The plan's 121.24 = 0.61 + 4 x 30.16
@@ -464,5 +472,9 @@ Not run in this review: layout of either level, so the enables' setup and
 hold against their gates' early clocks, the tree with the new gates, and the
 port budgets of the link receivers' input registers, which now sit behind
 gates while the budgets count from the mean clock arrival; the scan shift
-check on routed netlists; the bench in the sign-off command's own simulator;
-and the sign-off power figures.
+check on routed netlists; and the sign-off power figures.
+
+Lesser points: the plan's table gives the lanes' tags the start as their
+enable, where the RTL opens the tag gate on the fourth product row
+(``product_step`` 3), and the plan should say that gating the read data
+registers rests on the macros holding DOUT between reads.
