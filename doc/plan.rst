@@ -1481,7 +1481,7 @@ Where the power goes
 
 The top's own share is its ``power_mw`` less the four partitions, which the
 power check counts at the partition's own ``power_mw`` inside
-``macro_power_mw`` (121.24 = 0.61 + 4 x 30.16 mW). The same share is the sum
+``macro_power_mw`` (121.244 = 0.609 + 4 x 30.159 mW). The same share is the sum
 of the top's internal, switching and leakage figures (13.14 + 4.09 + 0.01 =
 17.24 mW), because the partitions enter no other figure.
 
@@ -1525,7 +1525,8 @@ new gate. Isolation saves the share of D toggles that it removes.
      - estimate (mW)
    * - SRAM read data registers gated
      - constant read data (64), five hit read data (16 each)
-     - a registered read flag (open 38% and 33% of cycles)
+     - a registered read flag (open 38% and 33% of cycles); the macros'
+       outputs hold between reads
      - 0.37
    * - hit counters' shared data held at zero outside stores and clears
      - 1,280 fill counters
@@ -1561,7 +1562,7 @@ new gate. Isolation saves the share of D toggles that it removes.
      - 0.18
    * - lane start fields and tag, combiner start tag gated
      - 38 and 10 flops
-     - start; issue
+     - start, the fourth product row for the tag; issue
      - 0.15
    * - total
      -
@@ -1629,20 +1630,30 @@ Cost and ports
   combiner start and the fit port) and five at the top (the strip router's
   lane choice, the seed split's head handshake, the selectors' taken fit and
   taken word, and the decoder's end of packet) pass through a few levels of
-  logic, and layout has to show their slack. Isolation puts an AND gate on
-  paths that had a full cycle to spare.
+  logic. Thirteen of the 21 new partition gates also take the reset port
+  (``!rst_n``), and the fit port's enable takes the ``fit_ready`` port, both
+  with 5.0 ns of the cycle given to the top and no register at the edge. In
+  release 1.2 the partition's five worst setup endpoints were already gates
+  fed by these two ports (+0.528 to +0.609 ns), so layout has to show the
+  slack of all of these. Isolation puts an AND gate on paths that had a full
+  cycle to spare.
 - Hold. The new gated branches join the clock tree as leaves, so the tree
   builder balances them like the old ones, and hold repair works as before.
 - Ports. Every gated register loads in every cycle in which release 1.2's
   register changed, so its value is the same in every cycle. The
   release-to-release proof (``make equiv-release``) checks this on the
   synthesized netlist against release 1.2's RTL, with the clock gates standing
-  for enables. Five registers of the partition differ on purpose while
-  nothing reads them:
+  for enables. It proves the top. At the partition it cannot pass, because
+  two of the registers below reach the hit SRAMs' port A pins, where the
+  proof compares them in every cycle. A proof against release 1.2's RTL with
+  these differences patched in found no difference but gave no answer within
+  1,500 s. Five registers of the partition differ on purpose while nothing
+  reads them:
 
   - the road reader's window masks are cleared when a road starts filling,
-    not when its entry is reserved, and only a ready road entry, whose masks
-    the compare has written, reaches the combiner;
+    not when its entry is reserved, so an empty-road or end entry, which is
+    never filled, keeps the previous road's masks; the combiner uses masks
+    only for a ready road entry, whose masks the compare has written;
   - the hit store's ``commit_event`` loads only on a commit and is read only
     while the commit is pending;
   - its port A ``write_address`` and ``write_data`` load only on a store, and
