@@ -55,6 +55,10 @@ proc report_utilization {file} {
         }
     }
     foreach blockage [$block getBlockages] {
+        # A partial blockage only thins the cells, so its area stays free.
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+            continue
+        }
         set box [$blockage getBBox]
         lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

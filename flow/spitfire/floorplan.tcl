@@ -30,6 +30,7 @@ set halo_y 12.6
 set keep_out 5.04
 set pin_band 96.0
 set stack_gap 48.0
+set wiring_strip 40.0
 set partition_gap 15.12
 set core_height [expr {ceil((2 * $wedge_height + $channel) / 3.78) * 3.78}]
 

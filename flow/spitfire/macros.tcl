@@ -49,6 +49,18 @@ block_area $block [expr {$column_x0 - $halo_x}] [expr {$margin_y + $pin_band - $
   $spine_x1 [expr {$column_y1 + $halo_y}]
 cut_rows -halo_width_x $keep_out -halo_width_y $halo_y
 
+# WIRING STRIP
+# The spine's north-south words run beside the column and bend through its gaps, where the global
+# route came out a few tracks over. Cells are kept to half density in a strip along the column.
+set strip [odb::dbBlockage_create $block \
+  [expr {round(($column_x0 - $halo_x - $wiring_strip) * $dbu)}] [expr {round(($margin_y + $pin_band - $halo_y) * $dbu)}] \
+  [expr {round(($column_x0 - $halo_x) * $dbu)}] [expr {round(($column_y1 + $halo_y) * $dbu)}]]
+$strip setMaxDensity 50
+set strip [odb::dbBlockage_create $block \
+  [expr {round(($column_x0 - $halo_x - $wiring_strip) * $dbu)}] [expr {round(($column_y1 + $halo_y) * $dbu)}] \
+  [expr {round(($spine_x1 - $keep_out) * $dbu)}] [expr {round(($column_y1 + $halo_y + $wiring_strip) * $dbu)}]]
+$strip setMaxDensity 50
+
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
