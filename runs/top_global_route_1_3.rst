@@ -185,16 +185,75 @@ routing is judged. It also costs the partition 0.17 ns of routed slack. The rout
 routes, because the router writes none when it ends clean, and a report from
 an earlier run had stayed in the folder and read as overflow.
 
+Release 1.3's netlist and the wiring strips
+-------------------------------------------
+
+The first layout of release 1.3's top (the gated netlist, with release 1.3's
+partition views, eight threads) ended both global routes 3 tracks over, on
+3 edges each:
+
+::
+
+   first global route
+     capacity:24 usage:24 congestion:1  (1857.6, 1346.4) - (1864.8, 1353.6)
+     capacity:25 usage:26 congestion:1  (2037.6, 2008.8) - (2044.8, 2016.0)
+     capacity:25 usage:25 congestion:1  (2037.6, 2016.0) - (2044.8, 2023.2)
+   after repair
+     capacity:18 usage:15 congestion:1  (1850.4, 1346.4) - (1857.6, 1353.6)
+     capacity:24 usage:25 congestion:1  (1886.4, 1346.4) - (1893.6, 1353.6)
+     capacity:13 usage:14 congestion:1  (1893.6, 1353.6) - (1900.8, 1360.8)
+
+The first group sits beside the column's west halo at the gap between the
+table SRAM and the upper FIFO SRAM, where the spine's north-south words bend
+through the gap. The second lies in the strip between the column and the
+north-east partition, just below the column's north end, and its nets are
+the seed words of wedge 3 (``u_seed_split.g_wedge[3].word``) and the
+configuration's wedge address. Both are the places named above, where the
+margin of the spine is thinnest. The spine's cells stand right up to the
+column's halo, and the wires that turn there compete with their pins.
+
+The placement now thins the cells to half density (partial placement
+blockages at 50%) in two bands of 40 um: along the column's west halo over
+its whole height, and above its north end from the spine's west strip to the
+partition keep-out (``flow/spitfire/macros.tcl``, ``wiring_strip`` in
+``flow/spitfire/floorplan.tcl``). The outline, the macros, the pins and the
+grid are unchanged, and the utilization figure and the floorplan check count
+a partial blockage's area as free, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top run (release 1.3 netlist, four threads)
+     - overflow, first route / after repair (tracks)
+     - setup after repair (ns)
+     - setup routed (ns)
+   * - no strips
+     - 3 / 3
+     - +0.378
+     - +0.524
+   * - strip along the west halo
+     - 1 / 1, at (2037.6, 2016.0)
+     - +0.667
+     -
+   * - strips along the west halo and above the north end
+     - 0 / 0
+     - +0.537
+     - +0.626
+
+The run without strips is the eight-thread flow run of the main build. The
+other two ran in a build of their own from the same synthesis and partition
+views. The floorplan check passed on the last one at placement (55.9%, band 54
+to 66%) and after routing (61.0%, band 58 to 66%), with the spine's free run
+unchanged at 295.51 um. The flow check now reads both congestion reports and
+fails on any overflow that ``signoff/pending`` does not list, and it was clean
+on that run.
+
 Unchecked and open
 ------------------
 
-- The top's route after repair still ends one track over the adjusted
-  capacity. The detailed router finished with no violation in every route
-  stage that we ran through detailed routing (ten at the two levels).
-  The route-stage commands offer no change that removes it every time.
-  The margin lies in the spine beside the lower FIFO SRAM.
-- The flow check does not read the congestion reports or the route log, so
-  release 1.2's overflow passed it.
+- The wiring strips were judged on release 1.3's netlist alone. The
+  margin beside the lower FIFO SRAM's tie cells, where release 1.2's repaired
+  route overflowed, was not measured again with the strips.
 - Sign-off was not run on these layouts. The partition's views were not
   rebuilt from the partition run with the rules after the route.
 - The release 1.2 floorplan's overflow figures came from sessions that did not
