@@ -15,6 +15,13 @@ module reset_sync (
     sync <= meta;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync;
+  // The bypass is a kit cell of its own, so that synthesis cannot merge it into logic that reads the reset. A
+  // merged bypass lets the pin reach clock-gate enables without the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
