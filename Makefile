@@ -255,6 +255,7 @@ endif
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/decks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include tools/sim.mk

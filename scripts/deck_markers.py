@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+import xml.etree.ElementTree as ElementTree
+from pathlib import Path
+
+# Cumulative ratio that each antenna rule compares with its limit
+ANTENNA_RATIO = {
+    "Metal1": "m1_ratio",
+    "Metal2": "sum_m1_m2",
+    "Metal3": "sum_m1_m3",
+    "Metal4": "sum_m1_m4",
+    "Metal5": "sum_m1_m5",
+    "TopMetal1": "sum_m1_tm1",
+    "TopMetal2": "sum_m1_tm2",
+    "Via1": "sum_v1",
+    "Via2": "sum_v1_v2",
+    "Via3": "sum_v1_v3",
+    "Via4": "sum_v1_v4",
+    "TopVia1": "sum_v1_tv1",
+    "TopVia2": "sum_v1_tv2",
+}
+LISTED = 40
+
+
+class Unreadable(Exception):
+    pass
+
+
+# REPORT DATABASE
+def read_markers(path):
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        raise Unreadable(f"{path}: {error}")
+    if root.tag != "report-database" or root.find("items") is None:
+        raise Unreadable(f"{path}: no report database items")
+    rules = [node.findtext("name", "").strip("'") for node in root.iter("category")]
+    markers = []
+    for item in root.find("items"):
+        rule = item.findtext("category", "").strip("'")
+        points = []
+        values = {}
+        for value in item.iter("value"):
+            text = value.text or ""
+            tagged = re.match(r"\[#(\w+)\] float: (\S+)", text)
+            if tagged:
+                values[tagged.group(1)] = float(tagged.group(2))
+                continue
+            shape = re.match(r"(polygon|box|edge|edge-pair|path): (.*)", text)
+            if shape:
+                points += [(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", shape.group(2))]
+        if not points:
+            raise Unreadable(f"{path}: a {rule} marker has no shape")
+        markers.append({"rule": rule, "points": points, "values": values})
+    return rules, markers
+
+
+def marker_ratio(marker):
+    values = marker["values"]
+    if "ratio" in values:
+        return values["ratio"]
+    layer = marker["rule"].partition("_")[2]
+    return values.get(ANTENNA_RATIO.get(layer, ""))
+
+
+# A net's gates carry the same ratios, so markers of one rule with equal
+# values are taken as one net. A net that breaks several cumulative rules has
+# the same gates in each, and is listed once.
+def group_markers(markers):
+    by_rule = {}
+    for marker in markers:
+        key = (marker["rule"], tuple(sorted(marker["values"].items())))
+        if not marker["values"]:
+            key += (tuple(marker["points"]),)
+        by_rule.setdefault(key, []).append(marker)
+    groups = {}
+    for (rule, *_), members in by_rule.items():
+        shapes = frozenset(tuple(member["points"]) for member in members)
+        group = groups.setdefault(shapes, {"rules": {}, "shapes": len(members)})
+        group["rules"][rule] = marker_ratio(members[0])
+    result = []
+    for shapes, group in groups.items():
+        points = [point for shape in shapes for point in shape]
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        ratios = [ratio for ratio in group["rules"].values() if ratio is not None]
+        result.append({
+            "rules": group["rules"],
+            "shapes": group["shapes"],
+            "ratio": max(ratios) if ratios else None,
+            "box": (min(xs), min(ys), max(xs), max(ys)),
+            "centre": min(centre(list(shape)) for shape in shapes),
+        })
+    return result
+
+
+def centre(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+
+
+# LEF AND DEF
+def read_lef(paths, masters):
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "inputs": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
+                masters[name]["inputs"][pin] = []
+            elif words[0] == "RECT" and pin in masters[name]["inputs"]:
+                masters[name]["inputs"][pin].append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+
+
+def read_def(path):
+    text = Path(path).read_text(errors="replace")
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for statement in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement, re.S)
+        if found:
+            name, master, x, y, orient = found.groups()
+            components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+    pins = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for statement in section.group(1).split(";"):
+        head = statement.split("+")[0]
+        found = re.match(r"\s*-\s+(\S+)", head)
+        if not found:
+            continue
+        net = found.group(1).replace("\\", "")
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            pins[(instance.replace("\\", ""), pin)] = net
+    return components, pins
+
+
+def placed_size(master, orient):
+    width, height = master["size"]
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def to_local(x, y, origin_x, origin_y, width, height, orient):
+    local_x = x - origin_x
+    local_y = y - origin_y
+    if orient in ("FN", "S"):
+        local_x = width - local_x
+    if orient in ("FS", "S"):
+        local_y = height - local_y
+    return local_x, local_y
+
+
+class Placement:
+    def __init__(self, def_path, masters, blocks, prefix=""):
+        self.masters = masters
+        self.prefix = prefix
+        self.components, self.pins = read_def(def_path)
+        self.blocks = {}
+        self.bins = {}
+        for name, (master_name, x, y, orient) in self.components.items():
+            master = masters.get(master_name)
+            if master is None:
+                continue
+            width, height = placed_size(master, orient)
+            if master_name in blocks:
+                self.blocks[name] = Placement(blocks[master_name], masters, {}, f"{prefix}{name}/")
+            for column in range(int(x // 20), int((x + width) // 20) + 1):
+                self.bins.setdefault(column, []).append((name, x, y, width, height))
+
+    def instance_at(self, x, y):
+        found = None
+        for name, left, bottom, width, height in self.bins.get(int(x // 20), []):
+            if left <= x <= left + width and bottom <= y <= bottom + height:
+                if found is None or width * height < found[3] * found[4]:
+                    found = (name, left, bottom, width, height)
+        return found
+
+    # The gate's net is the input whose pin shape lies nearest to it.
+    def locate(self, x, y):
+        found = self.instance_at(x, y)
+        if found is None:
+            return "-", "-"
+        name, left, bottom, width, height = found
+        master_name, origin_x, origin_y, orient = self.components[name]
+        if name in self.blocks:
+            local_x, local_y = to_local(x, y, origin_x, origin_y, width, height, orient)
+            return self.blocks[name].locate(local_x, local_y)
+        master = self.masters[master_name]
+        local_x, local_y = to_local(x, y, origin_x, origin_y, width, height, orient)
+        nearest = None
+        for pin, rects in master["inputs"].items():
+            for x1, y1, x2, y2 in rects:
+                distance = max(x1 - local_x, 0, local_x - x2) + max(y1 - local_y, 0, local_y - y2)
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, pin)
+        net = "-"
+        if nearest:
+            net = self.pins.get((name, nearest[1]), "-")
+            net = net if net == "-" else self.prefix + net
+        return f"{self.prefix}{name} ({master_name})", net
+
+
+# ALLOWED MARKERS
+def read_allowed(path, deck, level):
+    if path is None:
+        return []
+    try:
+        entries = tomllib.loads(Path(path).read_text()).get("marker", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{path}: {error}")
+    chosen = []
+    for entry in entries:
+        if not entry.get("reason") or not entry.get("rule"):
+            raise Unreadable(f"{path}: an entry without a rule or a reason")
+        if "net" not in entry and "box" not in entry:
+            raise Unreadable(f"{path}: the entry for {entry['rule']} names no net and no box")
+        if entry.get("deck", deck) == deck and entry.get("level", level) == level:
+            chosen.append(entry)
+    return chosen
+
+
+def allowance(group, rule, ratio, entries):
+    for entry in entries:
+        if not fnmatch.fnmatchcase(rule, entry["rule"]):
+            continue
+        if "net" in entry and not fnmatch.fnmatchcase(group["net"], entry["net"]):
+            continue
+        if "box" in entry:
+            x1, y1, x2, y2 = entry["box"]
+            gx1, gy1, gx2, gy2 = group["box"]
+            if not (x1 <= gx1 and gx2 <= x2 and y1 <= gy1 and gy2 <= y2):
+                continue
+        if "max_ratio" in entry and (ratio is None or ratio > entry["max_ratio"]):
+            continue
+        return entry
+    return None
+
+
+def rule_order(rule):
+    kind, _, layer = rule.partition("_")
+    return (kind, list(ANTENNA_RATIO).index(layer) if layer in ANTENNA_RATIO else -1, rule)
+
+
+def rule_span(rules):
+    names = sorted(rules, key=rule_order)
+    return names[0] if len(names) == 1 else f"{names[0]} to {names[-1]} ({len(names)} rules)"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--deck", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--report", required=True, nargs="+")
+    parser.add_argument("--log", required=True, type=Path)
+    parser.add_argument("--finished", required=True, help="a line that the run prints once it has finished")
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--block", nargs="*", default=[], help="MASTER=DEF of a hardened block")
+    parser.add_argument("--allowed")
+    parser.add_argument("--table", type=Path)
+    args = parser.parse_args()
+    title = f"{args.deck} {args.level}"
+
+    # RUN FINISHED
+    log = args.log.read_text(errors="replace") if args.log.exists() else ""
+    if not re.search(args.finished, log, re.M):
+        print(f"FAIL {title}: the run did not finish ('{args.finished}' not in {args.log})")
+        return 1
+
+    # MARKERS
+    try:
+        markers = []
+        rule_count = 0
+        for path in args.report:
+            rules, found = read_markers(path)
+            rule_count += len(rules)
+            markers += found
+        entries = read_allowed(args.allowed, args.deck, args.level)
+    except Unreadable as error:
+        print(f"FAIL {title}: {error}")
+        return 1
+    if rule_count == 0:
+        print(f"FAIL {title}: the report names no rule")
+        return 1
+    groups = group_markers(markers)
+
+    # NETS AND INSTANCES
+    placement = None
+    if args.def_path:
+        masters = {}
+        read_lef(args.lef, masters)
+        blocks = dict(entry.split("=", 1) for entry in args.block)
+        placement = Placement(args.def_path, masters, blocks)
+    for group in groups:
+        group["instance"], group["net"] = placement.locate(*group["centre"]) if placement else ("-", "-")
+        group["allowed"] = {rule: allowance(group, rule, ratio, entries) for rule, ratio in group["rules"].items()}
+        reasons = {entry["reason"] for entry in group["allowed"].values() if entry}
+        group["reason"] = "; ".join(sorted(reasons)) if all(group["allowed"].values()) else None
+
+    # SUMMARY BY RULE
+    print(f"{title}: {len(markers)} markers on {len(groups)} nets or places, {rule_count} rules read")
+    by_rule = {}
+    for group in groups:
+        for rule, ratio in group["rules"].items():
+            by_rule.setdefault(rule, []).append((group, ratio))
+    for rule in sorted(by_rule):
+        members = by_rule[rule]
+        ratios = [ratio for _, ratio in members if ratio is not None]
+        worst = f", worst ratio {max(ratios):.1f}" if ratios else ""
+        allowed = sum(1 for group, _ in members if group["allowed"][rule])
+        print(f"RULE {rule}: {len(members)} nets or places{worst}, {allowed} allowed")
+
+    # NETS AND PLACES, WORST FIRST
+    def order(group):
+        return (group["reason"] is not None, -(group["ratio"] or 0), min(group["rules"]))
+
+    groups.sort(key=order)
+    for group in groups[:LISTED]:
+        x, y = group["centre"]
+        ratio = f" ratio {group['ratio']:.1f}" if group["ratio"] is not None else ""
+        verdict = f"ALLOWED ({group['reason']})" if group["reason"] else "FAIL"
+        print(f"{verdict} {rule_span(group['rules'])}{ratio} at ({x:.2f}, {y:.2f}) net {group['net']} instance {group['instance']}")
+    if len(groups) > LISTED:
+        print(f"... {len(groups) - LISTED} more in {args.table or 'the report'}")
+    if args.table:
+        with args.table.open("w") as table:
+            table.write("rules\tratio\tx\ty\tshapes\tnet\tinstance\tallowed\n")
+            for group in groups:
+                x, y = group["centre"]
+                ratio = "" if group["ratio"] is None else f"{group['ratio']:.2f}"
+                table.write(f"{','.join(sorted(group['rules']))}\t{ratio}\t{x:.3f}\t{y:.3f}\t{group['shapes']}\t{group['net']}\t{group['instance']}\t{group['reason'] or ''}\n")
+
+    # VERDICT
+    failed = [group for group in groups if not group["reason"]]
+    if failed:
+        print(f"FAIL {title}: {len(failed)} nets or places with markers that are not allowed")
+        return 1
+    if groups:
+        print(f"ALLOWED {title}: every one of {len(groups)} nets or places with markers is allowed by {args.allowed}")
+        return 0
+    print(f"PASS {title}: no markers")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
