@@ -36,9 +36,9 @@ def read_markers(path):
         root = ElementTree.parse(path).getroot()
     except (OSError, ElementTree.ParseError) as error:
         raise Unreadable(f"{path}: {error}")
-    if root.tag != "report-database" or root.find("items") is None:
-        raise Unreadable(f"{path}: no report database items")
-    rules = [node.findtext("name", "").strip("'") for node in root.iter("category")]
+    if root.tag != "report-database" or root.find("items") is None or root.find("categories") is None:
+        raise Unreadable(f"{path}: not a report database")
+    rules = [node.findtext("name", "").strip("'") for node in root.find("categories").iter("category")]
     markers = []
     for item in root.find("items"):
         rule = item.findtext("category", "").strip("'")
@@ -318,7 +318,7 @@ def main():
         group["reason"] = "; ".join(sorted(reasons)) if all(group["allowed"].values()) else None
 
     # SUMMARY BY RULE
-    print(f"{title}: {len(markers)} markers on {len(groups)} nets or places, {rule_count} rules read")
+    print(f"{title}: {len(markers)} markers on {len(groups)} nets or places, {rule_count} rules in the report")
     by_rule = {}
     for group in groups:
         for rule, ratio in group["rules"].items():

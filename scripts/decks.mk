@@ -26,7 +26,7 @@ decks-extra-rules:
 	signoff run signoff/variants/$(LEVEL)_extra_rules.toml -D build=$(BUILD) --only drc -j 1 \
 	    --out $(DECKS_DIR)/extra-rules > $(DECKS_DIR)/extra_rules.log 2>&1; \
 	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(DECKS_DIR)/extra_rules.log
-	@grep -E '^(PASS|FAIL|N/A) +drc|^ +(note|deck):|^ +rule/' $(DECKS_DIR)/extra_rules.log || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A) +drc|^ +(note|deck):|^ +rule/' $(DECKS_DIR)/extra_rules.log || true
 	@$(DECKS_SUMMARY) --deck extra-rules --log $(DECKS_DIR)/extra_rules.log --finished '^(PASS|FAIL) +drc' \
 	    --report $(DECKS_DIR)/extra-rules/drc/*.lyrdb --table $(DECKS_DIR)/extra_rules_markers.tsv \
 	    > $(DECKS_DIR)/extra_rules_markers.txt; status=$$?; cat $(DECKS_DIR)/extra_rules_markers.txt; exit $$status
