@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import tomllib
@@ -266,6 +267,21 @@ def rule_span(rules):
     return names[0] if len(names) == 1 else f"{names[0]} to {names[-1]} ({len(names)} rules)"
 
 
+# The kit's limit of a ratio rule; a marker of any other rule breaks it
+def rule_limit(rule, limits):
+    key = "Ant_" + rule.partition("_")[0].partition(".")[2]
+    return limits.get(key) if rule.startswith("Ant.") else None
+
+
+def read_limits(path):
+    if path is None:
+        return {}
+    try:
+        return json.loads(Path(path).read_text())["drc_rules"]
+    except (OSError, ValueError, KeyError) as error:
+        raise Unreadable(f"{path}: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--deck", required=True)
@@ -273,6 +289,7 @@ def main():
     parser.add_argument("--report", required=True, nargs="+")
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--finished", required=True, help="a line that the run prints once it has finished")
+    parser.add_argument("--limits", help="the kit's rule values, for a run at lowered limits")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--block", nargs="*", default=[], help="MASTER=DEF of a hardened block")
@@ -296,6 +313,7 @@ def main():
             rule_count += len(rules)
             markers += found
         entries = read_allowed(args.allowed, args.deck, args.level)
+        limits = read_limits(args.limits)
     except Unreadable as error:
         print(f"FAIL {title}: {error}")
         return 1
@@ -311,54 +329,79 @@ def main():
         read_lef(args.lef, masters)
         blocks = dict(entry.split("=", 1) for entry in args.block)
         placement = Placement(args.def_path, masters, blocks)
+
+    # OVER THE LIMIT OR ALLOWED
+    # A run at lowered limits also reports nets below the kit's limits, which
+    # are listed for their ratio and never fail.
     for group in groups:
         group["instance"], group["net"] = placement.locate(*group["centre"]) if placement else ("-", "-")
-        group["allowed"] = {rule: allowance(group, rule, ratio, entries) for rule, ratio in group["rules"].items()}
+        group["limits"] = {rule: rule_limit(rule, limits) if limits else None for rule in group["rules"]}
+        group["over"] = [rule for rule, ratio in group["rules"].items()
+                         if ratio is None or group["limits"][rule] is None or ratio >= group["limits"][rule]]
+        group["allowed"] = {rule: allowance(group, rule, group["rules"][rule], entries) for rule in group["over"]}
         reasons = {entry["reason"] for entry in group["allowed"].values() if entry}
-        group["reason"] = "; ".join(sorted(reasons)) if all(group["allowed"].values()) else None
+        if not group["over"]:
+            group["verdict"] = "BELOW"
+        elif all(group["allowed"].values()):
+            group["verdict"] = f"ALLOWED ({'; '.join(sorted(reasons))})"
+        else:
+            group["verdict"] = "FAIL"
+        worst = max(group["rules"], key=lambda rule: (group["rules"][rule] or 0) / (group["limits"][rule] or 1))
+        group["worst"] = (group["rules"][worst], group["limits"][worst])
 
     # SUMMARY BY RULE
     print(f"{title}: {len(markers)} markers on {len(groups)} nets or places, {rule_count} rules in the report")
     by_rule = {}
     for group in groups:
-        for rule, ratio in group["rules"].items():
-            by_rule.setdefault(rule, []).append((group, ratio))
-    for rule in sorted(by_rule):
+        for rule in group["rules"]:
+            by_rule.setdefault(rule, []).append(group)
+    for rule in sorted(by_rule, key=rule_order):
         members = by_rule[rule]
-        ratios = [ratio for _, ratio in members if ratio is not None]
+        ratios = [group["rules"][rule] for group in members if group["rules"][rule] is not None]
+        limit = members[0]["limits"][rule]
         worst = f", worst ratio {max(ratios):.1f}" if ratios else ""
-        allowed = sum(1 for group, _ in members if group["allowed"][rule])
-        print(f"RULE {rule}: {len(members)} nets or places{worst}, {allowed} allowed")
+        worst += f" against {limit:g}" if worst and limit else ""
+        over = sum(1 for group in members if rule in group["over"])
+        allowed = sum(1 for group in members if group["allowed"].get(rule))
+        print(f"RULE {rule}: {len(members)} nets or places{worst}, {over} at or over the limit, {allowed} allowed")
 
     # NETS AND PLACES, WORST FIRST
     def order(group):
-        return (group["reason"] is not None, -(group["ratio"] or 0), min(group["rules"]))
+        ratio, limit = group["worst"]
+        return (group["verdict"][0] != "F", group["verdict"][0] != "A", -(ratio or 0) / (limit or 1))
 
     groups.sort(key=order)
     for group in groups[:LISTED]:
         x, y = group["centre"]
-        ratio = f" ratio {group['ratio']:.1f}" if group["ratio"] is not None else ""
-        verdict = f"ALLOWED ({group['reason']})" if group["reason"] else "FAIL"
-        print(f"{verdict} {rule_span(group['rules'])}{ratio} at ({x:.2f}, {y:.2f}) net {group['net']} instance {group['instance']}")
+        ratio, limit = group["worst"]
+        figure = f" ratio {ratio:.1f}" if ratio is not None else ""
+        figure += f" against {limit:g}" if figure and limit else ""
+        print(f"{group['verdict']} {rule_span(group['rules'])}{figure} at ({x:.2f}, {y:.2f}) "
+              f"net {group['net']} instance {group['instance']}")
     if len(groups) > LISTED:
         print(f"... {len(groups) - LISTED} more in {args.table or 'the report'}")
     if args.table:
         with args.table.open("w") as table:
-            table.write("rules\tratio\tx\ty\tshapes\tnet\tinstance\tallowed\n")
+            table.write("verdict\trules\tratio\tlimit\tx\ty\tshapes\tnet\tinstance\n")
             for group in groups:
                 x, y = group["centre"]
-                ratio = "" if group["ratio"] is None else f"{group['ratio']:.2f}"
-                table.write(f"{','.join(sorted(group['rules']))}\t{ratio}\t{x:.3f}\t{y:.3f}\t{group['shapes']}\t{group['net']}\t{group['instance']}\t{group['reason'] or ''}\n")
+                ratio, limit = group["worst"]
+                ratio = "" if ratio is None else f"{ratio:.2f}"
+                limit = "" if limit is None else f"{limit:g}"
+                table.write(f"{group['verdict']}\t{','.join(sorted(group['rules'], key=rule_order))}\t{ratio}\t{limit}"
+                            f"\t{x:.3f}\t{y:.3f}\t{group['shapes']}\t{group['net']}\t{group['instance']}\n")
 
     # VERDICT
-    failed = [group for group in groups if not group["reason"]]
+    failed = [group for group in groups if group["verdict"] == "FAIL"]
+    allowed = [group for group in groups if group["verdict"].startswith("ALLOWED")]
     if failed:
-        print(f"FAIL {title}: {len(failed)} nets or places with markers that are not allowed")
+        print(f"FAIL {title}: {len(failed)} nets or places at or over the limit and not allowed")
         return 1
-    if groups:
-        print(f"ALLOWED {title}: every one of {len(groups)} nets or places with markers is allowed by {args.allowed}")
+    if allowed:
+        print(f"ALLOWED {title}: every one of {len(allowed)} nets or places at or over the limit is allowed by {args.allowed}")
         return 0
-    print(f"PASS {title}: no markers")
+    below = f", {len(groups)} nets or places below it" if groups else ""
+    print(f"PASS {title}: no marker at or over the limit{below}")
     return 0
 
 

@@ -37,7 +37,7 @@ decks-extra-rules:
 # The kit's antenna deck counts a net as protected by any diffusion that the
 # whole net reaches. The copy counts each layer's metal up to the first layer
 # that joins a diffusion, which is how the wafer charges. It is made at run
-# time outside the repository, and it must carry all three edits, since an
+# time outside the repository, and it must carry every edit, since an
 # edit that no longer matches would leave the kit's own deck.
 KIT_RULE_DECKS = $(KIT)/libs.tech/klayout/tech/drc/rule_decks
 STRICT_ANTENNA = $(BUILD)/decks/antenna_strict.drc
@@ -51,26 +51,37 @@ $(STRICT_ANTENNA): $(KIT_RULE_DECKS)/antenna.drc scripts/decks.mk
 	    || { echo "FAIL decks: the kit's antenna deck no longer takes the edits"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-decks-antenna: $(STRICT_ANTENNA)
+# The deck runs with its ratio limits scaled by DECKS_SCREEN, so that it also
+# reports the nets that come nearest to them. The summary judges every ratio
+# against the kit's own limits.
+DECKS_SCREEN ?= 0.5
+KIT_RULE_VALUES = $(KIT_RULE_DECKS)/sg13g2_tech_default.json
+SCREEN_VALUES = $(BUILD)/decks/antenna_screen_$(DECKS_SCREEN).json
+
+$(SCREEN_VALUES): $(KIT_RULE_VALUES) scripts/antenna_screen.py
+	@mkdir -p $(@D)
+	python3 scripts/antenna_screen.py --kit-rules $< --scale $(DECKS_SCREEN) --out $@
+
+decks-antenna: $(STRICT_ANTENNA) $(SCREEN_VALUES)
 	@rm -rf $(DECKS_DIR)/antenna && mkdir -p $(DECKS_DIR)/antenna
 	@start=$$(date +%s); \
 	klayout -b -r $(STRICT_ANTENNA) -rd input=$(DECKS_GDS) -rd topcell=$(TOP) -rd threads=$(DECKS_THREADS) \
-	    -rd report=$(DECKS_DIR)/antenna/antenna.lyrdb -rd log=$(DECKS_DIR)/antenna/deck.log \
-	    > $(DECKS_DIR)/antenna/run.log 2>&1; \
+	    -rd drc_json_default=$(SCREEN_VALUES) -rd report=$(DECKS_DIR)/antenna/antenna.lyrdb \
+	    -rd log=$(DECKS_DIR)/antenna/deck.log > $(DECKS_DIR)/antenna/run.log 2>&1; \
 	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(DECKS_DIR)/antenna/run.log
 	@$(DECKS_SUMMARY) --deck antenna --log $(DECKS_DIR)/antenna/run.log --finished '^exit 0 after' \
-	    --report $(DECKS_DIR)/antenna/antenna.lyrdb --allowed $(DECKS_ALLOWED) \
+	    --report $(DECKS_DIR)/antenna/antenna.lyrdb --limits $(KIT_RULE_VALUES) --allowed $(DECKS_ALLOWED) \
 	    --table $(DECKS_DIR)/antenna_markers.tsv > $(DECKS_DIR)/antenna_markers.txt; \
 	    status=$$?; cat $(DECKS_DIR)/antenna_markers.txt; exit $$status
 
 # BAD INPUTS
 # Each case of tests/cases/decks builds a small layout with planted antenna
-# faults, and the antenna step must end as expected.txt says for it: failed
-# with the line given, or allowed.
+# faults, and the antenna step must end as expected.txt says for it (failed,
+# allowed or passed) and print the line given there.
 DECKS_CASE_DIR := tests/cases/decks
 DECKS_SELFTEST_DIR = $(BUILD)/decks-selftest
 
-decks-selftest: $(STRICT_ANTENNA)
+decks-selftest: $(STRICT_ANTENNA) $(SCREEN_VALUES)
 	@test -s $(DECKS_CASE_DIR)/expected.txt || { echo "FAIL decks-selftest: no cases"; exit 1; }
 	@failed=0; \
 	while read -r name outcome expected; do \
@@ -83,7 +94,7 @@ decks-selftest: $(STRICT_ANTENNA)
 	        DECKS_DEF= DECKS_ALLOWED=$$allowed decks-antenna > $$dir/check.log 2>&1; status=$$?; \
 	    if [ $$outcome = fail ] && [ $$status -eq 0 ]; then \
 	        echo "FAIL $$name: the check passed"; failed=1; \
-	    elif [ $$outcome = allowed ] && [ $$status -ne 0 ]; then \
+	    elif [ $$outcome != fail ] && [ $$status -ne 0 ]; then \
 	        echo "FAIL $$name: the check failed"; failed=1; \
 	    elif ! grep -q -F -- "$$expected" $$dir/check.log; then \
 	        echo "FAIL $$name: no line '$$expected' in $$dir/check.log"; failed=1; \
