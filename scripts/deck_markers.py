@@ -94,7 +94,7 @@ def group_markers(markers):
             "shapes": group["shapes"],
             "ratio": max(ratios) if ratios else None,
             "box": (min(xs), min(ys), max(xs), max(ys)),
-            "centre": min(centre(list(shape)) for shape in shapes),
+            "centres": sorted(centre(list(shape)) for shape in shapes),
         })
     return result
 
@@ -196,29 +196,38 @@ class Placement:
                     found = (name, left, bottom, width, height)
         return found
 
-    # The gate's net is the input whose pin shape lies nearest to it.
-    def locate(self, x, y):
+    # Input nets of the cell under a point, each with its pin's distance
+    def candidates(self, x, y):
         found = self.instance_at(x, y)
         if found is None:
-            return "-", "-"
+            return "-", {}
         name, left, bottom, width, height = found
         master_name, origin_x, origin_y, orient = self.components[name]
-        if name in self.blocks:
-            local_x, local_y = to_local(x, y, origin_x, origin_y, width, height, orient)
-            return self.blocks[name].locate(local_x, local_y)
-        master = self.masters[master_name]
         local_x, local_y = to_local(x, y, origin_x, origin_y, width, height, orient)
-        nearest = None
-        for pin, rects in master["inputs"].items():
-            for x1, y1, x2, y2 in rects:
-                distance = max(x1 - local_x, 0, local_x - x2) + max(y1 - local_y, 0, local_y - y2)
-                if nearest is None or distance < nearest[0]:
-                    nearest = (distance, pin)
-        net = "-"
-        if nearest:
-            net = self.pins.get((name, nearest[1]), "-")
-            net = net if net == "-" else self.prefix + net
-        return f"{self.prefix}{name} ({master_name})", net
+        if name in self.blocks:
+            return self.blocks[name].candidates(local_x, local_y)
+        nets = {}
+        for pin, rects in self.masters[master_name]["inputs"].items():
+            net = self.pins.get((name, pin))
+            if net is None:
+                continue
+            distance = min((max(x1 - local_x, 0, local_x - x2) + max(y1 - local_y, 0, local_y - y2)
+                            for x1, y1, x2, y2 in rects), default=1e3)
+            nets[self.prefix + net] = min(distance, nets.get(self.prefix + net, 1e3))
+        return f"{self.prefix}{name} ({master_name})", nets
+
+    # A net is an input of every cell that holds one of its gates. Where that
+    # leaves several, as for the two gates of one input, the pins nearest to
+    # the gates decide, and the net is marked so.
+    def locate(self, centres):
+        found = [self.candidates(x, y) for x, y in centres]
+        instance = found[0][0]
+        common = set.intersection(*(set(nets) for _, nets in found))
+        pool = common or set().union(*(nets for _, nets in found))
+        if not pool:
+            return instance, "-"
+        net = min(pool, key=lambda net: (sum(nets.get(net, 1e3) for _, nets in found), net))
+        return instance, net if len(common) == 1 else f"{net} (nearest pin)"
 
 
 # ALLOWED MARKERS
@@ -244,7 +253,7 @@ def allowance(group, rule, ratio, entries):
     for entry in entries:
         if not fnmatch.fnmatchcase(rule, entry["rule"]):
             continue
-        if "net" in entry and not fnmatch.fnmatchcase(group["net"], entry["net"]):
+        if "net" in entry and not fnmatch.fnmatchcase(group["net"].split(" ")[0], entry["net"]):
             continue
         if "box" in entry:
             x1, y1, x2, y2 = entry["box"]
@@ -334,7 +343,8 @@ def main():
     # A run at lowered limits also reports nets below the kit's limits, which
     # are listed for their ratio and never fail.
     for group in groups:
-        group["instance"], group["net"] = placement.locate(*group["centre"]) if placement else ("-", "-")
+        group["centre"] = group["centres"][0]
+        group["instance"], group["net"] = placement.locate(group["centres"]) if placement else ("-", "-")
         group["limits"] = {rule: rule_limit(rule, limits) if limits else None for rule in group["rules"]}
         group["over"] = [rule for rule, ratio in group["rules"].items()
                          if ratio is None or group["limits"][rule] is None or ratio >= group["limits"][rule]]
