@@ -32,6 +32,43 @@ class Unreadable(Exception):
 
 
 # REPORT DATABASE
+# A marker inside a child cell is given in that cell's own coordinates, and
+# the report names one placement of the cell. That placement takes it to the
+# top, so a marker of a cell placed several times is shown at its first copy.
+def apply(trans, x, y):
+    found = re.match(r"([rm])(\d+) \*([\d.]+) (-?[\d.]+),(-?[\d.]+)", trans)
+    if not found:
+        raise Unreadable(f"unknown cell placement '{trans}'")
+    kind, angle, scale, dx, dy = found.groups()
+    if kind == "r":
+        cos, sin = {0: (1, 0), 90: (0, 1), 180: (-1, 0), 270: (0, -1)}[int(angle)]
+        x, y = x * cos - y * sin, x * sin + y * cos
+    else:
+        # mirror at the line of the given angle
+        cos, sin = {0: (1, 0), 45: (0, 1), 90: (-1, 0), 135: (0, -1)}[int(angle)]
+        x, y = x * cos + y * sin, x * sin - y * cos
+    return float(scale) * x + float(dx), float(scale) * y + float(dy)
+
+
+def cell_placements(root):
+    placements = {}
+    cells = root.find("cells")
+    for cell in cells if cells is not None else []:
+        reference = cell.find("references/ref")
+        if reference is not None:
+            placements[cell.findtext("name")] = (reference.findtext("parent"), reference.findtext("trans"))
+    return placements
+
+
+def to_top(cell, x, y, placements):
+    seen = set()
+    while cell in placements and cell not in seen:
+        seen.add(cell)
+        cell, trans = placements[cell]
+        x, y = apply(trans, x, y)
+    return x, y
+
+
 def read_markers(path):
     try:
         root = ElementTree.parse(path).getroot()
@@ -40,9 +77,11 @@ def read_markers(path):
     if root.tag != "report-database" or root.find("items") is None or root.find("categories") is None:
         raise Unreadable(f"{path}: not a report database")
     rules = [node.findtext("name", "").strip("'") for node in root.find("categories").iter("category")]
+    placements = cell_placements(root)
     markers = []
     for item in root.find("items"):
         rule = item.findtext("category", "").strip("'")
+        cell = item.findtext("cell", "")
         points = []
         values = {}
         for value in item.iter("value"):
@@ -53,10 +92,11 @@ def read_markers(path):
                 continue
             shape = re.match(r"(polygon|box|edge|edge-pair|path): (.*)", text)
             if shape:
-                points += [(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", shape.group(2))]
+                points += [to_top(cell, float(x), float(y), placements)
+                           for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", shape.group(2))]
         if not points:
             raise Unreadable(f"{path}: a {rule} marker has no shape")
-        markers.append({"rule": rule, "points": points, "values": values})
+        markers.append({"rule": rule, "cell": cell if cell in placements else None, "points": points, "values": values})
     return rules, markers
 
 
@@ -81,7 +121,7 @@ def group_markers(markers):
     groups = {}
     for (rule, *_), members in by_rule.items():
         shapes = frozenset(tuple(member["points"]) for member in members)
-        group = groups.setdefault(shapes, {"rules": {}, "shapes": len(members)})
+        group = groups.setdefault(shapes, {"rules": {}, "shapes": len(members), "cell": members[0]["cell"]})
         group["rules"][rule] = marker_ratio(members[0])
     result = []
     for shapes, group in groups.items():
@@ -95,6 +135,7 @@ def group_markers(markers):
             "ratio": max(ratios) if ratios else None,
             "box": (min(xs), min(ys), max(xs), max(ys)),
             "centres": sorted(centre(list(shape)) for shape in shapes),
+            "cell": group["cell"],
         })
     return result
 
@@ -386,20 +427,21 @@ def main():
         ratio, limit = group["worst"]
         figure = f" ratio {ratio:.1f}" if ratio is not None else ""
         figure += f" against {limit:g}" if figure and limit else ""
-        print(f"{group['verdict']} {rule_span(group['rules'])}{figure} at ({x:.2f}, {y:.2f}) "
+        cell = f" in cell {group['cell']} at its first placement" if group["cell"] else ""
+        print(f"{group['verdict']} {rule_span(group['rules'])}{figure} at ({x:.2f}, {y:.2f}){cell} "
               f"net {group['net']} instance {group['instance']}")
     if len(groups) > LISTED:
         print(f"... {len(groups) - LISTED} more in {args.table or 'the report'}")
     if args.table:
         with args.table.open("w") as table:
-            table.write("verdict\trules\tratio\tlimit\tx\ty\tshapes\tnet\tinstance\n")
+            table.write("verdict\trules\tratio\tlimit\tx\ty\tcell\tshapes\tnet\tinstance\n")
             for group in groups:
                 x, y = group["centre"]
                 ratio, limit = group["worst"]
                 ratio = "" if ratio is None else f"{ratio:.2f}"
                 limit = "" if limit is None else f"{limit:g}"
                 table.write(f"{group['verdict']}\t{','.join(sorted(group['rules'], key=rule_order))}\t{ratio}\t{limit}"
-                            f"\t{x:.3f}\t{y:.3f}\t{group['shapes']}\t{group['net']}\t{group['instance']}\n")
+                            f"\t{x:.3f}\t{y:.3f}\t{group['cell'] or ''}\t{group['shapes']}\t{group['net']}\t{group['instance']}\n")
 
     # VERDICT
     failed = [group for group in groups if group["verdict"] == "FAIL"]
@@ -410,8 +452,10 @@ def main():
     if allowed:
         print(f"ALLOWED {title}: every one of {len(allowed)} nets or places at or over the limit is allowed by {args.allowed}")
         return 0
-    below = f", {len(groups)} nets or places below it" if groups else ""
-    print(f"PASS {title}: no marker at or over the limit{below}")
+    if not groups:
+        print(f"PASS {title}: no markers")
+    else:
+        print(f"PASS {title}: no marker at or over the limit, {len(groups)} nets or places below it")
     return 0
 
 

@@ -7,7 +7,7 @@ DECKS_GDS = $(RESULTS)/final.gds
 DECKS_DEF = $(RESULTS)/final.def
 DECKS_ALLOWED ?= signoff/decks_allowed.toml
 DECKS_THREADS ?= 1
-DECKS_LEF = $(CELL_LEF) $(MACRO_LEF)
+DECKS_LEF = $(CELL_LEF) $(MACRO_LEF) $(wildcard $(SRAMS)/lef/*.lef)
 DECKS_BLOCKS = $(foreach b,$(BLOCKS),$(b)=$(BUILD)/$(b)/final.def)
 DECKS_SUMMARY = python3 scripts/deck_markers.py --level $(LEVEL) \
     $(if $(DECKS_DEF),--def $(DECKS_DEF) --lef $(DECKS_LEF) $(if $(BLOCKS),--block $(DECKS_BLOCKS)))
