@@ -91,7 +91,7 @@ decks-selftest: $(STRICT_ANTENNA) $(SCREEN_VALUES)
 	    fi; \
 	    allowed=$(DECKS_ALLOWED); test -f $$dir/allowed.toml && allowed=$$dir/allowed.toml; \
 	    $(MAKE) -s --no-print-directory LEVEL=wedge BUILD=$(BUILD) DECKS_DIR=$$dir DECKS_GDS=$$dir/final.gds \
-	        DECKS_DEF= DECKS_ALLOWED=$$allowed decks-antenna > $$dir/check.log 2>&1; status=$$?; \
+	        DECKS_DEF= DECKS_ALLOWED=$$allowed decks-antenna < /dev/null > $$dir/check.log 2>&1; status=$$?; \
 	    if [ $$outcome = fail ] && [ $$status -eq 0 ]; then \
 	        echo "FAIL $$name: the check passed"; failed=1; \
 	    elif [ $$outcome != fail ] && [ $$status -ne 0 ]; then \
