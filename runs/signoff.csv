@@ -6,19 +6,20 @@ spitfire,bench_latency_core_cycles,46
 spitfire,bench_workload_end_ns,85636
 spitfire,bench_workload_fits,9984
 spitfire,bench_workload_start_ns,26017
-spitfire,cell_area_um2,466170
+spitfire,cell_area_um2,460798
 spitfire,core_area_um2,1.06481e+06
 spitfire,die_area_um2,8.61868e+06
-spitfire,excepted_endpoints,5204
+spitfire,excepted_endpoints,5248
 spitfire,exceptions,16
-spitfire,hold_slack_ns,0.052218
+spitfire,hold_slack_ns,0.08344
 spitfire,max_delays_ns,7.8
+spitfire,own_power_mw,9.89599
 spitfire,period_ns,7.8125
-spitfire,power_mw,137.872
-spitfire,setup_slack_ns,0.556244
-spitfire,synth_cells,16292
-spitfire,timed_endpoints,20608
-spitfire,wire_length_um,1.9488e+06
+spitfire,power_mw,112.401
+spitfire,setup_slack_ns,0.777531
+spitfire,synth_cells,14589
+spitfire,timed_endpoints,20664
+spitfire,wire_length_um,1.96519e+06
 spitfire_eco,bench_chip_cycles_per_1000_fits,764
 spitfire_eco,bench_cycles,11644
 spitfire_eco,bench_latency_bound_core_cycles,67
@@ -41,15 +42,15 @@ spitfire_eco,timed_endpoints,20608
 spitfire_eco,wire_length_um,1.92882e+06
 wedge,bench_cycles_per_1000_fits,3000
 wedge,bench_cycles_per_1000_strips,1000
-wedge,cell_area_um2,751470
+wedge,cell_area_um2,748133
 wedge,core_area_um2,1.85051e+06
 wedge,die_area_um2,1.85501e+06
 wedge,excepted_endpoints,0
 wedge,exceptions,2
-wedge,hold_slack_ns,0.021933
+wedge,hold_slack_ns,0.063209
 wedge,period_ns,7.8125
-wedge,power_mw,30.1587
-wedge,setup_slack_ns,0.528008
-wedge,synth_cells,34996
-wedge,timed_endpoints,27368
-wedge,wire_length_um,2.13011e+06
+wedge,power_mw,25.6263
+wedge,setup_slack_ns,0.525057
+wedge,synth_cells,34963
+wedge,timed_endpoints,27434
+wedge,wire_length_um,2.15273e+06
