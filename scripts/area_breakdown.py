@@ -381,6 +381,10 @@ def unit_of(name, level):
         first = "u_" + first[len("clock_tap_u_"):].split("_u_")[0]
     if first in TOP_UNITS:
         return TOP_UNITS[first]
+    # Each best-fit selector's clock gate stands in the top module beside it.
+    match = re.match(r"g_select\[(\d)\]", first)
+    if match:
+        return f"best_select{match.group(1)}"
     if re.fullmatch(r"u_wedge\d", first):
         return first
     if re.fullmatch(r"u_[a-z_]+\d?", first):
