@@ -1485,10 +1485,10 @@ power check counts at the partition's own ``power_mw`` inside
 of the top's internal, switching and leakage figures (13.14 + 4.09 + 0.01 =
 17.24 mW), because the partitions enter no other figure.
 
-Two kinds of waste stand out, and both follow from the flop's clock pin,
-which costs about 4.5 uW at 128 MHz whether the flop loads or not:
+Two kinds of waste stand out:
 
-- Registers whose clock runs in every cycle while they hold. The partition
+- Registers whose clock runs in every cycle while they hold. A flop's clock
+  pin costs about 4.5 uW at 128 MHz whether the flop loads or not. The partition
   has 695 flops without a clock gate (4.09 mW), and 1,395 of all its flops
   hold in more than 90% of their clocked cycles. At the top 1,725 flops have
   no gate (7.47 mW on both clocks), and 2,239 flops hold in more than 90% of
