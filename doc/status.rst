@@ -1,7 +1,7 @@
 Spitfire-SVT status
 ===================
 
-Spitfire-SVT has three releases:
+Spitfire-SVT has four releases:
 
 - Release 1.0.1 is commit ``3a6a4e9``, the partition and the top as frozen,
   with the port-register change. The RTL was frozen at commit ``5f27339``.
@@ -13,22 +13,28 @@ Spitfire-SVT has three releases:
   the sources and lays out both levels again from synthesis, with the
   partition at 1.351:1 and the die at 1.534:1 (Spitfire-SVT specification,
   section Release 1.2).
+- Release 1.3 is commit ``3e6b9f4``. It takes power out of release 1.2 at the
+  same function, clock, outline and workload, with clock gates on registers
+  that held while their clocks ran and with three shared buses held at zero
+  outside their writes (Spitfire-SVT specification, section Release 1.3).
 
 No release is signed off by the specification's definition, although the
 sign-off command gives SIGNOFF PASS on every configuration of each. The
 specification counts the design as signed off when one run gives SIGNOFF
 PASS at every level and the project's own checks, which judge each target
-that the command does not measure, pass as well. Release 1.2 misses two of
-those targets, the die area and the long-net RC correlation, and both stay
-open in ``signoff/pending`` (see Open below). Releases 1.0.1 and 1.1 missed
-the partition's aspect as well.
+that the command does not measure, pass as well. Releases 1.2 and 1.3 miss
+two of those targets, the die area and the long-net RC correlation, and
+release 1.3 also misses the endpoint RC correlation by 0.035 ns at one
+partition endpoint. Each stays open in ``signoff/pending`` (see Open
+below). Releases 1.0.1 and 1.1
+missed the partition's aspect as well.
 
-The README gives the targets against the results of the release 1.2 run.
+The README gives the targets against the results of the release 1.3 run.
 
-Release 1.2 run
+Release 1.3 run
 ---------------
 
-``make signoff`` ran from a fresh clone of ``ec4efa1``, with an empty build
+``make signoff`` ran from a fresh clone of ``3e6b9f4``, with an empty build
 folder at eight threads. It built the partition and the top from synthesis
 to GDS with fill, ran the sign-off command at both levels and ran the
 project's own checks. The run ended with
@@ -37,28 +43,33 @@ project's own checks. The run ended with
 
    SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
-   make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets
+   make signoff: not signed off: failed check-targets:rc_correlation_endpoints; open die_area, rc_correlation_nets
 
-``signoff run --release`` then gave SIGNOFF PASS on the top and on the
-partition on that build, and ``make handoff`` collected the views of both
-levels in ``build/handoff/``. Apart from the two open targets, every own
-check passed, the planted bench faults among them. *Release 1.2* gives the
-figures against release 1.1 and the pictures, and *Sign-off report
-excerpts, release 1.2* quotes the reports. *Release 1.2 floorplan* gives the
-runs that decided the top's spine and SRAM column.
+Both levels gave SIGNOFF PASS, and the targets check failed on the endpoint RC correlation (0.285 ns at one partition endpoint against 0.25 ns), which is now listed in ``signoff/pending``. ``signoff run --release`` then gave SIGNOFF PASS on the top and on the partition on that build, and ``make handoff`` collected the views of both levels in ``build/handoff/``. *Release 1.3* gives the figures against release 1.2, the power
+by group, class and unit, and the pictures. *Where release 1.2's power goes*
+gives the breakdown that the changes rest on, and *Top global route after
+release 1.2* the top's layout decisions.
+
+The power targets are sign-off goals of each level's own configuration: the
+partition's ``power_mw`` at most 26.03 mW, and the top's own share, the sum of
+its internal, switching and leakage power, at most 12.00 mW. Both come from
+the plan's estimates, which exceed a tenth of release 1.2's figures. The
+partition draws 25.63 mW and the top's own share is 9.90 mW.
 
 At this commit the ECO stage's scripts (``eco/eco.mk``, ``flow/eco.tcl``,
 ``flow/eco_finish.tcl``, ``flow/eco_cones.py``) stay in the flow for the
 next change, but no run exercises them. Their targets stop with "no change
-in eco/" while ``eco/`` holds no patch. Release 1.1's ECO configuration and
-checks left CI and ``make signoff`` with release 1.2, and release 1.1 is
-rebuilt from its own commit.
+in eco/" while ``eco/`` holds no patch.
 
 Earlier releases
 ----------------
 
 Each earlier release is rebuilt by checking out its commit and running
-``make signoff`` in a fresh clone. *Release 1.0.1* and *Release 1.1* record
+``make signoff`` in a fresh clone. Release 1.2's run (``ec4efa1``) gave
+SIGNOFF PASS at both levels and on both release runs, with the die area and
+the long-net correlation open, and its top's global routes one track over
+the adjusted capacity (*Release 1.2*, *Sign-off report excerpts, release
+1.2*). *Release 1.0.1* and *Release 1.1* record
 their runs, and *Sign-off report excerpts* and *Sign-off report excerpts,
 release 1.1* quote their reports. Release 1.1's run rebuilt release 1.0.1 at
 both levels byte for byte, ran the ECO on its routed top, and gave SIGNOFF
@@ -214,6 +225,19 @@ Closed
   die at 1.534:1, by the floorplan check on the release 1.2 run. The top
   keeps 295.5 um free beside its SRAM column, which the floorplan check
   holds.
+- Release 1.3 with its power targets. ``make signoff`` from a fresh clone of ``3e6b9f4`` gave SIGNOFF PASS at both levels, with the partition at 25.63 mW (goal 26.03) and the top's own share at 9.90 mW (goal 12.00), and ``signoff run --release`` passed at both levels (*Release 1.3*).
+- Release 1.2's power taken apart by class, unit, clock gate, register and
+  SRAM at both levels, with the workload's clocked and held cycles of every
+  flop (*Where release 1.2's power goes*, ``make power-breakdown``).
+- The plan's section Release 1.3, reviewed by a reviewer who had no part in
+  it (design review, rows 34 to 36, and the cases that held).
+- The top's synthesis netlist proved against release 1.2's RTL with clock
+  gates standing for load enables (``make LEVEL=spitfire equiv-release``, in
+  ``make signoff``), with a damaged copy of release 1.2's RTL failing it.
+- Global routes without overflow at both levels, which the flow check now
+  reads from the route stage's congestion reports.
+- The floorplan check's self-test requires every item that a case does not
+  name to keep its verdict from the clean input.
 - Release 1.2. ``make signoff`` from a fresh clone of ``ec4efa1`` gave
   SIGNOFF PASS at both levels, with DRC with fill and density, LVS, power, IR
   drop, crossings, gate-level simulation and equivalence. Every own check
@@ -247,7 +271,7 @@ Open
 ----
 
 Each open item is in ``signoff/pending`` with its figure from the release
-1.2 run.
+1.3 run.
 
 - Die area is 8.62 mm2 against the 7.0 mm2 allocation. The partition
   synthesizes to about 35,000 cells against the 28,000 planned, and its scan
@@ -256,15 +280,48 @@ Each open item is in ``signoff/pending`` with its figure from the release
   ``die_area_um2`` (at most 8,771,490 um2) is met. The specification's
   section Die allocation still rests on the first full pass's margins and
   needs a new derivation for the new outline.
-- RC correlation of long nets is 53.3% in the partition and 59.6% at the top
+- RC correlation of long nets is 53.1% in the partition and 59.9% at the top
   against 90%. A spacing rule for long nets reached 82.0% in the partition
   but overflowed its global route by 176 tracks, and was left out (*RC
   correlation and calibration*).
+
+- RC correlation of the 200 worst endpoints. In release 1.3's partition one
+  of them, a fit lane's row-sum register (``g_fit_lane[1].u_fit_lane.sum_row[22]``),
+  had 0.695 ns at global routing and 0.979 ns extracted, a change of 0.285 ns
+  against 0.25 ns. Release 1.2's partition had 0.085 ns, and the top has
+  0.120 ns. No change to the layout was tried.
 
 Known weaknesses
 ----------------
 
 These are not yet addressed.
+
+- The partition has no release-to-release proof. Five of its registers hold
+  other values than release 1.2's on purpose while nothing reads them (the
+  road reader's window masks, the hit store's ``commit_event``, port A's
+  ``write_address`` and ``write_data``, and the squarer's part registers), and
+  the proof finds port A's address at the hit SRAMs' pins first. A proof
+  against release 1.2's RTL with these changes patched in gave no answer in
+  1,500 s (design review, row 34). The locked benches stand for them, and
+  their output equals release 1.2's line for line.
+- The power savings were measured on one workload at each level, the
+  partition's full-rate fits and the chip's workload run. A strip-heavy
+  workload or a stalled fit port opens the isolated buses more often and
+  saves less.
+- New surviving mutants of release 1.3: at the top, the reset bypass
+  multiplexer's pin-side input inverted (``u_core_reset_in_link``), which only
+  test mode uses and no functional bench drives, and one window-mask bit of
+  a partition stuck at 1 (``u_wedge2.u_road_reader``), which the chip bench
+  does not catch and the partition's own sample of mutants did not draw. The
+  sign-off command set
+  aside one partition mutant in the constant bank's half-bank select
+  (``tag2_word[1]`` stuck at 0) as touching only unused reads, although it
+  would zero bank words 6 and 7. The benches are locked, so none was answered
+  by a bench change.
+- Thirteen of the partition's new gate enables take the reset port and one
+  takes ``fit_ready``, both with 5.0 ns of the cycle given to the top and no
+  register at the edge. On the release layout the worst of them has +0.535
+  ns at the slow corner (``u_fit_merge.u_port_gate``).
 
 - The ECO stage is not exercised at this commit. Its scripts still name
   ``signoff/spitfire_eco.toml`` and the best_select units, which the next
@@ -273,12 +330,15 @@ These are not yet addressed.
   patterns, which can miss a rare difference (the equivalence checks then
   fail, as they did once in release 1.1's trial), and a net that gains a pin
   is rerouted whole.
-- The top's global route ends one track over the adjusted capacity at each
-  global route, where a global route of the same database in a session of
-  its own ends with none. The difference was not found (*Release 1.2
-  floorplan*).
-- The top stands at 61.3% routed utilization, under the 62% that the
-  specification asks, because its width is set by its north-south wiring.
+- The top's global route has little margin beside the SRAM column. Release
+  1.2's overflow of one track came from the extraction rules that the route
+  stage reads before its first route, which change the router's timing
+  weights, and from the setup repair after it. Release 1.3's strips of half
+  density beside the column clear it, but they were judged on release 1.3's
+  netlist alone (*Top global route after release 1.2*).
+- The top stands at 60.6% routed utilization in release 1.3 (61.3% in
+  release 1.2), under the 62% that the specification asks, because its width
+  is set by its north-south wiring and gating removed cells.
   The floorplan check's band (58 to 66%) holds it.
 - The floorplan check's self-test names the utilization item among the
   failures of the overlapping-partitions case, where the top's placed
@@ -316,11 +376,12 @@ These are not yet addressed.
   tightening only.
 - The scan stitch leaves the buffer that the RTL's tie drove onto each scan
   output port. Its net is renamed, and repair removes or reuses the buffer.
-- No own check runs a stricter antenna deck. The sign-off command's antenna
-  check and the kit's deck can pass a net across a partition's edge whose
-  diode only a higher metal joins. A stricter deck ran once, as a probe, on
-  release 1.1's GDS and wrote no marker (*Release 1.1*, section Antenna
-  probe). It was not run on release 1.2.
+- The stricter antenna deck and the kit's extra DRC rules are own targets
+  (``make decks-extra``) but not part of ``make signoff``, because they take
+  an hour or more on one core. At the top the extra rules ran out of memory
+  at 25.5 GB once and did not finish in 2 hours on release 1.2's GDS (*Extra
+  DRC rules and strict antenna deck on release 1.2*). Forty top nets and five partition nets of release
+  1.2 stand at an antenna ratio of 195 or more against 200.
 - The project runs no check of its own on the current density of the grid.
   The per-stack currents in the specification are read from the IR run.
 - ``make stage-margins`` reruns a timing-only sign-off into a level's
@@ -366,6 +427,16 @@ Commands
    * - ``make handoff``
      - each level's GDS, LEF, Liberty, netlists, SPEF and SDC with the
        set-up, margins and reports in ``build/handoff/``
+   * - ``make LEVEL=<level> power-breakdown POWER_FROM=<build>``
+     - the level's sign-off power by class, unit, clock gate, register and
+       SRAM, with the workload's clocked and held cycles of every flop
+   * - ``make LEVEL=spitfire equiv-release``
+     - the top's synthesis netlist proved against release 1.2's RTL, with
+       clock gates standing for load enables (``EQUIV_BASE`` names another
+       release)
+   * - ``make LEVEL=<level> decks-extra``
+     - the kit's extra DRC rules and the stricter antenna deck on the level's
+       final GDS, each an hour or more on one core
    * - ``make check-targets``
      - the specification's targets that the sign-off command does not judge
        (reads the sign-off runs of the build)

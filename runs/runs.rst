@@ -11,7 +11,7 @@ and partitions. Top timing rests on the partition's abstract timing views,
 except where a cell says flat. "Not run" marks a stage that the run did not reach, and "not
 recorded" a figure that was not kept. ``runs/signoff.csv`` holds the main
 figures of the last whole sign-off runs, as ``signoff run --record`` wrote
-them: those of release 1.2's build for the partition and the top, and
+them: those of release 1.3's record runs for the partition and the top, and
 release 1.1's for the retired ECO configuration (``spitfire_eco``).
 
 .. list-table::
@@ -314,7 +314,46 @@ release 1.1's for the retired ECO configuration (``spitfire_eco``).
      - 1 track over the adjusted capacity
      - 0
      - 466,170
-
+   * - partition, release 1.3
+     - gated and isolated RTL, from synthesis at eight threads through fill and the whole sign-off with --record on the main build
+     - 0 (+0.525 sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - 748,133
+   * - top, release 1.3 run 1
+     - gated RTL with release 1.3's partition views, through fill
+     - 0 (+0.524 flow)
+     - 0
+     - 0 (flow)
+     - 3 tracks at each global route
+     - 0
+     - not recorded
+   * - top, release 1.3 run 2
+     - cells at half density beside the SRAM column and above its north end, through fill; its sign-off run failed the crossing check and was stopped
+     - 0 (+0.626 flow)
+     - 0
+     - 0 (flow)
+     - 0
+     - 0
+     - not recorded
+   * - top, release 1.3 run 3
+     - the reset synchronizer's bypass as a kit multiplexer, through fill and the whole sign-off with --record on the main build
+     - 0 (+0.778 sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0
+     - 460,798
+   * - top, release 1.3
+     - ``make signoff`` from a fresh clone of ``3e6b9f4``: both levels from synthesis, SIGNOFF PASS at both levels and on both release runs, layouts equal to run 3
+     - 0 (+0.778 sign-off, +0.450 flat)
+     - 0
+     - +0.083 (sign-off), +0.060 flat
+     - 0
+     - 0
+     - 460,798
 Partition runs
 --------------
 
@@ -441,3 +480,17 @@ the main build. ``make signoff`` from a fresh clone of ``ec4efa1`` gave
 the same layouts byte for byte and SIGNOFF PASS at both levels, with the
 die area and the long-net correlation open, and ``signoff run --release``
 passed at both levels. See *Release 1.2 floorplan* and *Release 1.2*.
+
+Release 1.3
+-----------
+
+Release 1.3 gated registers that held while their clocks ran and held three
+shared buses at zero outside their writes, at both levels. The partition
+routed at the first attempt and drew 25.63 mW against 30.16 mW. At the top,
+run 1 overflowed both global routes by 3 tracks beside the SRAM column, and
+run 2 cleared them with cells at half density in two bands along the column.
+Run 2's sign-off failed the crossing check, because synthesis had merged the
+reset synchronizer's bypass into the new gate enables, and run 3 keeps the
+bypass as a kit cell. Run 3 passed the whole sign-off at both levels with the
+top's own share at 9.90 mW against 17.24 mW. See *Top global route after
+release 1.2* and *Release 1.3*.
