@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                      # twice the top's own estimate of 16,000
+cells = 16000                      # the top's own estimate
 
 [limits]
 ir_drop_pct = 1.5                  # the top's share of the 3% rail budget
@@ -32,6 +32,13 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz on both clock ports
 uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0                   # scan capture from the tester clock, as shift
+uncertainty_ns = [0.05, 1.2]
+optional = true
 
 [[timing.port]]
 name = "scan_*"

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000                      # twice the partition's estimate of 28,000
+cells = 28000                      # the partition's estimate
 
 [limits]
 ir_drop_pct = 1.5                  # the partition's share of the 3% rail budget
