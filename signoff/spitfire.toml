@@ -61,7 +61,7 @@ load_ff = 20
 # four link receive FIFOs or the track FIFO, or is a reset pin.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_rx_seed.u_fifo.read_bin[3]", "u_link_rx_seed.u_fifo.read_gray_low", "u_link_rx_seed.u_fifo.write_bin[3]", "u_link_rx_seed.u_fifo.write_gray_low", "u_link_rx_strip*.u_fifo.read_bin", "u_link_rx_strip*.u_fifo.read_gray_low", "u_link_rx_strip*.u_fifo.write_bin", "u_link_rx_strip*.u_fifo.write_gray_low", "u_track_fifo.read_bin[8]", "u_track_fifo.read_gray_low", "u_track_fifo.write_bin[8]", "u_track_fifo.write_gray_low"]
+from = ["u_link_rx_seed.u_fifo.read_bin[3]", "u_link_rx_seed.u_fifo.read_gray_low", "u_link_rx_seed.u_fifo.write_bin[3]", "u_link_rx_seed.u_fifo.write_gray_low", "u_link_rx_strip*.u_fifo.read_bin[3]", "u_link_rx_strip*.u_fifo.read_gray_low", "u_link_rx_strip*.u_fifo.write_bin[3]", "u_link_rx_strip*.u_fifo.write_gray_low", "u_track_fifo.read_bin[8]", "u_track_fifo.read_gray_low", "u_track_fifo.write_bin[8]", "u_track_fifo.write_gray_low"]
 reason = "Gray-coded FIFO pointers into two-flop synchronizers; the top bit of each Gray pointer is the binary pointer's top bit"
 
 [[crossing]]
