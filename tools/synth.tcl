@@ -29,9 +29,26 @@ set_reset_inputs $::env(RESET_INPUTS)
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
 
-# Synthesis sees the sign-off uncertainty plus its own stage margin.
+# Each clock keeps its own sign-off setup uncertainty, read from the functional
+# constraints, with the stage margin on top.
 set margin $::env(SETUP_MARGIN_SYNTH)
-set_clock_uncertainty -setup [expr {$::env(SETUP_UNCERTAINTY) + $margin}] [all_clocks]
+set sdc_file [open $::env(SDC_FUNC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set setup_uncertainty [dict create]
+foreach {line value names} [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]} $sdc_text] {
+    foreach name $names {
+        dict set setup_uncertainty $name $value
+    }
+}
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    if {![dict exists $setup_uncertainty $name]} {
+        error "synthesis: no setup uncertainty for clock $name in $::env(SDC_FUNC)"
+    }
+    set_clock_uncertainty -setup [expr {[dict get $setup_uncertainty $name] + $margin}] [get_clocks $name]
+    puts "setup uncertainty $name: [dict get $setup_uncertainty $name] + $margin ns"
+}
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
