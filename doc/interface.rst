@@ -124,11 +124,11 @@ Partition ports
    * - ``strip_data``, ``strip_valid``, ``strip_ready``
      - 32, 1, 1
      - in, in, out
-     - strip words of one lane, with the abort word (kind 11)
+     - strip words of one lane, with the abort word (kind 11, [0] link reset)
    * - ``seed_data``, ``seed_valid``, ``seed_ready``
      - 48, 1, 1
      - in, in, out
-     - seeds, begin, end and abort words
+     - seeds, begin, end and abort words (abort [0] link reset)
    * - ``cfg_valid``, ``cfg_ready``
      - 1, 1
      - in, out
@@ -262,7 +262,9 @@ as follows.
      - the word waits until all four have taken it, in any order
    * - lane map
      - a map write while lanes are at different points of their events
-     - each lane switches after its next end word, all lanes at once
+     - all lanes switch together after a cycle that leaves every lane between
+       events; a lane between events waits for the others unless a lane inside
+       an event is stalled by its wedge
    * - seed stream
      - a complete configuration packet while seeds are in flight
      - the packet waits, later words wait behind it

@@ -95,11 +95,17 @@ What each reset does:
 - Either reset flushes all five input crossings, with their link-side input
   and skid registers, and the track FIFO. A crossing is held empty while either
   of its sides is in reset or has not yet seen the other side's release.
-- In the core, a link reset closes every open event. The top inserts an abort
-  word into each strip lane and into the seed path of every wedge (see Event
-  protocol). A wedge drops the strip event that it is filling and closes its
-  open seed event with the aborted flag. A configuration packet that is not
-  complete is dropped.
+- In the core, a link reset closes every open event. The top sends an abort
+  word with the link-reset flag to every wedge on its strip port, in place of
+  any lane word still waiting there, and on its seed port, behind any word
+  already waiting there (see strip_route and seed_split). A wedge drops the
+  strip event that it is filling and every stored strip event that the road
+  reader has not taken, and counts each in the strip-events-dropped field of
+  its next end word. The seed event that is open or waiting for a strip event
+  at the reset, and every seed event still in the seed queue, is closed with
+  the aborted flag and pairs no strip event. Their queued seeds return
+  empty-road words, and roads already read from the queue are finished (see
+  Event protocol). A configuration packet that is not complete is dropped.
 - No port accepts a transfer while the logic behind it is in reset.
   ``stripN_ready`` and ``seed_ready`` are low while either reset or either
   seen copy is asserted. Because the pins pass a synchronizer and a ready
@@ -172,7 +178,8 @@ Strip word (32 bits, ``stripN_data``)
      - event number
 
 Kind 11 is reserved on the pins and is dropped by the top. Inside the chip,
-kind 11 on a partition's strip port is the abort word. A hit word with layer 5
+kind 11 on a partition's strip port is the abort word, and its bit [0] is the
+link-reset flag. A hit word with layer 5
 to 7 ends the open cluster and is dropped by the cluster unit without being
 counted.
 
@@ -212,7 +219,9 @@ The type is ``[47:45]``.
      - dropped
 
 A type 101 word on the pins is dropped like a reserved one. On a partition's
-seed port only types 000, 001, 010 and 101 occur.
+seed port only types 000, 001, 010 and 101 occur, and bit [0] of an abort word
+is the link-reset flag. The top sends abort words only for a link reset, always
+with the flag, and always one on each port of a wedge.
 
 Fit word (90 bits, partition ``fit_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +314,12 @@ Strip events (cluster unit)
 - An end word closes the open event. If its number differs from the begin
   word's, the event is dropped. An end word with no open event is ignored.
 - An abort word drops the open event, if any.
+- An abort word with the link-reset flag also frees every stored strip event
+  that the road reader has not taken, each counted as dropped. It acts in order
+  behind the events completed before it. From the cycle after it is offered on
+  the strip port until it is taken, a begin word that finds no empty buffer is
+  dropped and counted instead of waiting, so that stored events never hold it
+  up.
 - A dropped event is counted in the strip-events-dropped counter, which is
   reported and cleared in the next end word on the fit port. A drop in the
   same cycle as an end word leaves the fit port is reported in the following
@@ -335,6 +350,17 @@ The road reader takes words from the seed queue in order.
   with a different number (aborted), then opens the new one.
 - An abort word closes the open event with the aborted flag. Roads already
   accepted are finished and their fits delivered first.
+- The two flagged abort words of a link reset may reach the road reader in
+  either order. From the cycle in which the strip port's has freed the stored
+  strip events until the seed port's is read, the road reader drains the words
+  queued before the reset. It pairs no strip event and never waits for one,
+  opens every seed event unpaired at once (also one already waiting for a strip
+  event), returns an empty-road word for every seed of an open event, and
+  closes every event with the aborted flag. From the cycle in which the seed
+  port's is read until the strip port's has freed the stored events, a begin
+  word waits and pairs nothing. So no seed sent before a link reset is fitted
+  to hits sent after it, or the reverse, and every seed that the top counts
+  still returns one road end.
 
 So every seed accepted while an event is open returns exactly one road end on
 the fit port (its last fit, or an empty-road word), and every seed-stream
@@ -373,16 +399,27 @@ strip_route
 
 A 4 x 4 lane map sends each strip lane to one wedge. The reset value maps lane
 i to wedge i. Reserved kind-11 words from the pins are dropped here. A new map
-is accepted only if it is a permutation. A new map takes effect on all lanes
-together at the first event boundary that all four lanes have passed after the
-write: each lane forwards words under the old map up to and including its next
-end word, then holds until all four lanes have done so, and then all lanes
-switch. A refused map sets configuration rejected. A second write while a map is
-pending replaces the pending map and keeps its switch point. An end word
-forwarded in the cycle of the write counts as passed. A link reset applies a
-pending map at once, since every lane is then at an event boundary. On a link
-reset seen in the core, strip_route sends one abort word on each lane (after any word already in
-its output register) and discards lane words until the crossing has restarted.
+is accepted only if it is a permutation. A refused map sets configuration
+rejected. A lane is inside an event from the begin word that it forwards to the
+end word, and between events otherwise. A new map takes effect on all lanes
+together after a cycle that leaves every lane between events, so all lanes
+switch at an event boundary. An end word forwarded in that cycle counts.
+While a map is pending, a lane between events holds its next word so that the
+lanes meet, but only while no lane inside an event is stalled by its wedge (a
+word waiting and the wedge's strip register full). When one is, the held lanes
+go on under the old map, one cycle later, and meet again at later end words.
+
+A hold therefore never depends on the seed stream. A lane inside an event that
+is not stalled waits only for its link partner, and a wedge can stop its lane
+only when both hit buffers are stored, which the seed stream frees. A hold
+lasts no longer than the events that the partner has begun on the other lanes.
+The switch itself needs a cycle with every lane between events. A second write
+while a map is pending replaces the pending map and keeps its switch point. A
+link reset applies a pending map at once, since every lane is then between
+events. On a link reset seen in the core, strip_route loads an abort word with
+the link-reset flag into every wedge's output register, in place of a lane
+word still waiting there, which the reset drops with the words in the
+crossing. It then discards lane words until the crossing has restarted.
 
 seed_split
 ~~~~~~~~~~
@@ -390,8 +427,10 @@ seed_split
 Seeds go to the wedge in field [44:43]. Begin, end and abort words go to all
 four wedges, loaded into the four wedges' seed registers in the same cycle, so
 a reset never leaves a broadcast word with only some of the wedges. Configuration words go to cfg_decode. Reserved words are dropped.
-On a link reset seen in the core, seed_split sends one abort word to every
-wedge.
+On a link reset seen in the core, seed_split sends one abort word with the
+link-reset flag to every wedge, behind any word already in the wedge's seed
+register. That word is not replaced, because a broadcast word must reach all
+four wedges or none, and a counted seed must return a road end.
 
 cfg_decode
 ~~~~~~~~~~
@@ -914,9 +953,10 @@ the top's share of 1.5%, and the partition adds 0.05%.
 Stage margins
 -------------
 
-Synthesis and every repair before detailed routing work to the sign-off
-setup uncertainty (3% of the period, 0.2344 ns) plus a setup margin of
-their own, and repair hold to a margin of 0.10 ns. Detailed routing and
+Synthesis and every repair before detailed routing work to each clock's own
+sign-off setup uncertainty (0.2344 ns on core_clk, 3% of its period, and
+0.375 ns on link_clk) plus a setup margin of their own, and repair hold to a
+margin of 0.10 ns. Detailed routing and
 extraction repair nothing, so the global-route margin must cover all that is
 lost from global routing to sign-off. The rule is:
 

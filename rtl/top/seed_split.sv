@@ -101,7 +101,7 @@ module seed_split (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= load_abort[w] ? {SEED_ABORT, 45'd0} : head_data;
+      word <= load_abort[w] ? {SEED_ABORT, 44'd0, 1'b1} : head_data;  // bit 0: link reset
     end
 
     assign wedge_data[w] = word;

@@ -26,14 +26,17 @@ module strip_route (
   logic [7:0]       lane_map;      // lane i goes to wedge lane_map[2i+1:2i]
   logic [7:0]       pending_map;
   logic             pending;
-  logic [3:0]       passed;        // lane has sent its end word since the map write
+  logic [3:0]       in_event;      // lane has forwarded a begin word and not yet an end word
+  logic [3:0]       in_event_next;
+  logic [3:0]       stalled;       // lane inside an event whose wedge cannot take its word
+  logic             release_hold;
   logic             switch_map;
   logic             link_down;
-  logic [3:0]       abort_pending;
   logic [3:0][1:0]  source_lane;
   logic [3:0]       lane_hold;
   logic [3:0]       lane_drop;
   logic [3:0]       lane_forward;
+  logic [3:0]       lane_begin;
   logic [3:0]       lane_end;
   logic [3:0]       out_free;
   logic [3:0]       load_abort;
@@ -56,38 +59,38 @@ module strip_route (
   end
 
   // LANE HANDSHAKE
+  // While a map is pending, a lane between events waits for the others at the boundary, unless a lane inside an
+  // event is stalled by its wedge. A wedge can wait on the seed stream, and the seed stream on a held lane.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_hold[l] = pending && passed[l];
+      lane_hold[l] = pending && !in_event[l] && !release_hold;
       lane_drop[l] = (lane_data[l][31:30] == STRIP_ABORT);
-      lane_ready[l] = lane_drop[l] || (!lane_hold[l] && out_free[lane_map[2*l +: 2]] && !abort_pending[lane_map[2*l +: 2]]);
+      lane_ready[l] = lane_drop[l] || (!lane_hold[l] && out_free[lane_map[2*l +: 2]] && !link_abort);
       lane_forward[l] = lane_valid[l] && lane_ready[l] && !lane_drop[l];
+      lane_begin[l] = lane_forward[l] && (lane_data[l][31:30] == STRIP_BEGIN);
       lane_end[l] = lane_forward[l] && (lane_data[l][31:30] == STRIP_END);
+      stalled[l] = in_event[l] && lane_valid[l] && !lane_drop[l] && !out_free[lane_map[2*l +: 2]];
     end
+    in_event_next = (in_event | lane_begin) & ~lane_end;
   end
 
   // OUTPUT REGISTERS
+  // The abort word replaces a lane word still waiting for its wedge, since the reset drops that word anyway.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       out_free[w] = !wedge_valid[w] || wedge_ready[w];
-      load_abort[w] = abort_pending[w] && out_free[w];
-      load_lane[w] = !abort_pending[w] && out_free[w] && lane_forward[source_lane[w]];
+      load_abort[w] = link_abort;
+      load_lane[w] = !link_abort && out_free[w] && lane_forward[source_lane[w]];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wedge_valid <= '0;
-      abort_pending <= '0;
     end else begin
       for (int w = 0; w < 4; w++) begin
-        if (out_free[w]) begin
+        if (out_free[w] || load_abort[w]) begin
           wedge_valid[w] <= load_abort[w] || load_lane[w];
-        end
-        if (link_abort) begin
-          abort_pending[w] <= 1'b1;
-        end else if (load_abort[w]) begin
-          abort_pending[w] <= 1'b0;
         end
       end
     end
@@ -106,28 +109,30 @@ module strip_route (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= load_abort[w] ? {STRIP_ABORT, 30'd0} : lane_data[source_lane[w]];
+      word <= load_abort[w] ? {STRIP_ABORT, 29'd0, 1'b1} : lane_data[source_lane[w]];  // bit 0: link reset
     end
 
     assign wedge_data[w] = word;
   end
 
   // MAP SWITCH
-  // A link reset ends every open event, so a pending map is taken at once.
-  assign switch_map = pending && ((&passed) || link_down);
+  // The map changes after a cycle that leaves every lane between events. A link reset ends every open event, so
+  // a pending map is taken at once.
+  assign switch_map = pending && ((in_event_next == '0) || link_down);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      passed <= '0;
+      in_event <= '0;
+      release_hold <= 1'b0;
     end else begin
       if (switch_map) begin
         pending <= map_write;
-        passed <= '0;
-      end else if (pending || map_write) begin
+      end else if (map_write) begin
         pending <= 1'b1;
-        passed <= passed | lane_end;
       end
+      in_event <= link_down ? '0 : in_event_next;
+      release_hold <= |stalled;
     end
   end
 
