@@ -36,6 +36,10 @@ Clocks and modes
      - 40 ns
      - link pins, write side of the input crossings, read side of the track FIFO
 
+Both clocks may run below their rated frequencies. The minimum reset length
+assumes that ``core_clk`` is at least as fast as ``link_clk``, and the rates
+and the latency are stated at the rated frequencies.
+
 The two clocks are asynchronous to each other. There are no generated or
 divided clocks. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz from their
@@ -106,6 +110,7 @@ What each reset does:
   register, a port may still accept a word on the first 3 link edges after
   ``link_rst_n`` falls. The core reset also passes the receiver's own copy of
   it (see link_rx), so after ``core_rst_n`` falls the window is 4 link edges.
+  A word accepted in that window is lost in the flush.
   Ready returns at most 16 link cycles after the last reset pin rises.
 - A track already offered on the track port (``track_valid`` high) when the
   core resets stays offered, with the same data, until ``track_ready`` takes
@@ -234,7 +239,7 @@ The kind is ``fit_data[89:88]``.
      - end of event
      - [7:0] event number, [8] aborted, [9] unpaired, [13:10] strip events
        dropped since the previous end word (saturating at 15), [17:14] hits
-       dropped in the paired strip event (saturating at 15)
+       dropped in the paired strip event (saturating at 15, 0 when unpaired)
    * - 10
      - empty road
      - [87:82] road number
@@ -285,7 +290,8 @@ Track word (64 bits, ``track_data``)
      - event number
 
 Configuration rejected is set when, since the previous end-of-event track word,
-a header was refused, a packet was cut, or a lane map was refused. A refusal in
+a header was refused, a packet was cut, a payload word came outside a packet,
+or a lane map was refused. A refusal in
 the same cycle as an end-of-event track word goes into that word.
 
 Event protocol
@@ -321,7 +327,8 @@ The road reader takes words from the seed queue in order.
   waits until one is available, and takes the oldest one, numbered n. If
   n = m, the events are paired. If (m - n) mod 256 is 1 to 127, the strip event
   is older: it is dropped, counted, and the next stored strip event is
-  examined. Otherwise the seed event is unpaired and no strip event is used.
+  examined, waiting as for the first. Otherwise the seed event is unpaired and
+  no strip event is used.
 - Reserved types that reach a partition are dropped.
 - A seed in a paired event becomes a road. A seed in an unpaired event
   returns an empty-road word. A seed outside an open event is dropped and
@@ -366,7 +373,7 @@ is thus formed from two flops of the receiver, which can stand beside its pins.
 The FIFO is 8 words deep in flops, with binary and Gray pointers, and each Gray
 pointer crosses through ``sync_2ff`` wrappers. Depth 8 sustains one word per
 link cycle, since the pointer round trip is 2 link cycles plus 3 core cycles,
-about 4.4 link cycles.
+about 3.9 link cycles.
 
 strip_route
 ~~~~~~~~~~~
@@ -402,6 +409,7 @@ constant SRAM and times 1 for other targets. The packet is buffered in flops
 its target is 5 to 7, its payload would exceed 24 words, or its start address
 plus count exceeds the target's size. A packet is cut, dropped and flagged when
 any non-payload word arrives before its payload is complete, or on a link reset.
+The word that cuts a packet is then handled as usual.
 A payload word outside a packet is dropped and flagged. A reserved word, or
 an abort type arriving on the pins, also cuts an open packet. A complete packet
 that is waiting for seeds to drain is not affected by a link reset and is still
@@ -440,6 +448,8 @@ stream's event is open, because seeds outside an event return nothing. Writes th
      - lane map
      - 1 x 8 (lane i's wedge at [2i+1:2i])
      - 1
+
+Payload bits above a target's width are ignored.
 
 best_select
 ~~~~~~~~~~~
