@@ -606,15 +606,51 @@ Throughput and latency
   repeats) and up to 8 cycles of hit reads, so a stream of roads of one
   combination in changing sectors takes at most 16 core cycles per road in
   steady state. The partition bench checks this floor.
-- A road with one combination goes from the read of its seed out of the seed
-  crossing to the write of its track into the track FIFO in at most 48 core
-  cycles without contention. The partition's share, from ``seed_valid`` and
-  ``seed_ready`` at its port to ``fit_valid`` with ``fit_last`` for that road,
-  is at most 34 core cycles.
-- The crossings add at most 3 link cycles plus 4 core cycles from the seed pins
-  to the FIFO read, and at most 5 link cycles plus 2 core cycles from the FIFO
-  write to ``track_valid``. The pin-to-pin bound checked by the top bench is
-  therefore 48 + 6 core cycles + 8 link cycles.
+- A road with one combination goes from the acceptance of its seed at the
+  seed pins (the ``link_clk`` edge with ``seed_valid`` and ``seed_ready`` high)
+  to the ``core_clk`` edge that writes its track into the track FIFO in at most
+  48 core cycles without contention. The budget below adds up to 46.6 core
+  cycles at the rated clocks.
+- The output crossing takes at least 4 link cycles and at most 5 link cycles
+  plus 2 core cycles from the FIFO write to the ``link_clk`` edge that raises
+  ``track_valid`` for the track. The pin-to-pin latency, from the ``link_clk``
+  edge that takes the seed to that edge, is therefore at most 50 core cycles
+  plus 5 link cycles (453.1 ns at the rated clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - at most (core cycles)
+   * - input crossing (link_rx)
+     - acceptance at the seed pins
+     - read out of the seed crossing
+     - 1 link cycle plus 3 core cycles, 4.6
+   * - seed_split
+     - read out of the seed crossing
+     - ``seed_valid`` and ``seed_ready`` at the partition's port
+     - 1
+   * - partition
+     - ``seed_valid`` and ``seed_ready`` at its port
+     - ``fit_valid`` with ``fit_last`` for the road
+     - 34
+   * - best_select, track_arb and beam_correct
+     - the road's last fit
+     - write into the track FIFO
+     - 7
+   * - total
+     -
+     -
+     - 46.6
+
+The input crossing takes the seed into the pin register on the accepting edge
+and writes it into the FIFO on the next ``link_clk`` edge. Its write pointer
+then passes two ``core_clk`` flops, and the read follows on the next core edge.
+The FIFO write is not visible at the pins, so the top bench places it 4 link
+cycles before the ``track_valid`` edge. Its figure for the write can therefore
+only be too high.
 
 Memories
 --------
@@ -1136,8 +1172,8 @@ lists under its key is open, and the last line of ``make signoff`` names it.
      - at most 7.0 mm2
      - targets check, ``die_area``
    * - latency
-     - 48 core cycles, checked from the pins as 48 core cycles plus the
-       crossings' 6 core and 8 link cycles
+     - 48 core cycles from the seed pins to the track FIFO write, and 50
+       core cycles plus 5 link cycles to the track pins
      - targets check, ``latency``
    * - fit lanes
      - 1 to 3 per partition

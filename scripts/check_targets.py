@@ -14,9 +14,9 @@ NET_SHARE_PCT = 90.0               # of long nets, within 10% of extraction
 ENDPOINTS = 200
 SLACK_CHANGE_NS = 0.25
 IR_DROP_RAIL_PCT = 3.0             # both levels' drops together, per rail
-LATENCY_CORE_CYCLES = 48
-CROSSING_CORE_CYCLES = 6           # both crossings, pins to pins
-CROSSING_LINK_CYCLES = 8
+LATENCY_CORE_CYCLES = 48           # seed pins to the track FIFO write
+PIN_CORE_CYCLES = 50               # seed pins to track pins, with the output crossing
+PIN_LINK_CYCLES = 5
 FIT_LANES = (1, 3)
 REASON_WORDS = 3
 
@@ -235,17 +235,19 @@ def ir_drop_split(build):
     return passed, f"{', '.join(figures)} (partition and top together, at most {IR_DROP_RAIL_PCT:.0f}% per rail)"
 
 
-# The bench measures from the seed pins to the track pins, so the bound adds
-# the crossings' allowance to the 48 core cycles.
+# Both bench figures are judged: the write into the track FIFO against the
+# requirement, and the track pins against the bound with the output crossing.
 def latency(build):
     report = build.report("spitfire")
-    measured = figure(report, "bench_latency_core_cycles")
+    write = figure(report, "bench_latency_write_core_cycles")
+    pins = figure(report, "bench_latency_core_cycles")
     core = figure(report, "period_core_clk_ns")
     link = figure(report, "period_link_clk_ns")
-    bound = LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES + CROSSING_LINK_CYCLES * link / core
-    return measured <= bound, (f"{measured:.0f} core cycles from seed pins to track pins (at most {bound:.1f}: "
-                               f"{LATENCY_CORE_CYCLES} plus {CROSSING_CORE_CYCLES} core and "
-                               f"{CROSSING_LINK_CYCLES} link cycles of the crossings)")
+    pin_bound = PIN_CORE_CYCLES + PIN_LINK_CYCLES * link / core
+    passed = write <= LATENCY_CORE_CYCLES and pins <= pin_bound
+    return passed, (f"{write:.0f} core cycles from seed pins to the track FIFO write (at most {LATENCY_CORE_CYCLES}), "
+                    f"{pins:.0f} to the track pins (at most {pin_bound:.1f}: {PIN_CORE_CYCLES} core and "
+                    f"{PIN_LINK_CYCLES} link cycles)")
 
 
 def lanes_of(build):

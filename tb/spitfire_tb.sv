@@ -1909,15 +1909,20 @@ module spitfire_tb;
   task automatic run_latency();
     int number;
     logic [47:0] probes [$];
-    realtime bound;
+    realtime pin_bound;
+    realtime write_bound;
+    realtime written;
     realtime worst;
+    realtime worst_written;
     idle_percent = 0;
     ready_percent = 100;
     power_on();
     configure_all(4, 32, 40);
     wait_drained();
-    bound = 54 * core_period + 8 * link_period;
+    pin_bound = 50 * core_period + 5 * link_period;
+    write_bound = 48 * core_period;
     worst = 0;
+    worst_written = 0;
 
     // one road of one combination at a time on an idle chip: new sector, same sector, new sector
     for (int w = 0; w < 4; w++) begin
@@ -1936,18 +1941,27 @@ module spitfire_tb;
         seed_queue.push_back(probes[i]);
         wait_drained();
         wait_link(40);
-        $display("latency wedge %0d road %0d: %0.2f ns, %0.1f core cycles", w, i, last_latency,
-                 last_latency / core_period);
-        if (last_latency > bound)
+
+        // The FIFO write is not seen at the pins. The output crossing takes at least 4 link cycles, so the write is
+        // placed 4 link cycles before the track_valid edge, which can only overstate its latency.
+        written = last_latency - 4 * link_period;
+        $display("latency wedge %0d road %0d: track_valid %0.2f ns (%0.1f core cycles), FIFO write %0.2f ns (%0.1f)",
+                 w, i, last_latency, last_latency / core_period, written, written / core_period);
+        if (last_latency > pin_bound)
           fail($sformatf("wedge %0d road %0d took %0.2f ns from the seed pins to track_valid, bound %0.2f ns",
-                         w, i, last_latency, bound));
+                         w, i, last_latency, pin_bound));
+        if (written > write_bound)
+          fail($sformatf("wedge %0d road %0d took up to %0.2f ns from the seed pins to the FIFO write, bound %0.2f ns",
+                         w, i, written, write_bound));
         if (last_latency > worst) worst = last_latency;
+        if (written > worst_written) worst_written = written;
       end
       seed_queue.push_back(seed_end(number));
       wait_drained();
     end
-    $display("FIGURE latency_core_cycles %0d", longint'(worst / core_period + 0.999));
-    $display("FIGURE latency_bound_core_cycles %0d", longint'(bound / core_period));
+    $display("FIGURE latency_core_cycles %0d", longint'($ceil(worst / core_period)));
+    $display("FIGURE latency_bound_core_cycles %0d", longint'($floor(pin_bound / core_period)));
+    $display("FIGURE latency_write_core_cycles %0d", longint'($ceil(worst_written / core_period)));
   endtask
 
   task automatic run_random();

@@ -76,7 +76,7 @@ of the project's own.
 | cells | partition about 28,000 | 34,963 | 14,589 own | | sign-off (at most 1.5 times) | over the estimate |
 | fit rate | at most 3,000 cycles per 1,000 fits | 3,000 | 764 for the chip | | sign-off | met |
 | strip rate | at most 1,000 cycles per 1,000 strips | 1,000 | | | sign-off | met |
-| latency | at most 48 core cycles, seed to track FIFO | share at most 34, bench 24 | 46 pin to pin, bound 67 | | targets check | met |
+| latency | at most 48 core cycles, seed pins to track FIFO write | share at most 34, bench 24 | 39 to the FIFO write, 45 to the track pins against 58 (top bench run `test=latency,seed=11` on release 1.3's RTL) | | targets check | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 27 of 30, 20 of 20 | | sign-off | met |
 | coverage | 90% of lines and branches | 99.9% / 98.1% | 99.8% / 98.3% | | sign-off | met |
 | global-route overflow | none before detailed routing | 0 | 0 | | flow check | met |
