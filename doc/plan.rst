@@ -36,6 +36,10 @@ Clocks and modes
      - 40 ns
      - link pins, write side of the input crossings, read side of the track FIFO
 
+Both clocks may run below their rated frequencies. The minimum reset length
+assumes that ``core_clk`` is at least as fast as ``link_clk``, and the rates
+and the latency are stated at the rated frequencies.
+
 The two clocks are asynchronous to each other. There are no generated or
 divided clocks. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz from their
@@ -112,6 +116,7 @@ What each reset does:
   register, a port may still accept a word on the first 3 link edges after
   ``link_rst_n`` falls. The core reset also passes the receiver's own copy of
   it (see link_rx), so after ``core_rst_n`` falls the window is 4 link edges.
+  A word accepted in that window is lost in the flush.
   Ready returns at most 16 link cycles after the last reset pin rises.
 - A track already offered on the track port (``track_valid`` high) when the
   core resets stays offered, with the same data, until ``track_ready`` takes
@@ -243,7 +248,7 @@ The kind is ``fit_data[89:88]``.
      - end of event
      - [7:0] event number, [8] aborted, [9] unpaired, [13:10] strip events
        dropped since the previous end word (saturating at 15), [17:14] hits
-       dropped in the paired strip event (saturating at 15)
+       dropped in the paired strip event (saturating at 15, 0 when unpaired)
    * - 10
      - empty road
      - [87:82] road number
@@ -294,7 +299,8 @@ Track word (64 bits, ``track_data``)
      - event number
 
 Configuration rejected is set when, since the previous end-of-event track word,
-a header was refused, a packet was cut, or a lane map was refused. A refusal in
+a header was refused, a packet was cut, a payload word came outside a packet,
+or a lane map was refused. A refusal in
 the same cycle as an end-of-event track word goes into that word.
 
 Event protocol
@@ -336,7 +342,8 @@ The road reader takes words from the seed queue in order.
   waits until one is available, and takes the oldest one, numbered n. If
   n = m, the events are paired. If (m - n) mod 256 is 1 to 127, the strip event
   is older: it is dropped, counted, and the next stored strip event is
-  examined. Otherwise the seed event is unpaired and no strip event is used.
+  examined, waiting as for the first. Otherwise the seed event is unpaired and
+  no strip event is used.
 - Reserved types that reach a partition are dropped.
 - A seed in a paired event becomes a road. A seed in an unpaired event
   returns an empty-road word. A seed outside an open event is dropped and
@@ -392,7 +399,7 @@ is thus formed from two flops of the receiver, which can stand beside its pins.
 The FIFO is 8 words deep in flops, with binary and Gray pointers, and each Gray
 pointer crosses through ``sync_2ff`` wrappers. Depth 8 sustains one word per
 link cycle, since the pointer round trip is 2 link cycles plus 3 core cycles,
-about 4.4 link cycles.
+about 3.9 link cycles.
 
 strip_route
 ~~~~~~~~~~~
@@ -441,6 +448,7 @@ constant SRAM and times 1 for other targets. The packet is buffered in flops
 its target is 5 to 7, its payload would exceed 24 words, or its start address
 plus count exceeds the target's size. A packet is cut, dropped and flagged when
 any non-payload word arrives before its payload is complete, or on a link reset.
+The word that cuts a packet is then handled as usual.
 A payload word outside a packet is dropped and flagged. A reserved word, or
 an abort type arriving on the pins, also cuts an open packet. A complete packet
 that is waiting for seeds to drain is not affected by a link reset and is still
@@ -479,6 +487,8 @@ stream's event is open, because seeds outside an event return nothing. Writes th
      - lane map
      - 1 x 8 (lane i's wedge at [2i+1:2i])
      - 1
+
+Payload bits above a target's width are ignored.
 
 best_select
 ~~~~~~~~~~~
@@ -635,15 +645,51 @@ Throughput and latency
   repeats) and up to 8 cycles of hit reads, so a stream of roads of one
   combination in changing sectors takes at most 16 core cycles per road in
   steady state. The partition bench checks this floor.
-- A road with one combination goes from the read of its seed out of the seed
-  crossing to the write of its track into the track FIFO in at most 48 core
-  cycles without contention. The partition's share, from ``seed_valid`` and
-  ``seed_ready`` at its port to ``fit_valid`` with ``fit_last`` for that road,
-  is at most 34 core cycles.
-- The crossings add at most 3 link cycles plus 4 core cycles from the seed pins
-  to the FIFO read, and at most 5 link cycles plus 2 core cycles from the FIFO
-  write to ``track_valid``. The pin-to-pin bound checked by the top bench is
-  therefore 48 + 6 core cycles + 8 link cycles.
+- A road with one combination goes from the acceptance of its seed at the
+  seed pins (the ``link_clk`` edge with ``seed_valid`` and ``seed_ready`` high)
+  to the ``core_clk`` edge that writes its track into the track FIFO in at most
+  48 core cycles without contention. The budget below adds up to 46.6 core
+  cycles at the rated clocks.
+- The output crossing takes at least 4 link cycles and at most 5 link cycles
+  plus 2 core cycles from the FIFO write to the ``link_clk`` edge that raises
+  ``track_valid`` for the track. The pin-to-pin latency, from the ``link_clk``
+  edge that takes the seed to that edge, is therefore at most 50 core cycles
+  plus 5 link cycles (453.1 ns at the rated clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - at most (core cycles)
+   * - input crossing (link_rx)
+     - acceptance at the seed pins
+     - read out of the seed crossing
+     - 1 link cycle plus 3 core cycles, 4.6
+   * - seed_split
+     - read out of the seed crossing
+     - ``seed_valid`` and ``seed_ready`` at the partition's port
+     - 1
+   * - partition
+     - ``seed_valid`` and ``seed_ready`` at its port
+     - ``fit_valid`` with ``fit_last`` for the road
+     - 34
+   * - best_select, track_arb and beam_correct
+     - the road's last fit
+     - write into the track FIFO
+     - 7
+   * - total
+     -
+     -
+     - 46.6
+
+The input crossing takes the seed into the pin register on the accepting edge
+and writes it into the FIFO on the next ``link_clk`` edge. Its write pointer
+then passes two ``core_clk`` flops, and the read follows on the next core edge.
+The FIFO write is not visible at the pins, so the top bench places it 4 link
+cycles before the ``track_valid`` edge. Its figure for the write can therefore
+only be too high.
 
 Memories
 --------
@@ -1166,8 +1212,8 @@ lists under its key is open, and the last line of ``make signoff`` names it.
      - at most 7.0 mm2
      - targets check, ``die_area``
    * - latency
-     - 48 core cycles, checked from the pins as 48 core cycles plus the
-       crossings' 6 core and 8 link cycles
+     - 48 core cycles from the seed pins to the track FIFO write, and 50
+       core cycles plus 5 link cycles to the track pins
      - targets check, ``latency``
    * - fit lanes
      - 1 to 3 per partition
