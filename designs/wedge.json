@@ -42,7 +42,11 @@
       "+test=backpressure",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=link_waiting",
+      "+test=link_stored",
+      "+test=link_queued",
+      "+test=link_order"
     ]
   },
   "spec": "doc/plan.rst",

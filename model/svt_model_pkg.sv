@@ -35,6 +35,9 @@ package svt_model_pkg;
     logic [89:0] care;
     bit          is_end;
     int          drops_min;   // cumulative strip events dropped that must be reported by this end word
+    int          road_words;  // words of the road that this word opens, 0 inside a road or on an end word
+    bit          may_be_empty;
+    int          event_serial;
   } expect_t;
 
   // ARITHMETIC
@@ -257,6 +260,14 @@ package svt_model_pkg;
     strip_event current;
     int reader_drops;
     int known_cluster_drops;
+    int event_serial;
+
+    // link reset
+    bit strip_reset_seen;
+    bit seed_reset_seen;
+    int reset_cluster_drops;   // cluster-unit drops up to the last flagged strip abort
+    int drained_serial;        // event in which a road left open by a reset came back empty
+    int roads_drained;
 
     // reported drop count, as an interval
     longint reported_low;
@@ -288,6 +299,12 @@ package svt_model_pkg;
       current = null;
       reader_drops = 0;
       known_cluster_drops = 0;
+      event_serial = 0;
+      strip_reset_seen = 0;
+      seed_reset_seen = 0;
+      reset_cluster_drops = 0;
+      drained_serial = -1;
+      roads_drained = 0;
       reported_low = 0;
       reported_high = 0;
     endfunction
@@ -358,9 +375,44 @@ package svt_model_pkg;
         end
         STRIP_ABORT: begin
           if (strip_open) drop_strip_event();
+          if (word[0]) strip_link_reset();
         end
       endcase
       evaluate();
+    endfunction
+
+    // LINK RESET
+
+    // Stored strip events that the road reader has not taken are freed and counted. The roads of the open seed
+    // event that have not come out yet may have been taken by the road reader before the reset reached it, or
+    // may still wait in the seed queue and return empty, so each of them may come back either way.
+    function void strip_link_reset();
+      while (stored_events.size() > 0) begin
+        void'(stored_events.pop_front());
+        cluster_drops++;
+      end
+      reset_cluster_drops = cluster_drops;
+      strip_reset_seen = 1;
+      if (seed_open)
+        foreach (expected[i])
+          if (expected[i].event_serial == event_serial && expected[i].road_words > 0) expected[i].may_be_empty = 1;
+      if (seed_reset_seen) link_reset_done();
+    endfunction
+
+    function void link_reset_done();
+      strip_reset_seen = 0;
+      seed_reset_seen = 0;
+      if (reset_cluster_drops > known_cluster_drops) known_cluster_drops = reset_cluster_drops;
+    endfunction
+
+    // The strip side has seen the reset and the seed words queued before it are still being read.
+    function bit draining();
+      return strip_reset_seen && !seed_reset_seen;
+    endfunction
+
+    // Occupied hit buffers, counted from the model's own road reader, which runs ahead of the partition's.
+    function bit buffers_short();
+      return stored_events.size() + int'(current != null) + int'(strip_open) > 2;
     endfunction
 
     // ROAD READER AND COMBINER
@@ -406,6 +458,9 @@ package svt_model_pkg;
       item.care = care;
       item.is_end = 0;
       item.drops_min = 0;
+      item.road_words = 0;
+      item.may_be_empty = 0;
+      item.event_serial = event_serial;
       expected.push_back(item);
     endfunction
 
@@ -419,6 +474,9 @@ package svt_model_pkg;
       item.care[13:10] = '0;
       item.is_end = 1;
       item.drops_min = reader_drops + known_cluster_drops;
+      item.road_words = 0;
+      item.may_be_empty = 0;
+      item.event_serial = event_serial;
       expected.push_back(item);
       seed_open = 0;
       paired = 0;
@@ -430,6 +488,12 @@ package svt_model_pkg;
       strip_event oldest;
       logic [7:0] distance;
       while (pairing) begin
+        if (draining()) begin
+          paired = 0;
+          pairing = 0;
+          break;
+        end
+        if (seed_reset_seen) return 0;
         if (stored_events.size() == 0) return 0;
         oldest = stored_events[0];
         if (oldest.drops_before > known_cluster_drops) known_cluster_drops = oldest.drops_before;
@@ -472,10 +536,14 @@ package svt_model_pkg;
       logic [89:0] care;
       bit carry;
 
+      int first;
+
       road_number = road_count[5:0];
       road_count++;
-      if (!paired) begin
+      first = expected.size();
+      if (!paired || draining()) begin
         push_word(empty_road_word(road_number), 1, '1);
+        expected[first].road_words = 1;
         return;
       end
 
@@ -506,6 +574,7 @@ package svt_model_pkg;
       end
       if (empty_layers >= 2) begin
         push_word(empty_road_word(road_number), 1, '1);
+        expected[first].road_words = 1;
         return;
       end
 
@@ -532,12 +601,14 @@ package svt_model_pkg;
             else carry = 0;
           end
       end
+      expected[first].road_words = count;
     endfunction
 
     function void seed_event_word(logic [47:0] word);
       case (word[47:45])
         SEED_BEGIN: begin
           if (seed_open) close_seed_event(1);
+          event_serial++;
           seed_open = 1;
           seed_number = word[7:0];
           road_count = 0;
@@ -545,8 +616,14 @@ package svt_model_pkg;
           pairing = 1;
         end
         SEED_SEED: if (seed_open) road(word);
-        SEED_END: if (seed_open) close_seed_event(word[7:0] != seed_number);
-        SEED_ABORT: if (seed_open) close_seed_event(1);
+        SEED_END: if (seed_open) close_seed_event(word[7:0] != seed_number || draining());
+        SEED_ABORT: begin
+          if (seed_open) close_seed_event(1);
+          if (word[0]) begin
+            seed_reset_seen = 1;
+            if (strip_reset_seen) link_reset_done();
+          end
+        end
         default: ;
       endcase
     endfunction
@@ -591,6 +668,19 @@ package svt_model_pkg;
         return 0;
       end
       item = expected.pop_front();
+      if (item.may_be_empty && data[89:88] == FIT_EMPTY && last === 1'b1 && data[87:82] == item.data[87:82]
+          && data[81:0] == 0) begin
+        repeat (item.road_words - 1) void'(expected.pop_front());
+        drained_serial = item.event_serial;
+        roads_drained++;
+        message = $sformatf("%s, in place of a road left open by a link reset", describe(data, last));
+        return 1;
+      end
+      if (item.may_be_empty && item.event_serial == drained_serial && item.data[89:88] == FIT_FIT) begin
+        message = $sformatf("got %s after an earlier road of the same event came back empty at a link reset",
+                            describe(data, last));
+        return 0;
+      end
       if ((data & item.care) !== (item.data & item.care) || last !== item.last) begin
         message = $sformatf("got %s, expected %s", describe(data, last), describe(item.data, item.last));
         return 0;

@@ -278,6 +278,15 @@ package wedge_stimulus_pkg;
       endcase
     endfunction
 
+    // The top sets bit 0 of both abort words on a link reset.
+    function logic [31:0] strip_link_abort();
+      return {STRIP_ABORT, 29'b0, 1'b1};
+    endfunction
+
+    function logic [47:0] seed_link_abort();
+      return {SEED_ABORT, 44'b0, 1'b1};
+    endfunction
+
     // SEEDS
 
     // The wedge field is random, since a partition serves whatever the top routes to it.

@@ -71,6 +71,7 @@ module wedge_tb;
   int fits_checked;
   int words_checked;
   int ends_checked;
+  int empty_words;
 
   function automatic void hash_input(logic [63:0] word);
     input_hash = (input_hash ^ word) * 64'h0000_0100_0000_01b3;
@@ -202,6 +203,7 @@ module wedge_tb;
         fit_edges.push_back(cycle + 1);
       end
       if (fit_data[89:88] == FIT_END) ends_checked++;
+      if (fit_data[89:88] == FIT_EMPTY) empty_words++;
       if (fit_last === 1'b1 && fit_data[89:88] != FIT_END) road_end_edges.push_back(cycle + 1);
     end
 
@@ -1047,6 +1049,232 @@ module wedge_tb;
     wait_drained();
   endtask
 
+  // LINK RESET PAIRS
+  // The top sends a flagged abort word on both streams of every partition for a link reset. Order 0 offers
+  // both in the same cycle, orders 1 and 2 the strip or the seed word first, and orders 3 and 4 the same with
+  // 300 cycles between them. Each stream's new words follow its own abort word at once.
+  localparam int PAIR_ORDERS = 5;
+  localparam int PAIR_PATIENCE = 3000;  // cycles without any transfer before a pair scenario is declared stuck
+
+  bit constants_loaded = 0;
+
+  task automatic pair_setup();
+    stim.simple_road_params(40);
+    if (!constants_loaded) stim.load_constants();
+    constants_loaded = 1;
+    wait_configured();
+  endtask
+
+  function automatic string order_text(int order);
+    case (order)
+      0: return "both aborts together";
+      1: return "strip abort first";
+      2: return "seed abort first";
+      3: return "strip abort 300 cycles first";
+      default: return "seed abort 300 cycles first";
+    endcase
+  endfunction
+
+  // Moves the words queued since the marks out of the stimulus queues, to be sent behind the aborts.
+  function automatic void take_tail(int strip_mark, int seed_mark, ref logic [31:0] strips[$],
+                                    ref logic [47:0] seeds[$]);
+    strips.delete();
+    seeds.delete();
+    while (stim.strip_queue.size() > strip_mark) strips.push_front(stim.strip_queue.pop_back());
+    while (stim.seed_queue.size() > seed_mark) seeds.push_front(stim.seed_queue.pop_back());
+  endfunction
+
+  task automatic send_pair(int order, logic [31:0] strips[$], logic [47:0] seeds[$]);
+    int gap;
+    gap = (order >= 3) ? 300 : 3;
+    if (order == 0 || order == 1 || order == 3) begin
+      stim.strip_queue.push_back(stim.strip_link_abort());
+      foreach (strips[i]) stim.strip_queue.push_back(strips[i]);
+    end
+    if (order != 0) wait_cycles(gap);
+    stim.seed_queue.push_back(stim.seed_link_abort());
+    foreach (seeds[i]) stim.seed_queue.push_back(seeds[i]);
+    if (order == 2 || order == 4) begin
+      wait_cycles(gap);
+      stim.strip_queue.push_back(stim.strip_link_abort());
+      foreach (strips[i]) stim.strip_queue.push_back(strips[i]);
+    end
+  endtask
+
+  // Like wait_drained, but a scenario that stops moving fails with what it still holds.
+  task automatic wait_pair_done(string scenario);
+    longint progress;
+    longint last_move;
+    longint moved;
+    progress = -1;
+    last_move = cycle;
+    do begin
+      @(negedge core_clk);
+      moved = strip_edges.size() + words_checked + last_seed_edge;
+      if (moved != progress) begin
+        progress = moved;
+        last_move = cycle;
+      end
+      if (cycle - last_move > PAIR_PATIENCE) begin
+        fail($sformatf({"%s: no transfer for %0d cycles, with %0d strip and %0d seed words unsent (strip_valid %0b,",
+                        " seed_valid %0b), %0d fit-port words and %0d seed-side items expected"},
+                       scenario, PAIR_PATIENCE, stim.strip_queue.size(), stim.seed_queue.size(), strip_valid,
+                       seed_valid, model.expected.size(), model.waiting()));
+        finish_run();
+      end
+    end while (!inputs_sent() || model.expected.size() != 0 || model.waiting() != 0);
+    wait_cycles(50);
+  endtask
+
+  task automatic wait_seeds_taken();
+    do @(negedge core_clk);
+    while (stim.seed_queue.size() != 0 || seed_valid);
+  endtask
+
+  task automatic wait_strips_taken();
+    do @(negedge core_clk);
+    while (stim.strip_queue.size() != 0 || strip_valid);
+  endtask
+
+  // A seed event waits in its begin word for a strip event that is begun and never ended. After the pair it
+  // closes aborted and unpaired with empty roads, and new events with the same number and the next pair with
+  // their own strip events.
+  task automatic pair_waiting(int order);
+    logic [47:0] seeds[$];
+    logic [31:0] strip_tail[$];
+    logic [47:0] seed_tail[$];
+    logic [7:0] number;
+    string scenario;
+    int ends_before;
+    int strip_mark;
+    int seed_mark;
+    number = 8'(30 + 16 * order);
+    scenario = $sformatf("waiting begin, %s", order_text(order));
+    pair_setup();
+
+    stim.random_event(3, 2, 10, seeds);
+    stim.plan_send(number);
+    stim.send_seed_event(number, seeds);
+    wait_pair_done(scenario);
+
+    stim.random_event(2, 2, 10, seeds);
+    stim.plan_send(number + 8'd1, 3);
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, number + 8'd1));
+    foreach (seeds[i]) stim.seed_queue.push_back(seeds[i]);
+    wait_seeds_taken();
+    wait_strips_taken();
+    wait_cycles(100);
+    if (model.waiting() == 0) fail($sformatf("%s: the begin word did not wait", scenario));
+
+    strip_mark = stim.strip_queue.size();
+    seed_mark = stim.seed_queue.size();
+    stim.random_event(3, 2, 10, seeds);
+    stim.plan_send(number + 8'd1);
+    stim.send_seed_event(number + 8'd1, seeds);
+    stim.random_event(2, 2, 10, seeds);
+    stim.plan_send(number + 8'd2);
+    stim.send_seed_event(number + 8'd2, seeds);
+    take_tail(strip_mark, seed_mark, strip_tail, seed_tail);
+    ends_before = ends_checked;
+    send_pair(order, strip_tail, seed_tail);
+    wait_pair_done(scenario);
+    if (ends_checked - ends_before != 3)
+      fail($sformatf("%s: %0d end words after the pair, expected 3", scenario, ends_checked - ends_before));
+  endtask
+
+  // Two strip events are stored and no seed event takes them. With stuck set, the begin word of a third waits
+  // for a buffer in front of the strip abort. After the pair the stored events are dropped and counted, and
+  // new events with the same numbers pair with their own strip events.
+  task automatic pair_stored(int order, bit stuck);
+    logic [47:0] seeds[$];
+    logic [31:0] strip_tail[$];
+    logic [47:0] seed_tail[$];
+    logic [7:0] number;
+    string scenario;
+    int strip_mark;
+    int seed_mark;
+    int drops;
+    number = 8'(100 + 16 * order);
+    scenario = $sformatf("stored strip events%s, %s", stuck ? " and a begin word waiting" : "", order_text(order));
+    pair_setup();
+
+    for (int e = 0; e < 2; e++) begin
+      stim.random_event(3, 2, 10, seeds);
+      stim.plan_send(number + 8'(e));
+    end
+    if (stuck) stim.strip_queue.push_back(stim.strip_event_word(STRIP_BEGIN, number + 8'd2));
+    wait_strips_taken();
+    wait_cycles(100);
+
+    strip_mark = stim.strip_queue.size();
+    seed_mark = stim.seed_queue.size();
+    for (int e = 0; e < 3; e++) begin
+      stim.random_event(3, 2, 10, seeds);
+      stim.plan_send(number + 8'(e));
+      stim.send_seed_event(number + 8'(e), seeds);
+    end
+    take_tail(strip_mark, seed_mark, strip_tail, seed_tail);
+    drops = model.cluster_drops;
+    send_pair(order, strip_tail, seed_tail);
+    wait_pair_done(scenario);
+    if (model.cluster_drops - drops != 2 + int'(stuck))
+      fail($sformatf("%s: the model dropped %0d strip events at the pair, expected %0d", scenario,
+                     model.cluster_drops - drops, 2 + int'(stuck)));
+  endtask
+
+  // A paired event has twenty seeds queued behind a held fit port when the pair arrives. The roads already
+  // taken are finished, the queued seeds return empty roads, the event closes aborted, and the next events
+  // are exact.
+  task automatic pair_queued(int order);
+    logic [47:0] seeds[$];
+    logic [31:0] strip_tail[$];
+    logic [47:0] seed_tail[$];
+    track_t tracks [4];
+    int counts [LAYERS];
+    logic [7:0] number;
+    string scenario;
+    int strip_mark;
+    int seed_mark;
+    int empty_before;
+    number = 8'(200 + 8 * order);
+    scenario = $sformatf("queued seeds, %s", order_text(order));
+    pair_setup();
+
+    stim.plan_clear();
+    counts_of(counts, 2, 2, 1, 1, 1);
+    for (int t = 0; t < 4; t++) begin
+      tracks[t] = stim.centred_track(5 * t + 3);
+      stim.plan_road(tracks[t], counts, 1);
+    end
+    stim.plan_send(number);
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, number));
+    for (int r = 0; r < 2; r++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[r]));
+    wait_idle();
+
+    fit_ready_percent = 0;
+    for (int r = 0; r < 20; r++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[r % 4]));
+    wait_cycles(150);
+
+    strip_mark = stim.strip_queue.size();
+    seed_mark = stim.seed_queue.size();
+    for (int e = 0; e < 2; e++) begin
+      stim.random_event(3, 2, 10, seeds);
+      stim.plan_send(number + 8'(e));
+      stim.send_seed_event(number + 8'(e), seeds);
+    end
+    take_tail(strip_mark, seed_mark, strip_tail, seed_tail);
+    empty_before = empty_words;
+    send_pair(order, strip_tail, seed_tail);
+    wait_cycles(50);
+    fit_ready_percent = 100;
+    wait_pair_done(scenario);
+
+    // The seed queue holds eight words, so at least eight of the twenty seeds were still queued.
+    if (empty_words - empty_before < 8)
+      fail($sformatf("%s: %0d of the 20 queued seeds returned empty roads, expected at least 8", scenario,
+                     empty_words - empty_before));
+  endtask
+
   // RUN SELECTION
   initial begin
     model = new();
@@ -1055,6 +1283,7 @@ module wedge_tb;
     fits_checked = 0;
     words_checked = 0;
     ends_checked = 0;
+    empty_words = 0;
     stim = new(seed);
     @(negedge core_clk);
     while (reset_hold > 0) @(negedge core_clk);
@@ -1073,6 +1302,18 @@ module wedge_tb;
       "backpressure": test_random(12, 50);
       "reset": test_reset();
       "random": test_random(30, 20);
+      "link_waiting": pair_waiting(0);
+      "link_stored": begin
+        pair_stored(0, 1);
+        pair_stored(0, 0);
+      end
+      "link_queued": pair_queued(0);
+      "link_order":
+        for (int order = 1; order < PAIR_ORDERS; order++) begin
+          pair_waiting(order);
+          pair_stored(order, order % 2);
+          pair_queued(order);
+        end
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
