@@ -26,7 +26,7 @@ package top_model_pkg;
     // LANE MAP CHANGE
     bit map_pending;
     logic [7:0] next_map;
-    bit lane_switched [4];
+    bit in_event [4];  // the lane has forwarded a begin word and not yet an end word
     logic [31:0] held [4][$];
 
     // SEED STREAM
@@ -58,7 +58,7 @@ package top_model_pkg;
       for (int w = 0; w < 4; w++) begin
         wedge[w] = new();
         have_best[w] = 0;
-        lane_switched[w] = 0;
+        in_event[w] = 0;
         fits_in_event[w] = 0;
       end
       foreach (sincos[i]) sincos[i] = 'x;
@@ -87,52 +87,74 @@ package top_model_pkg;
       end
       if (!core_reset) begin
         fresh.beam = beam;
-        fresh.lane_map = lane_map;
+        fresh.lane_map = map_pending ? next_map : lane_map;
       end
       return fresh;
     endfunction
 
-    // A link reset seen in the core, on a chip whose crossings are empty. Every lane gets an abort word,
-    // every wedge gets an abort on its seed path, an open packet is cut and a pending lane map is applied.
+    // A link reset seen in the core, on a chip whose crossings are empty. Every wedge gets the flagged abort
+    // word on its strip and seed paths, an open packet is cut, every lane is between events and a pending lane
+    // map is applied.
     function void link_abort();
       for (int w = 0; w < 4; w++) begin
-        wedge[w].strip_word({STRIP_ABORT, 30'b0});
+        wedge[w].strip_word({STRIP_ABORT, 29'b0, 1'b1});
         collect(w);
       end
       cut_packet();
       if (event_open) closures++;
       event_open = 0;
-      broadcast({SEED_ABORT, 45'b0});
-      if (map_pending) begin
-        lane_map = next_map;
-        map_pending = 0;
-        for (int lane = 0; lane < 4; lane++) lane_switched[lane] = 0;
-      end
+      broadcast({SEED_ABORT, 44'b0, 1'b1});
+      for (int lane = 0; lane < 4; lane++) in_event[lane] = 0;
+      if (map_pending) switch_map();
     endfunction
 
     // STRIP LANES
 
     function void strip_word(int lane, logic [31:0] word);
       if (word[31:30] == STRIP_ABORT) return;
-      if (map_pending && lane_switched[lane]) begin
-        held[lane].push_back(word);
-        return;
-      end
-      route(int'(lane_map[2*lane +: 2]), word);
-      if (map_pending && word[31:30] == STRIP_END) begin
-        lane_switched[lane] = 1;
-        if (lane_switched[0] && lane_switched[1] && lane_switched[2] && lane_switched[3]) switch_map();
-      end
+      held[lane].push_back(word);
+      forward_lanes();
     endfunction
 
-    // Each lane stops after its next end word and waits for the others, so the words held meanwhile go
-    // out under the new map.
+    function bit between_events();
+      return !in_event[0] && !in_event[1] && !in_event[2] && !in_event[3];
+    endfunction
+
+    // A lane inside an event whose wedge has no hit buffer for it. The model counts buffers from its own road
+    // reader, which runs ahead of the chip's, so a run that depends on the stall must make it last until the
+    // lanes have gone on.
+    function bit lane_stalled();
+      for (int lane = 0; lane < 4; lane++)
+        if (in_event[lane] && wedge[int'(lane_map[2*lane +: 2])].buffers_short()) return 1;
+      return 0;
+    endfunction
+
+    // While a map is pending, a lane between events holds its words unless a lane inside an event is stalled
+    // by its wedge. The map changes once every lane is between events.
+    function void forward_lanes();
+      bit moved;
+      logic [31:0] word;
+      int target;
+      do begin
+        moved = 0;
+        for (int lane = 0; lane < 4; lane++)
+          while (held[lane].size() > 0 && !(map_pending && !in_event[lane] && !lane_stalled())) begin
+            word = held[lane].pop_front();
+            target = int'(lane_map[2*lane +: 2]);
+            if (word[31:30] == STRIP_BEGIN) in_event[lane] = 1;
+            if (word[31:30] == STRIP_END) in_event[lane] = 0;
+            if (map_pending && between_events()) switch_map();
+            moved = 1;
+
+            // routing can apply a waiting packet, which calls this function again
+            route(target, word);
+          end
+      end while (moved);
+    endfunction
+
     function void switch_map();
       lane_map = next_map;
       map_pending = 0;
-      for (int lane = 0; lane < 4; lane++) lane_switched[lane] = 0;
-      for (int lane = 0; lane < 4; lane++)
-        while (held[lane].size() > 0) strip_word(lane, held[lane].pop_front());
     endfunction
 
     function void route(int target, logic [31:0] word);
@@ -284,7 +306,8 @@ package top_model_pkg;
           if (permutation(payload[0][7:0])) begin
             next_map = payload[0][7:0];
             map_pending = 1;
-            for (int lane = 0; lane < 4; lane++) lane_switched[lane] = 0;
+            if (between_events()) switch_map();
+            forward_lanes();
           end else begin
             reject();
           end

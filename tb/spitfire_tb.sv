@@ -674,6 +674,11 @@ module spitfire_tb;
     return event_number;
   endfunction
 
+  // Traffic after a reset starts at a random event number, as a link partner that restarts may.
+  function automatic void restart_numbering();
+    event_number = stimulus.range(0, 255);
+  endfunction
+
   function automatic void new_event();
     for (int w = 0; w < 4; w++) event_hits[w].delete();
     event_seeds.delete();
@@ -863,7 +868,11 @@ module spitfire_tb;
 
   // Resets in mid-traffic. The old traffic is abandoned, except for words already offered, and the next
   // event's begin words are offered from inside the reset, so that they meet the first cycles after it.
-  task automatic reset_and_restart(bit core, bit link, real delay, int jump);
+  // After a link reset alone the events that it cuts end aborted, but which of their roads were taken before
+  // the reset and finish, and how their end words share out the strip events dropped, depends on timing. The
+  // bench leaves that free: it drops the chip's output until the chip is quiet, and checks the event begun
+  // after the reset, and every later one, in full against a model that starts afresh.
+  task automatic reset_and_restart(bit core, bit link, real delay);
     int number;
     realtime asserted;
     realtime released;
@@ -882,7 +891,7 @@ module spitfire_tb;
 
     // offer the begin words once the ports may no longer take them
     wait_link(4);
-    event_number = (event_number + jump) % 256;
+    restart_numbering();
     number = take_event();
     push_strip_begins(number);
     seed_queue.push_back(seed_begin(number));
@@ -926,7 +935,7 @@ module spitfire_tb;
       send_event(number);
       target = seed_count + 2;
       while (seed_count < target) @(posedge link_clk);
-      reset_and_restart(core, link, 0.37 + span * i / steps, 8);
+      reset_and_restart(core, link, 0.37 + span * i / steps);
     end
   endtask
 
@@ -951,7 +960,7 @@ module spitfire_tb;
       send_event(number);
       target = seed_count + 2;
       while (seed_count < target) @(posedge link_clk);
-      reset_and_restart(core, link, latency - span * i / steps + 0.29, 8);
+      reset_and_restart(core, link, latency - span * i / steps + 0.29);
     end
   endtask
 
@@ -987,6 +996,7 @@ module spitfire_tb;
     mask_first_end = 0;
 
     wait_link(20);
+    restart_numbering();
     single_roads(4);
     send_event(take_event());
     wait_drained();
@@ -1013,6 +1023,7 @@ module spitfire_tb;
       #(16 * link_period);
       core_rst_n = 1'b1;
       flood = 0;
+      restart_numbering();
       number = take_event();
       push_strip_begins(number);
       seed_queue.push_back(seed_begin(number));
@@ -1077,6 +1088,7 @@ module spitfire_tb;
                      number));
 
     seed_queue.push_back(seed_word(0, 0, 0, 1000));
+    restart_numbering();
     light_event(2, 2);
     wait_drained();
   endtask
@@ -1327,7 +1339,7 @@ module spitfire_tb;
     light_event(4, 2);
     target = seed_count + stimulus.range(3, 20);
     while (seed_count < target) @(posedge link_clk);
-    reset_and_restart(core, link, stimulus.range(0, 12000) / 1000.0, 8);
+    reset_and_restart(core, link, stimulus.range(0, 12000) / 1000.0);
   endtask
 
   // A new lane map takes effect after the next end word on every lane, so an empty event sent after the
@@ -1393,6 +1405,7 @@ module spitfire_tb;
       new_event();
       add_table_probe(0);
       for (int address = start; address < start + 24; address++) add_table_probe(address);
+      restart_numbering();
       send_event(take_event());
     end
     wait_drained();
@@ -1420,7 +1433,7 @@ module spitfire_tb;
     wait_link(3);
     word = track_data;
     fork
-      reset_and_restart(1, 0, 0.41, 8);
+      reset_and_restart(1, 0, 0.41);
       begin
         wait_link(40 + 16 + 10);
         if (track_valid !== 1'b1 || track_data !== word)
@@ -1454,7 +1467,7 @@ module spitfire_tb;
     foreach (data[i]) seed_queue.push_back(payload_word(data[i]));
     wait_inputs_idle();
     wait_link(3);
-    reset_and_restart(0, 1, 1.3, 8);
+    reset_and_restart(0, 1, 1.3);
     light_event(3, 2);
     wait_drained();
 
@@ -1987,6 +2000,271 @@ module spitfire_tb;
     end
   endtask
 
+  // FIXED-POSITION EVENTS
+  // Road parameters are zero after a core reset, so every window is the single position A[15:2] of the seed
+  // azimuth. A single strip s gives the hit 8 * s, so a seed of azimuth 4 * h reads exactly the hits at h.
+  localparam int HIT_STRIP = 660;             // superstrip 10
+  localparam int HIT_POSITION = 8 * HIT_STRIP;
+  localparam int PROGRESS_LIMIT = 2000;       // link cycles without a transfer before a run is declared stuck
+
+  // One hit per layer, or several strips apart per layer, starting at the given strip.
+  function automatic void lane_event(int lane, int number, int first_strip, int hits_per_layer = 1);
+    strip_queue[lane].push_back(strip_begin(number));
+    for (int layer = 0; layer < 5; layer++)
+      for (int i = 0; i < hits_per_layer; i++)
+        strip_queue[lane].push_back(strip_hit(layer, first_strip + 2 * i, stimulus.range(1, 255)));
+    strip_queue[lane].push_back(strip_end(number));
+  endfunction
+
+  function automatic logic [47:0] position_seed(int wedge);
+    int curvature;
+    int offset;
+    curvature = stimulus.range(-2000, 2000);
+    offset = stimulus.range(0, 3);
+    return seed_word(wedge, 0, curvature, 4 * HIT_POSITION + offset);
+  endfunction
+
+  function automatic void fixed_position_setup();
+    default_roads();
+    configure_table(0);
+    for (int w = 0; w < 4; w++) configure_sector(w, 0, 0);
+  endfunction
+
+  function automatic string input_text();
+    return $sformatf("%0d/%0d/%0d/%0d strip words and %0d seed words unsent",
+                     strip_queue[0].size() + int'(strip_valid[0]), strip_queue[1].size() + int'(strip_valid[1]),
+                     strip_queue[2].size() + int'(strip_valid[2]), strip_queue[3].size() + int'(strip_valid[3]),
+                     seed_queue.size() + int'(seed_valid));
+  endfunction
+
+  // Waits until every word is taken and every expected word has come. Where seed events are meant to stay
+  // waiting, only the words that the model can already place at the track port are awaited. A run that stops
+  // moving ends at once with what it still holds.
+  task automatic wait_settled(string step, bit waiting_allowed = 0);
+    longint progress;
+    longint moved;
+    realtime last_move;
+    bit done;
+    progress = -1;
+    last_move = $realtime;
+    forever begin
+      @(posedge link_clk);
+      moved = seed_count + lane_words[0] + lane_words[1] + lane_words[2] + lane_words[3] + observed_tracks
+              + observed_ends;
+      if (moved != progress) begin
+        progress = moved;
+        last_move = $realtime;
+      end
+      done = inputs_idle() && (waiting_allowed ? port_words() == 0 : model.outstanding() == 0);
+      if (done) break;
+      if ($realtime - last_move > PROGRESS_LIMIT * link_period) begin
+        fail($sformatf("%s %s: no word moved for %0d link cycles, %s, %0d expected words outstanding", test_name,
+                       step, PROGRESS_LIMIT, input_text(), model.outstanding()));
+        finish_failed("run stuck");
+      end
+    end
+    wait_link(20);
+  endtask
+
+  // Both resets at minimum length on a quiet chip, so that the next scenario starts from a fresh state.
+  task automatic fresh_start();
+    wait_link(20);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    reset_asserted(1, 1);
+    default_roads();
+    bench_map = IDENTITY_MAP;
+    #(16 * link_period);
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    reset_released(1, 1);
+    wait_link(20);
+  endtask
+
+  // A link reset alone on a quiet chip. The model takes the abort words at once, as the crossings are empty.
+  task automatic quiet_link_abort();
+    link_rst_n = 1'b0;
+    model.link_abort();
+    #(16 * link_period);
+    link_rst_n = 1'b1;
+    lane_words = '{default: 0};
+    wait_link(20);
+  endtask
+
+  // LANE MAP WITH THE SEED QUEUE FULL
+  // Lane 1 fills both hit buffers of wedge 1 and begins event 14, whose begin word then waits for a buffer,
+  // before the map that swaps lanes 0 and 1 is written. Lanes 0, 2 and 3 then send events 10 and 11. Wedge 0
+  // needs event 11 for the seed stream to go on, and wedge 1 frees a buffer only when the seed stream reaches
+  // event 12. The lanes must go on under the old map, and the map changes after lane 1's end word. Wedge 0
+  // is then fed by lane 1. Packet set, the seed stream is held by a beam packet that waits for event 11's seed
+  // instead of by twelve seeds that overfill wedge 0's seed queue.
+  task automatic run_lane_map(bit packet_trigger);
+    logic [7:0] swapped;
+    int first_end;
+    int numbers [$];
+    bit in_order;
+    idle_percent = 0;
+    ready_percent = 100;
+    swapped = 8'hE1;
+    power_on();
+    fixed_position_setup();
+    wait_settled("configuration");
+
+    lane_event(1, 12, HIT_STRIP);
+    lane_event(1, 13, HIT_STRIP);
+    wait_settled("strip events 12 and 13 on lane 1");
+    lane_event(1, 14, HIT_STRIP, 7);
+    wait_link(40);
+    expect_case(strip_valid[1] && strip_ready[1] !== 1'b1, "lane 1 held back by wedge 1");
+    configure_map(swapped);
+    while (seed_queue.size() > 0 || seed_valid) @(posedge link_clk);
+    wait_link(30);
+
+    first_end = end_seen.size();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != 1) begin
+        lane_event(lane, 10, HIT_STRIP);
+        lane_event(lane, 11, HIT_STRIP);
+      end
+    seed_queue.push_back(seed_begin(10));
+    repeat (3) seed_queue.push_back(position_seed(0));
+    seed_queue.push_back(seed_end(10));
+    seed_queue.push_back(seed_begin(11));
+    if (packet_trigger) begin
+      seed_queue.push_back(position_seed(0));
+      random_beam(-3000, 3000, -3000, 3000);
+    end else begin
+      repeat (12) seed_queue.push_back(position_seed(0));
+    end
+    seed_queue.push_back(seed_end(11));
+    for (int number = 12; number <= 14; number++) begin
+      seed_queue.push_back(seed_begin(number));
+      seed_queue.push_back(seed_end(number));
+    end
+    wait_settled("events 10 to 14 with the map pending", 1);
+
+    // under the new map lane 1 feeds wedge 0, which waits in event 12 with wedges 2 and 3
+    bench_map = swapped;
+    for (int number = 12; number <= 14; number++)
+      for (int lane = 1; lane < 4; lane++) lane_event(lane, number, HIT_STRIP);
+    wait_settled("strip events 12 to 14 under the new map");
+    single_roads(4);
+    send_event(15);
+    wait_settled("event 15 under the new map");
+
+    for (int i = first_end; i < end_seen.size(); i++) numbers.push_back(int'(end_seen[i][7:0]));
+    in_order = numbers.size() == 6;
+    foreach (numbers[i]) if (numbers[i] != 10 + i) in_order = 0;
+    if (!in_order) fail($sformatf("end words of events %p, expected 10 to 15", numbers));
+    for (int i = first_end + 2; i < first_end + 5 && i < end_seen.size(); i++)
+      if (end_seen[i][57]) fail($sformatf("event %0d is unpaired in wedge 1", end_seen[i][7:0]));
+    expect_case(tracks_seen[0].size() >= (packet_trigger ? 4 : 15) + 1, "tracks of wedge 0 in events 10, 11 and 15");
+    expect_case(tracks_seen[1].size() > 0, "a track of wedge 1, fed by lane 0, in event 15");
+  endtask
+
+  // LINK RESET WHILE SEED EVENTS WAIT
+  // Every wedge waits in begin(100) with one seed queued when the link resets. Event 100 ends once, aborted
+  // and unpaired with no track, and the partner's new events pair with their own strip events.
+  task automatic link_reset_waiting(int first);
+    int ends_before;
+    longint tracks_before;
+    int number;
+    fresh_start();
+    for (int lane = 0; lane < 4; lane++) lane_event(lane, 99, HIT_STRIP);
+    seed_queue.push_back(seed_begin(99));
+    for (int w = 0; w < 4; w++) seed_queue.push_back(position_seed(w));
+    seed_queue.push_back(seed_end(99));
+    seed_queue.push_back(seed_begin(100));
+    for (int w = 0; w < 4; w++) seed_queue.push_back(position_seed(w));
+    tracks_before = observed_tracks;
+    wait_settled("event 99", 1);
+    if (observed_tracks - tracks_before != 4 || end_seen.size() == 0 || end_seen[$][7:0] != 99)
+      fail($sformatf("event 99 gave %0d tracks and no end word", observed_tracks - tracks_before));
+    wait_link(50);
+
+    ends_before = end_seen.size();
+    tracks_before = observed_tracks;
+    quiet_link_abort();
+    for (int e = 0; e < 4; e++) begin
+      number = (first + e) % 256;
+      for (int lane = 0; lane < 4; lane++) lane_event(lane, number, HIT_STRIP);
+      seed_queue.push_back(seed_begin(number));
+      for (int w = 0; w < 4; w++) seed_queue.push_back(position_seed(w));
+      seed_queue.push_back(seed_end(number));
+    end
+    wait_settled($sformatf("new events %0d to %0d after the link reset", first, first + 3));
+
+    if (end_seen.size() - ends_before != 5) begin
+      fail($sformatf("restart at %0d: %0d end words after the link reset, expected 5", first,
+                     end_seen.size() - ends_before));
+    end else begin
+      if (end_seen[ends_before][7:0] != 100 || !end_seen[ends_before][61] || end_seen[ends_before][59:56] != 4'hf)
+        fail($sformatf("restart at %0d: got %s first after the link reset, expected event 100 aborted and unpaired",
+                       first, track_text(end_seen[ends_before])));
+      for (int e = 1; e < 5; e++)
+        if (end_seen[ends_before + e][61] || end_seen[ends_before + e][59:56] != 0)
+          fail($sformatf("restart at %0d: %s", first, track_text(end_seen[ends_before + e])));
+    end
+    if (observed_tracks - tracks_before != 16)
+      fail($sformatf("restart at %0d: %0d tracks after the link reset, expected 16", first,
+                     observed_tracks - tracks_before));
+  endtask
+
+  task automatic run_link_reset_waiting();
+    idle_percent = 0;
+    ready_percent = 100;
+    power_on();
+    fixed_position_setup();
+    wait_settled("configuration");
+    link_reset_waiting(100);
+    link_reset_waiting(97);
+    link_reset_waiting(10);
+  endtask
+
+  // LINK RESET WITH STORED STRIP EVENTS
+  // Both hit buffers of every wedge hold strip events 100 and 101, with hits one strip away from the later
+  // windows, when the link resets. They are dropped and counted, and events 97 to 102 pair with their own.
+  task automatic run_link_reset_stored();
+    int ends_before;
+    longint tracks_before;
+    idle_percent = 0;
+    ready_percent = 100;
+    power_on();
+    fixed_position_setup();
+    wait_settled("configuration");
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_event(lane, 100, HIT_STRIP + 1);
+      lane_event(lane, 101, HIT_STRIP + 1);
+    end
+    wait_settled("strip events 100 and 101");
+    wait_link(50);
+
+    ends_before = end_seen.size();
+    tracks_before = observed_tracks;
+    quiet_link_abort();
+    for (int number = 97; number <= 102; number++) begin
+      for (int lane = 0; lane < 4; lane++) lane_event(lane, number, HIT_STRIP);
+      seed_queue.push_back(seed_begin(number));
+      for (int w = 0; w < 4; w++) seed_queue.push_back(position_seed(w));
+      seed_queue.push_back(seed_end(number));
+    end
+    wait_settled("events 97 to 102 after the link reset");
+
+    if (observed_tracks - tracks_before != 24)
+      fail($sformatf("%0d tracks after the link reset, expected 24", observed_tracks - tracks_before));
+    if (end_seen.size() - ends_before != 6) begin
+      fail($sformatf("%0d end words after the link reset, expected 6", end_seen.size() - ends_before));
+    end else begin
+      if (end_seen[ends_before][39:24] != 16'h2222)
+        fail($sformatf("first end word after the link reset reports strip events dropped %h, expected 2222",
+                       end_seen[ends_before][39:24]));
+      for (int e = 0; e < 6; e++)
+        if (end_seen[ends_before + e][61] || end_seen[ends_before + e][59:56] != 0
+            || end_seen[ends_before + e][7:0] != 97 + e)
+          fail($sformatf("end word %0d after the link reset: %s", e, track_text(end_seen[ends_before + e])));
+    end
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2029,6 +2307,10 @@ module spitfire_tb;
       "uneven": run_uneven();
       "latency": run_latency();
       "random": run_random();
+      "lane_map_queue": run_lane_map(0);
+      "lane_map_packet": run_lane_map(1);
+      "link_reset_waiting": run_link_reset_waiting();
+      "link_reset_stored": run_link_reset_stored();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
