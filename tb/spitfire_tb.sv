@@ -2096,8 +2096,8 @@ module spitfire_tb;
   // before the map that swaps lanes 0 and 1 is written. Lanes 0, 2 and 3 then send events 10 and 11. Wedge 0
   // needs event 11 for the seed stream to go on, and wedge 1 frees a buffer only when the seed stream reaches
   // event 12. The lanes must go on under the old map, and the map changes after lane 1's end word. Wedge 0
-  // is then fed by lane 1. Packet set, the seed stream is held by a beam packet that waits for event 11's seed
-  // instead of by twelve seeds that overfill wedge 0's seed queue.
+  // is then fed by lane 1. With packet_trigger set, a beam packet that waits for event 11's seed holds the
+  // seed stream, in place of twelve seeds that overfill wedge 0's seed queue.
   task automatic run_lane_map(bit packet_trigger);
     logic [7:0] swapped;
     int first_end;
