@@ -36,7 +36,8 @@ xprop-selftest:
 # loads, captures and unloads every chain with scan_en changed by the tester's
 # protocol. The selftest runs each case of tests/cases/scan, a bad netlist
 # (.sed) or a bad protocol (.f, plusargs), and must see exactly the verdicts
-# that the case's "# expect:" lines name.
+# that the case's "# expect:" lines name. A case with a "# level:" line runs
+# only at the levels that it names.
 SCAN_DIR = $(BUILD)/scan_shift/$(LEVEL)
 SCAN_NETLISTS = $(foreach b,$(BLOCKS),$(BUILD)/$(b)/final.v)
 SCAN_SEED ?= 1
@@ -65,7 +66,11 @@ scan-shift: scan-lengths
 scan-shift-selftest: scan-lengths
 	@test -n "$(SCAN_CASES)" || { echo "FAIL scan-shift-selftest: no cases in tests/cases/scan"; exit 1; }
 	@for case in $(SCAN_CASES); do \
-	    name=$$(basename $$case); bad=$(SCAN_DIR)/selftest/$${name%.*}; rm -rf $$bad && mkdir -p $$bad; \
+	    name=$$(basename $$case); \
+	    if grep -q '^# level: ' $$case && ! grep -q '^# level: .*\<$(LEVEL)\>' $$case; then \
+	        echo "SKIP $$name: runs at $$(sed -n 's/^# level: //p' $$case) only"; continue; \
+	    fi; \
+	    bad=$(SCAN_DIR)/selftest/$${name%.*}; rm -rf $$bad && mkdir -p $$bad; \
 	    test $$(grep -c '^# expect: SCAN \(SHIFT\|CAPTURE\|PROTOCOL\) ' $$case) = 3 \
 	        || { echo "FAIL $$name: the case does not name all three verdicts"; exit 1; }; \
 	    case $$case in \
