@@ -1,13 +1,17 @@
-// Scan test of a routed netlist: a flush of every chain, then load, capture and unload under the tester's scan_en protocol.
+// Scan test of a routed netlist: a flush of every chain, then load, capture and unload under the tester's protocol.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
   localparam int CHAINS = 20;
   localparam int PINS = 4;  // partition scan_en pins
+  localparam int CLOCKS = 2;  // core_clk, link_clk
+  localparam int RESETS = 6;  // both reset pins and the partitions' rst_n
 `else
   localparam int CHAINS = 4;
   localparam int PINS = 1;
+  localparam int CLOCKS = 1;
+  localparam int RESETS = 1;
 `endif
   localparam real PERIOD = 40.0;  // shift clock, 25 MHz
   localparam real CORE_PERIOD = 7.8125;
@@ -20,7 +24,8 @@ module scan_shift_tb;
   localparam int MARGIN = 64;
   localparam int REPORT_LIMIT = 5;  // mismatches printed per chain
 
-  logic clock = 1'b0;
+  logic core_clock = 1'b0;
+  logic link_clock = 1'b0;
   logic reset_n = 1'b0;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
@@ -31,8 +36,8 @@ module scan_shift_tb;
   // Functional inputs are held at zero and functional outputs are left open.
 `ifdef SCAN_TOP
   spitfire dut (
-    .core_clk     (clock),
-    .link_clk     (clock),
+    .core_clk     (core_clock),
+    .link_clk     (link_clock),
     .core_rst_n   (reset_n),
     .link_rst_n   (reset_n),
     .strip0_data  (32'd0),
@@ -60,7 +65,7 @@ module scan_shift_tb;
   );
 `else
   wedge dut (
-    .core_clk    (clock),
+    .core_clk    (core_clock),
     .rst_n       (reset_n),
     .strip_data  (32'd0),
     .strip_valid (1'b0),
@@ -112,7 +117,11 @@ module scan_shift_tb;
 
   real lead = PERIOD / 2;  // last falling edge to the scan_en change
   real gap = PERIOD;  // scan_en change to the next rising edge
+  real reset_gap = PERIOD;  // reset release to the next rising edge
   int captures = 32;
+  int capture_pulses = 1;
+  int capture_clocks = 1;  // clocks pulsed together
+  int capture_reset = 1;  // reset pin level in capture
   int protocol_errors = 0;
   int changes [PINS];
   real closest_setup = 1.0e9;
@@ -165,13 +174,119 @@ module scan_shift_tb;
     end
   end
 
-  // CLOCK AND SCAN ENABLE
+  // CAPTURE AND RESET PROTOCOL
+  // While scan_en is low at the port, exactly one clock pin pulses, once, and
+  // the other stays low. The reset pins rise with the clocks stopped, at least
+  // one shift period before the next clock edge, and then stay high to the end.
+`ifdef SCAN_TOP
+  wire [CLOCKS-1:0] clock_pins = {dut.link_clk, dut.core_clk};
+  wire [RESETS-1:0] reset_pins = {dut.u_wedge3.rst_n, dut.u_wedge2.rst_n, dut.u_wedge1.rst_n, dut.u_wedge0.rst_n,
+                                  dut.link_rst_n, dut.core_rst_n};
+`else
+  wire [CLOCKS-1:0] clock_pins = dut.core_clk;
+  wire [RESETS-1:0] reset_pins = dut.rst_n;
+`endif
+
+  bit released = 1'b0;  // reset pins high at a clock edge
+  realtime reset_change = -1.0e9;
+  real release_lead = 0.0;
+  logic [RESETS-1:0] reset_before = '0;
+  int window_edges = 0;
+  int windows = 0;
+  int window_faults = 0;
+  int pulses [CLOCKS];
+
+  function automatic string clock_name(int clock);
+    return clock == 0 ? "core_clk" : "link_clk";
+  endfunction
+
+  function automatic string reset_name(int reset);
+`ifdef SCAN_TOP
+    return reset == 0 ? "core_rst_n" : reset == 1 ? "link_rst_n" : $sformatf("u_wedge%0d.rst_n", reset - 2);
+`else
+    return "rst_n";
+`endif
+  endfunction
+
+  always @(reset_pins) begin
+    if ($realtime > 0) begin
+      for (int reset = 0; reset < RESETS; reset++) begin
+        if (reset_pins[reset] !== reset_before[reset]) begin
+          reset_held: assert (!released) else begin
+            protocol_errors++;
+            $error("reset protocol: %s changed to %b at %.4f ns, after the chains started", reset_name(reset),
+                   reset_pins[reset], $realtime);
+          end
+          reset_clocks_stopped: assert (clock_pins === '0) else begin
+            protocol_errors++;
+            $error("reset protocol: %s changed at %.4f ns with a clock high", reset_name(reset), $realtime);
+          end
+        end
+      end
+      reset_change = $realtime;
+    end
+    reset_before = reset_pins;
+  end
+
+  for (genvar clock = 0; clock < CLOCKS; clock++) begin : g_capture_protocol
+    always @(posedge clock_pins[clock]) begin
+      if (!released && reset_pins === '1) begin
+        released = 1'b1;
+        release_lead = $realtime - reset_change;
+        reset_release: assert (release_lead >= PERIOD) else begin
+          protocol_errors++;
+          $error("reset protocol: reset pins released %.4f ns before the %s edge at %.4f ns, needs %.4f",
+                 release_lead, clock_name(clock), $realtime, PERIOD);
+        end
+      end
+      if (dut.scan_en === 1'b0) begin
+        window_edges++;
+        pulses[clock]++;
+        other_clocks_low: assert ((clock_pins & ~(CLOCKS'(1) << clock)) === '0) else begin
+          protocol_errors++;
+          $error("capture protocol: %s rose at %.4f ns with another clock pin high", clock_name(clock), $realtime);
+        end
+        resets_high: assert (reset_pins === '1) else begin
+          protocol_errors++;
+          $error("capture protocol: %s rose at %.4f ns with reset pins %b", clock_name(clock), $realtime, reset_pins);
+        end
+      end
+    end
+  end
+
+  always @(dut.scan_en) begin
+    if ($realtime > 0) begin
+      if (dut.scan_en === 1'b0) begin
+        window_edges = 0;
+      end else begin
+        windows++;
+        one_pulse: assert (window_edges == 1) else begin
+          protocol_errors++;
+          window_faults++;
+          $error("capture protocol: %0d clock edges while scan_en was low, ending at %.4f ns, needs 1",
+                 window_edges, $realtime);
+        end
+      end
+    end
+  end
+
+  // CLOCKS AND SCAN ENABLE
   // Every cycle starts and ends low, so the clocks are stopped between calls.
+  // Both clocks shift together.
+  task automatic set_clocks(input bit [CLOCKS-1:0] clocks, input logic value);
+    if (clocks[0]) begin
+      core_clock = value;
+    end
+    if (CLOCKS > 1 && clocks[CLOCKS-1]) begin
+      link_clock = value;
+    end
+  endtask
+
   task automatic clock_cycle();
     #(PERIOD / 2);
-    clock = 1'b1;
+    set_clocks('1, 1'b1);
     #(PERIOD / 2);
-    clock = 1'b0;
+    set_clocks('1, 1'b0);
   endtask
 
   // The next clock_cycle call then rises exactly one gap after the change.
@@ -181,15 +296,27 @@ module scan_shift_tb;
     #(gap - PERIOD / 2);
   endtask
 
-  task automatic capture_pulse();
+  // One pulse on the clock pin of one domain, with the other held low and the
+  // resets high. The plusargs that break this protocol exist for the selftest.
+  task automatic capture_pulse(input int domain);
+    bit [CLOCKS-1:0] clocks;
+    clocks = capture_clocks > 1 ? '1 : CLOCKS'(1) << domain;
+    reset_n = capture_reset != 0;
+    repeat (capture_pulses - 1) begin
+      #(PERIOD / 2);
+      set_clocks(clocks, 1'b1);
+      #(PERIOD / 2);
+      set_clocks(clocks, 1'b0);
+    end
     #(PERIOD / 2 - SAMPLE_LEAD);
     sample_flop_inputs();
     #(SAMPLE_LEAD);
-    clock = 1'b1;
+    set_clocks(clocks, 1'b1);
     #(PERIOD / 4);
     sample_flop_clocks();
     #(PERIOD / 4);
-    clock = 1'b0;
+    set_clocks(clocks, 1'b0);
+    reset_n = 1'b1;
   endtask
 
   // CHAINS
@@ -215,6 +342,8 @@ module scan_shift_tb;
   int clocked_flops = 0;
   int changed_flops = 0;
   int capture_failed = 0;
+  int domain_captures [CLOCKS];
+  int domain_clocked [CLOCKS];
 
   initial begin
     if (!$value$plusargs("scan_chains=%d", count) || count != CHAINS) begin
@@ -237,8 +366,15 @@ module scan_shift_tb;
     void'($value$plusargs("scan_captures=%d", captures));
     void'($value$plusargs("scan_en_lead=%f", lead));
     void'($value$plusargs("scan_en_gap=%f", gap));
-    if (gap < PERIOD / 2) begin
-      $fatal(1, "SCAN PROTOCOL FAIL: the bench cannot stop the clock for a gap of %.4f ns", gap);
+    void'($value$plusargs("scan_reset_gap=%f", reset_gap));
+    void'($value$plusargs("scan_capture_pulses=%d", capture_pulses));
+    void'($value$plusargs("scan_capture_clocks=%d", capture_clocks));
+    void'($value$plusargs("scan_capture_reset=%d", capture_reset));
+    if (gap < PERIOD / 2 || reset_gap < PERIOD / 2) begin
+      $fatal(1, "SCAN PROTOCOL FAIL: the bench cannot stop the clock for a gap of %.4f ns", gap < reset_gap ? gap : reset_gap);
+    end
+    if (captures < CLOCKS) begin
+      $fatal(1, "SCAN CAPTURE FAIL: %0d captures cannot take %0d clocks in turn", captures, CLOCKS);
     end
     flop_d = new[FLOPS];
     flop_q = new[FLOPS];
@@ -255,9 +391,12 @@ module scan_shift_tb;
     pattern = new[cycles];
 
     // RESET
-    // Test mode takes the reset pins straight to the flops, past the synchronizers.
+    // Test mode takes the reset pins straight to the flops, past the
+    // synchronizers, and no mode times that path. The release therefore comes
+    // with the clocks stopped and a shift period before the next edge.
     repeat (RESET_CYCLES) clock_cycle();
     reset_n = 1'b1;
+    #(reset_gap - PERIOD / 2);
 
     // FLUSH
     // A bit driven before rising edge n leaves a chain of length L before
@@ -306,23 +445,26 @@ module scan_shift_tb;
 
     // CAPTURE
     // The flush leaves its last random bits in every chain as the first load,
-    // and each unload shifts in the next load. A flop whose clock pin pulsed
-    // must unload its D pin, and one whose clock was gated off its Q pin.
-    // A flop whose clock pin is unknown in the pulse fails its chain without
-    // a comparison, because the cell model then turns it unknown only if D
-    // moves during the pulse.
+    // and each unload shifts in the next load. The rounds take the clock
+    // domains in turn, and every chain is unloaded after each. A flop whose
+    // clock pin pulsed must unload its D pin, and one whose clock was gated
+    // off or not pulsed its Q pin. A flop whose clock pin is unknown in the
+    // pulse fails its chain without a comparison, because the cell model then
+    // turns it unknown only if D moves during the pulse.
     for (int round = 0; round < captures; round++) begin
+      int domain;
       int clocked;
       int held;
       int unknown_clock;
       int x_bits;
 
+      domain = round % CLOCKS;
       clocked = 0;
       held = 0;
       unknown_clock = 0;
       x_bits = 0;
       change_scan_enable(1'b0);
-      capture_pulse();
+      capture_pulse(domain);
       for (int flop = 0; flop < FLOPS; flop++) begin
         clock_unknown[flop] = 1'b0;
         if (flop_clock_before[flop] === 1'b0 && flop_clock_pulse[flop] === 1'b1) begin
@@ -344,8 +486,10 @@ module scan_shift_tb;
           x_bits++;
         end
       end
-      $display("capture %0d: %0d flops, %0d clocked, %0d gated off, %0d with an unknown clock, %0d X",
-               round, FLOPS, clocked, held, unknown_clock, x_bits);
+      $display("capture %0d on %s: %0d flops, %0d clocked, %0d gated off or not pulsed, %0d with an unknown clock, %0d X",
+               round, clock_name(domain), FLOPS, clocked, held, unknown_clock, x_bits);
+      domain_captures[domain]++;
+      domain_clocked[domain] += clocked;
       clocked_total += clocked;
       held_total += held;
       unknown_clock_total += unknown_clock;
@@ -404,6 +548,10 @@ module scan_shift_tb;
     end
     $display("capture: %0d of %0d flops clocked in at least one capture, %0d of them taking a D that differed from Q",
              clocked_flops, FLOPS, changed_flops);
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      $display("capture: %0d captures on %s, %0d flops clocked", domain_captures[clock], clock_name(clock),
+               domain_clocked[clock]);
+    end
     if (capture_failed != 0) begin
       $error("SCAN CAPTURE FAIL: %0d of %0d chains", capture_failed, CHAINS);
     end else begin
@@ -419,10 +567,18 @@ module scan_shift_tb;
         $display("%s: %0d changes of scan_en, expected %0d", pin_name(pin), changes[pin], 2 * captures);
       end
     end
+    // Each capture is one window of scan_en low at the port.
+    if (windows != captures) begin
+      protocol_errors++;
+      $display("scan_en: %0d capture windows, expected %0d", windows, captures);
+    end
+    $display("capture: %0d windows, %0d without exactly one clock edge, pulses %0d on core_clk%s, reset released %.4f ns before the first edge",
+             windows, window_faults, pulses[0], CLOCKS > 1 ? $sformatf(" and %0d on link_clk", pulses[CLOCKS-1]) : "",
+             release_lead);
     if (protocol_errors != 0) begin
       $error("SCAN PROTOCOL FAIL: %0d violations at %0d %s", protocol_errors, PINS, PINS == 1 ? "pin" : "pins");
     end else begin
-      $display("SCAN PROTOCOL PASS: %0d changes of scan_en at %0d %s, at least %.4f ns before the next core_clk edge and %.4f ns after the last clock edge",
+      $display("SCAN PROTOCOL PASS: %0d changes of scan_en at %0d %s, at least %.4f ns before the next core_clk edge and %.4f ns after the last clock edge, each capture one clock pulse with the resets high",
                2 * captures, PINS, PINS == 1 ? "pin" : "pins", closest_setup, closest_hold);
     end
     $finish;
