@@ -186,10 +186,11 @@ section below:
 - the two clocks at their own pins, asynchronous to each other, with the
   periods of each mode
 - the reset pins, asynchronous and active low, at the minimum length of the
-  specification, and both held high while the chains shift
+  specification, and both held high while the chains shift and capture
 - ``scan_en`` and ``test_mode`` held by mode, with ``scan_en`` changed only
   while both clocks are stopped, and the scan inputs held at 0 in functional
   mode
+- capture by a single pulse on one clock pin at a time
 - the supply bumps on the TopMetal2 straps, at the positions that sign-off
   fed
 - the pin order along the south edge
@@ -279,8 +280,9 @@ domain. The paths from the pins to the first synchronizer stages are bounded
 at 7.8 ns, and their hold is not checked. The partitions' ``rst_n`` comes from
 the top's core reset synchronizer, which is placed at mid-height of the spine
 so that it reaches all four partitions within one core cycle. ``test_mode``
-high hands reset to the pins past the synchronizers. In shift mode the tester
-must hold both reset pins high. The minimum reset length is given in the
+high hands reset to the pins past the synchronizers. In test mode the tester
+holds both reset pins high while the chains shift and capture (see Scan). The
+minimum reset length is given in the
 specification (Spitfire-SVT specification, section Resets).
 
 Supplies and bumps
@@ -320,7 +322,7 @@ Scan
 The chip has 20 mux-D scan chains, each within one clock domain. Scan ports 0
 to 15 are joined in order to the partitions' chains (wedge w on ports 4w to
 4w + 3). ``scan_en`` has its own buffer tree, and ``test_mode`` is high
-during shift.
+during shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +351,58 @@ entry can do so from them. The top's own flow gives the paths from
 ``scan_en`` into the partitions 5 core cycles (39.1 ns, within the shift
 period) for setup, because the partition closed its own ``scan_en`` tree
 against 5.0 ns at its pin.
+
+Capture
+~~~~~~~
+
+The constraints have no capture mode. The functional mode times capture, and
+that is valid only if the tester captures as follows:
+
+- ``test_mode`` stays at 1 and ``scan_en`` goes to 0 while both clocks are
+  stopped, as for shift.
+- Both reset pins stay high through capture as through shift.
+- Each capture is one pulse on one clock pin, ``core_clk`` or ``link_clk``,
+  while the other clock pin is held low. A pattern that tests both domains
+  captures them in separate loads.
+- The pulse comes at or below functional speed. The 5 core cycles between the
+  ``scan_en`` change and the next edge already give more than one period of
+  either clock.
+
+Capture differs from the functional mode in two ways, and the protocol makes
+both harmless:
+
+- The functional constraints hold ``test_mode`` at 0, so the paths from the
+  reset pins through the bypass multiplexer of each ``reset_sync`` are timed
+  in no mode. They reach the asynchronous clears, the synchronous resets, the
+  partitions' ``rst_n`` pins, the ready pins and the clock-gate enables that
+  read a reset (the gates held open during reset). With both pins high these
+  nets are constant and carry no transition.
+- The functional constraints bound the setup of the crossings and leave their
+  hold unchecked, because the clocks are asynchronous. These are the Gray
+  pointers into the first synchronizer stages of the five link receivers and
+  of the track FIFO, and the link receiver FIFO words read on ``core_clk``.
+  Both clocks pulsed from one tester edge would race on these paths. With one
+  clock pulsed, every crossing into the pulsed domain is launched from the
+  clock that stays low, so a first stage never captures data launched in the
+  same pulse. For the same reason the two ports of the track FIFO SRAMs,
+  written on ``core_clk`` and read on ``link_clk``, never clock together.
+
+Within the pulsed domain the edge launches and captures as in functional
+mode with ``scan_en`` at 0, so the functional setup and hold checks of that
+clock apply. The partition has a single clock, and its own constraints time
+``rst_n`` as a data input in both modes.
+
+The bypass paths carry a transition only when the tester resets the block in
+test mode, which it may do before the first load. The pins must then change
+while both clocks are stopped and rise at least one shift period (40 ns)
+before the next clock edge. ``test_mode`` drives nothing but the select pins
+of the four bypass multiplexers.
+
+``make scan-shift`` captures by these rules. Its rounds take the clock
+domains in turn and unload every chain after each capture, and its protocol
+verdict fails on a capture with more or less than one clock edge, a clock pin
+high beside the pulsed one, a reset pin that changes after the first load, or
+a reset released less than a shift period before the next edge.
 
 Pin order
 ---------

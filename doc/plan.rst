@@ -39,10 +39,12 @@ Clocks and modes
 The two clocks are asynchronous to each other. There are no generated or
 divided clocks. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
 ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz from their
-own ports). Capture runs with ``scan_en`` = 0 at or below functional speed, so
-``func`` covers its timing. The tester changes ``scan_en`` only while both
-clocks are stopped, and the next clock edge comes at least one shift period
-(40 ns) later.
+own ports). Capture keeps ``test_mode`` = 1 and both reset pins high, sets
+``scan_en`` = 0 and gives one pulse at or below functional speed on one clock
+pin while the other stays low. The reset nets are then constant and no crossing
+launches and captures in the same pulse, so ``func`` covers capture timing. The
+tester changes ``scan_en`` only while both clocks are stopped, and the next
+clock edge comes at least one shift period (40 ns) later.
 
 Besides the gates named under Test, each word of the five input crossing FIFOs
 and of the configuration packet buffer has its own clock gate, as do the track
@@ -1062,7 +1064,9 @@ scan bench (``make scan-shift``) guards it. On the routed netlist of each level
 it flushes every chain, then runs 32 rounds of load, capture and unload with
 ``scan_en`` driven by that protocol, and an assertion at each partition's
 ``scan_en`` pin fails any change that comes less than 5 core cycles before the
-next core_clk edge or while either clock is running.
+next core_clk edge or while either clock is running. The rounds capture the
+clock domains in turn, and the bench also fails a capture that is not exactly
+one pulse on one clock pin with the reset pins high.
 
 Targets and their checks
 ------------------------
