@@ -48,8 +48,12 @@ equiv-selftest: equiv
 # The synthesis netlist of the current RTL is proved against the RTL of an
 # earlier release, taken from its commit. Clock gates of the netlist may stand
 # for load enables of that RTL, so power changes that only gate registers
-# pass, while a register that holds another value in any cycle fails.
-EQUIV_BASE ?= ec4efa1
+# pass, while a register that holds another value in any cycle fails. The
+# modules that the current release changes on purpose are taken from the
+# current tree, so that the proof holds every other module to the earlier
+# release.
+EQUIV_BASE ?= 3e6b9f4
+EQUIV_BASE_CURRENT ?= rtl/top/strip_route.sv rtl/top/seed_split.sv
 EQUIV_BASE_DIR = $(RESULTS)/equiv_base
 EQUIV_BASE_LEVEL_DIR = $(patsubst %/,%,$(dir $(lastword $(RTL_FILES))))
 EQUIV_BASE_EXIT = 0
@@ -60,6 +64,7 @@ equiv-release: $(RESULTS)/synth.v
 	rm -rf $(EQUIV_BASE_DIR)
 	mkdir -p $(EQUIV_BASE_DIR)/source
 	git archive $(EQUIV_BASE) rtl | tar -x -C $(EQUIV_BASE_DIR)/source
+	$(foreach file,$(filter $(EQUIV_BASE_LEVEL_DIR)/%,$(EQUIV_BASE_CURRENT)),cp $(file) $(EQUIV_BASE_DIR)/source/$(file) &&) true
 	$(if $(EQUIV_BASE_DAMAGE),cp $(EQUIV_BASE_DIR)/source/$(EQUIV_BASE_DAMAGED) $(EQUIV_BASE_DIR)/undamaged.sv \
 	    && sed -i -f $(EQUIV_BASE_DAMAGE) $(EQUIV_BASE_DIR)/source/$(EQUIV_BASE_DAMAGED) \
 	    && ! cmp -s $(EQUIV_BASE_DIR)/undamaged.sv $(EQUIV_BASE_DIR)/source/$(EQUIV_BASE_DAMAGED))
