@@ -27,6 +27,9 @@ package svt_pkg;
   localparam logic [2:0] SEED_CFG_PAYLOAD = 3'b100;
   localparam logic [2:0] SEED_ABORT = 3'b101;  // inside the chip only
 
+  // ABORT WORDS
+  localparam int LINK_RESET_BIT = 0;  // set on the abort words of a link reset, strip and seed alike
+
   // FIT WORD KINDS
   localparam logic [1:0] FIT_FIT = 2'b00;
   localparam logic [1:0] FIT_END = 2'b01;

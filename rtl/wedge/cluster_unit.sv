@@ -22,6 +22,7 @@ module cluster_unit
   output logic        write_buffer,
   output logic [1:0]  command,
   output logic [7:0]  command_event,
+  output logic        flush,
   output logic        event_dropped
 );
 
@@ -68,6 +69,20 @@ module cluster_unit
 
   always_ff @(posedge port_clk[1]) begin
     port_word[1] <= strip_data;
+  end
+
+  // RESET ABORT AT THE PORT
+  // The abort word of a link reset is caught while it is offered, whether or not the port is ready. Until it
+  // is taken, a begin word that finds no empty buffer is dropped, so the abort does not wait behind it.
+  logic reset_waiting;
+  logic reset_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_waiting <= 1'b0;
+    end else begin
+      reset_waiting <= (reset_waiting & ~reset_taken) | (strip_valid & (strip_data[31:30] == STRIP_ABORT) & strip_data[LINK_RESET_BIT]);
+    end
   end
 
   // CLOCK GATE
@@ -117,6 +132,8 @@ module cluster_unit
   logic        continues;
   logic        completes;
   logic        end_match;
+  logic        no_buffer;
+  logic        refuse;
   logic        stall;
   logic        emit;
 
@@ -137,14 +154,17 @@ module cluster_unit
   assign completes = continues & (cluster_size == 2'd3);
   assign end_match = is_end & event_open & (word[7:0] == begin_event);
 
-  assign stall = is_begin & ~event_open & ~empty_valid;
+  assign no_buffer = is_begin & ~event_open & ~empty_valid;
+  assign refuse = no_buffer & reset_waiting;
+  assign stall = no_buffer & ~reset_waiting;
   assign pop = word_valid & ~stall;
+  assign reset_taken = pop & is_abort & word[LINK_RESET_BIT];
 
   // A hit of layer 5 to 7 ends the open cluster like any word that does not continue it.
   assign emit = cluster_active & ((event_hit & ~continues) | completes | end_match);
 
-  assign allocate = pop & is_begin & ~event_open;
-  assign event_dropped = pop & event_open & (is_begin | is_abort | (is_end & ~end_match));
+  assign allocate = pop & is_begin & ~event_open & empty_valid;
+  assign event_dropped = pop & ((event_open & (is_begin | is_abort | (is_end & ~end_match))) | refuse);
 
   // CLUSTER SUMS
   logic [9:0]  charge_merged;
@@ -181,7 +201,7 @@ module cluster_unit
         moment <= '0;
       end else if (event_hit) begin
         cluster_active <= 1'b0;
-      end else if (is_begin) begin
+      end else if (is_begin && !refuse) begin
         cluster_active <= 1'b0;
         event_open <= 1'b1;
         begin_event <= word[7:0];
@@ -202,7 +222,7 @@ module cluster_unit
   always_comb begin
     word_command = STORE_NONE;
     word_buffer = fill_buffer;
-    if (is_begin) begin
+    if (is_begin && !refuse) begin
       word_command = STORE_CLEAR;
       word_buffer = event_open ? fill_buffer : empty_buffer;
     end else if (end_match) begin
@@ -219,15 +239,18 @@ module cluster_unit
   logic [9:0]  p0_divisor;
   logic        p0_buffer;
   logic [1:0]  p0_command;
+  logic        p0_flush;
   logic [7:0]  p0_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_hit <= 1'b0;
       p0_command <= STORE_NONE;
+      p0_flush <= 1'b0;
     end else begin
       p0_hit <= pop & emit;
       p0_command <= pop ? word_command : STORE_NONE;
+      p0_flush <= reset_taken;
     end
   end
 
@@ -240,7 +263,7 @@ module cluster_unit
     p0_event <= begin_event;
   end
 
-  assign p0_valid = p0_hit | (p0_command != STORE_NONE);
+  assign p0_valid = p0_hit | (p0_command != STORE_NONE) | p0_flush;
 
   // DIVIDER STEPS
   // Two quotient bits per stage, with the three trial subtractions side by side instead of in a chain.
@@ -278,15 +301,18 @@ module cluster_unit
   logic [1:0]  p1_quotient;
   logic        p1_buffer;
   logic [1:0]  p1_command;
+  logic        p1_flush;
   logic [7:0]  p1_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_hit <= 1'b0;
       p1_command <= STORE_NONE;
+      p1_flush <= 1'b0;
     end else begin
       p1_hit <= p0_hit;
       p1_command <= p0_command;
+      p1_flush <= p0_flush;
     end
   end
 
@@ -300,7 +326,7 @@ module cluster_unit
     p1_event <= p0_event;
   end
 
-  assign p1_valid = p1_hit | (p1_command != STORE_NONE);
+  assign p1_valid = p1_hit | (p1_command != STORE_NONE) | p1_flush;
 
   // STAGE 2, QUOTIENT BITS 2 AND 1
   // verilator lint_off UNUSEDSIGNAL
@@ -317,15 +343,18 @@ module cluster_unit
   logic [3:0]  p2_quotient;
   logic        p2_buffer;
   logic [1:0]  p2_command;
+  logic        p2_flush;
   logic [7:0]  p2_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_hit <= 1'b0;
       p2_command <= STORE_NONE;
+      p2_flush <= 1'b0;
     end else begin
       p2_hit <= p1_hit;
       p2_command <= p1_command;
+      p2_flush <= p1_flush;
     end
   end
 
@@ -340,7 +369,7 @@ module cluster_unit
     p2_event <= p1_event;
   end
 
-  assign p2_valid = p2_hit | (p2_command != STORE_NONE);
+  assign p2_valid = p2_hit | (p2_command != STORE_NONE) | p2_flush;
 
   // STAGE 3, QUOTIENT BIT 0 AND CENTROID
   logic [4:0]  quotient;
@@ -352,14 +381,17 @@ module cluster_unit
 
   logic p3_hit;
   logic [1:0] p3_command;
+  logic p3_flush;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_hit <= 1'b0;
       p3_command <= STORE_NONE;
+      p3_flush <= 1'b0;
     end else begin
       p3_hit <= p2_hit;
       p3_command <= p2_command;
+      p3_flush <= p2_flush;
     end
   end
 
@@ -375,8 +407,9 @@ module cluster_unit
   assign next_layer = p2_layer;
   assign next_superstrip = p2_first[10:6];
   assign next_buffer = p2_buffer;
-  assign p3_valid = p3_hit | (p3_command != STORE_NONE);
+  assign p3_valid = p3_hit | (p3_command != STORE_NONE) | p3_flush;
   assign write_valid = p3_hit;
   assign command = p3_command;
+  assign flush = p3_flush;
 
 endmodule

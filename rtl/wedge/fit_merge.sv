@@ -23,6 +23,7 @@ module fit_merge
   input  logic [3:0]                  token_hits_dropped,
   input  logic                        cluster_dropped,
   input  logic                        reader_dropped,
+  input  logic [1:0]                  flush_dropped,
   output logic [2:0]                  occupancy,
   output logic [89:0]                 fit_data,
   output logic                        fit_last,
@@ -117,20 +118,25 @@ module fit_merge
   logic [4:0] strip_dropped_sum;
   logic       cluster_dropped_held;
   logic       reader_dropped_held;
+  logic [1:0] flush_dropped_held;
+  logic [2:0] dropped_now;
 
-  assign strip_dropped_sum = {1'b0, strip_dropped} + {4'd0, cluster_dropped_held} + {4'd0, reader_dropped_held};
+  assign dropped_now = {2'd0, cluster_dropped_held} + {2'd0, reader_dropped_held} + {1'd0, flush_dropped_held};
+  assign strip_dropped_sum = {1'b0, strip_dropped} + {2'd0, dropped_now};
 
   // Drops are counted one cycle late, and those in the cycle of an end word are reported in the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cluster_dropped_held <= 1'b0;
       reader_dropped_held <= 1'b0;
+      flush_dropped_held <= '0;
       strip_dropped <= '0;
     end else begin
       cluster_dropped_held <= cluster_dropped;
       reader_dropped_held <= reader_dropped;
+      flush_dropped_held <= flush_dropped;
       if (token_valid && token_end) begin
-        strip_dropped <= {2'd0, cluster_dropped_held} + {2'd0, reader_dropped_held};
+        strip_dropped <= {1'b0, dropped_now};
       end else begin
         strip_dropped <= (strip_dropped_sum > 5'd15) ? 4'd15 : strip_dropped_sum[3:0];
       end

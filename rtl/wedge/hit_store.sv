@@ -19,6 +19,9 @@ module hit_store
   input  logic                    write_buffer,
   input  logic [1:0]              command,
   input  logic [7:0]              command_event,
+  input  logic                    flush,
+  output logic                    flushed,
+  output logic [1:0]              flush_dropped,
   output logic                    stored_valid,
   output logic                    stored_buffer,
   output logic [7:0]              stored_event,
@@ -50,6 +53,7 @@ module hit_store
   logic       oldest;
   logic       commit_pending;
   logic       commit_buffer;
+  logic       flush_pending;
   logic [7:0] commit_event;
   logic       stored0;
   logic       stored1;
@@ -65,15 +69,24 @@ module hit_store
   assign empty_buffer = state[0] != EMPTY;
 
   // A commit waits one cycle so that the event's last hit is in the memory before the road reader can see it.
+  // A flush waits with it, so that an event committed just ahead of the flush is stored before it is freed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_buffer <= 1'b0;
+      flush_pending <= 1'b0;
     end else begin
       commit_pending <= command == STORE_COMMIT;
       commit_buffer <= write_buffer;
+      flush_pending <= flush;
     end
   end
+
+  // FLUSH
+  // Every stored event is freed except one that the road reader takes or discards in the same cycle. A
+  // discarded event is counted by the road reader.
+  assign flushed = flush_pending;
+  assign flush_dropped = flush_pending ? {1'b0, stored0} + {1'b0, stored1} - {1'b0, take | discard} : 2'd0;
 
   // The event number is taken only with a commit, and is read only while the commit is pending.
   // The event gates stay open during reset, so that a reset low from the first cycle reaches the
@@ -133,6 +146,9 @@ module hit_store
         end
         if (commit_pending && commit_buffer == 1'(b)) begin
           state[b] <= STORED;
+        end
+        if (flush_pending && state[b] == STORED) begin
+          state[b] <= EMPTY;
         end
         if ((take || discard) && stored_buffer == 1'(b)) begin
           state[b] <= take ? READING : EMPTY;

@@ -16,6 +16,7 @@ module road_reader
   input  logic                    stored_buffer,
   input  logic [7:0]              stored_event,
   input  logic [3:0]              stored_hits_dropped,
+  input  logic                    strip_reset,
   output logic                    take,
   output logic                    discard,
   output logic                    lookup_buffer,
@@ -133,6 +134,31 @@ module road_reader
   logic       event_buffer;
   logic [3:0] event_hits_dropped;
 
+  // LINK RESET MARKS
+  // The reset reaches the strip side through the hit store's flush and the seed side through the flagged abort
+  // word. Between the two, the reader drains pre-reset seed words without pairing (strip side first), or holds a
+  // begin word until the flush (seed side first), so that no seed event pairs across the reset.
+  logic strip_reset_seen;
+  logic seed_reset_seen;
+  logic seed_reset;
+  logic drain;
+  logic strip_next;
+  logic seed_next;
+
+  assign drain = strip_reset_seen & ~seed_reset_seen;
+  assign strip_next = strip_reset_seen | strip_reset;
+  assign seed_next = seed_reset_seen | seed_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strip_reset_seen <= 1'b0;
+      seed_reset_seen <= 1'b0;
+    end else begin
+      strip_reset_seen <= strip_next & ~seed_next;
+      seed_reset_seen <= seed_next & ~strip_next;
+    end
+  end
+
   // WORD HANDLING
   logic       word_valid;
   logic       is_seed;
@@ -156,31 +182,35 @@ module road_reader
   // An entry that the combiner pops in this cycle counts as free, so that short roads keep the combiner busy.
   assign entry_free = (entry_state[write_pointer] == FREE) | (pop & (read_pointer == write_pointer));
 
-  assign road_take = is_seed & event_open & paired & entry_free & front_free;
-  assign empty_token = is_seed & event_open & ~paired & entry_free;
+  assign road_take = is_seed & event_open & paired & ~drain & entry_free & front_free;
+  assign empty_token = is_seed & event_open & (~paired | drain) & entry_free;
 
   // A begin word inside an open event first closes that event as aborted, and is taken on the next cycle.
   assign close_token = (is_begin | is_end | is_abort) & event_open & entry_free;
-  assign end_aborted = ~is_end | (queue_word[7:0] != begin_event);
+  assign end_aborted = ~is_end | (queue_word[7:0] != begin_event) | drain;
   assign start_pairing = is_begin & ~event_open;
   assign reserve = road_take | empty_token | close_token;
 
   assign queue_pop = (is_seed & (~event_open | road_take | empty_token))
                    | start_pairing
                    | ((is_end | is_abort) & (~event_open | close_token));
+  assign seed_reset = is_abort & queue_word[LINK_RESET_BIT] & (~event_open | close_token);
 
   // PAIRING
   logic [7:0] event_gap;
   logic       event_match;
   logic       strip_older;
+  logic       pair_enable;
   logic       open_unpaired;
 
+  // The marks clear together, so at most one is set at a time.
   assign event_gap = begin_event - stored_event;
   assign event_match = event_gap == 8'd0;
   assign strip_older = ~event_match & ~event_gap[7];
-  assign take = pairing & stored_valid & event_match;
-  assign discard = pairing & stored_valid & strip_older;
-  assign open_unpaired = pairing & stored_valid & ~event_match & ~strip_older;
+  assign pair_enable = pairing & ~strip_reset_seen & ~seed_reset_seen;
+  assign take = pair_enable & stored_valid & event_match;
+  assign discard = pair_enable & stored_valid & strip_older;
+  assign open_unpaired = (pair_enable & stored_valid & ~event_match & ~strip_older) | (pairing & drain);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,6 +43,7 @@ module wedge
   logic        write_buffer;
   logic [1:0]  store_command;
   logic [7:0]  command_event;
+  logic        flush;
   logic        cluster_dropped;
 
   cluster_unit u_cluster (
@@ -66,6 +67,7 @@ module wedge
     .write_buffer     (write_buffer),
     .command          (store_command),
     .command_event    (command_event),
+    .flush            (flush),
     .event_dropped    (cluster_dropped)
   );
 
@@ -74,6 +76,8 @@ module wedge
   logic                    stored_buffer;
   logic [7:0]              stored_event;
   logic [3:0]              stored_hits_dropped;
+  logic                    flushed;
+  logic [1:0]              flush_dropped;
   logic                    take;
   logic                    discard;
   logic                    release_valid;
@@ -106,6 +110,9 @@ module wedge
     .write_buffer        (write_buffer),
     .command             (store_command),
     .command_event       (command_event),
+    .flush               (flush),
+    .flushed             (flushed),
+    .flush_dropped       (flush_dropped),
     .stored_valid        (stored_valid),
     .stored_buffer       (stored_buffer),
     .stored_event        (stored_event),
@@ -184,6 +191,7 @@ module wedge
     .stored_buffer       (stored_buffer),
     .stored_event        (stored_event),
     .stored_hits_dropped (stored_hits_dropped),
+    .strip_reset         (flushed),
     .take                (take),
     .discard             (discard),
     .lookup_buffer       (lookup_buffer),
@@ -361,6 +369,7 @@ module wedge
     .token_hits_dropped (head_hits_dropped),
     .cluster_dropped    (cluster_dropped),
     .reader_dropped     (reader_dropped),
+    .flush_dropped      (flush_dropped),
     .occupancy          (occupancy),
     .fit_data           (fit_data),
     .fit_last           (fit_last),
