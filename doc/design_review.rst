@@ -478,3 +478,56 @@ Lesser points: the plan's table gives the lanes' tags the start as their
 enable, where the RTL opens the tag gate on the fourth product row
 (``product_step`` 3), and the plan should say that gating the read data
 registers rests on the macros holding DOUT between reads.
+
+Cases found after release 1.3
+-----------------------------
+
+Two cases on legal input at the chip's ports stopped the chip or lost data in
+release 1.3. Both follow from a specified mechanism, so the mechanism changed,
+and they are listed here with the change. Each case is a run of the benches,
+and each run failed on release 1.3's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - A lane-map write while lane 1 fills wedge 1 with strip events 12 and
+       13 and begins event 14, and lanes 0, 2 and 3 send events 10 and 11.
+       Lanes 0, 2 and 3 held event 11 at their boundary under the old rule,
+       lane 1 waited for wedge 1's hit buffers, those waited for begin and
+       end of 12 and 13 on the seed stream, and the seed stream waited
+       behind event 11's seeds for wedge 0, which needed lane 0's strip
+       event 11. Every input word was taken, and only event 10 came out. A
+       configuration packet behind event 11 closed the same loop without a
+       full seed queue.
+     - high
+     - The map switches after a cycle that leaves every lane between events.
+       A lane between events holds only while no lane inside an event is
+       stalled by its wedge, so a hold never waits on the seed stream (plan,
+       strip_route).
+     - ``+test=lane_map_queue`` and ``+test=lane_map_packet`` in
+       ``spitfire_tb``
+   * - 38
+     - A link reset while every wedge waited in begin(100) for a strip event,
+       or with strip events 100 and 101 stored. The abort words stood in
+       band behind the queued seed words, and the road reader reads nothing
+       while it waits, so the old begin(100) and its seeds paired with strip
+       events sent after the reset, and the stored events paired with new
+       seed events of the same numbers. Tracks of the new events were lost,
+       and old seeds were fitted to new hits.
+     - high
+     - Abort words carry a link-reset flag. The strip port's flagged abort
+       replaces a waiting lane word and frees the stored strip events, and
+       the road reader drains the seed words queued before the reset without
+       pairing, closing their events aborted (plan, Resets and Event
+       protocol).
+     - ``+test=link_reset_waiting``, ``+test=link_reset_stored`` and
+       ``+test=reset_link`` in ``spitfire_tb``; ``+test=link_waiting``,
+       ``+test=link_stored``, ``+test=link_queued`` and
+       ``+test=link_order`` in ``wedge_tb``

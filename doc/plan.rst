@@ -360,16 +360,17 @@ The road reader takes words from the seed queue in order.
 - An abort word closes the open event with the aborted flag. Roads already
   accepted are finished and their fits delivered first.
 - The two flagged abort words of a link reset may reach the road reader in
-  either order. From the cycle in which the strip port's has freed the stored
-  strip events until the seed port's is read, the road reader drains the words
-  queued before the reset. It pairs no strip event and never waits for one,
-  opens every seed event unpaired at once (also one already waiting for a strip
-  event), returns an empty-road word for every seed of an open event, and
-  closes every event with the aborted flag. From the cycle in which the seed
-  port's is read until the strip port's has freed the stored events, a begin
-  word waits and pairs nothing. So no seed sent before a link reset is fitted
-  to hits sent after it, or the reverse, and every seed that the top counts
-  still returns one road end.
+  either order. The road reader counts the strip port's, once each has freed
+  the stored strip events, against the seed port's, as each is read. While
+  more strip aborts have been counted, it drains the words queued before the
+  reset. It pairs no strip event and never waits for one, opens every seed
+  event unpaired at once (also one already waiting for a strip event), returns
+  an empty-road word for every seed of an open event, and closes every event
+  with the aborted flag. While more seed aborts have been counted, a begin word
+  waits and pairs nothing. So no seed sent before a link reset is fitted to
+  hits sent after it, or the reverse, also when a second link reset comes
+  before the first one's seed abort, and every seed that the top counts still
+  returns one road end. The count holds three link resets of either side.
 
 So every seed accepted while an event is open returns exactly one road end on
 the fit port (its last fit, or an empty-road word), and every seed-stream

@@ -134,28 +134,24 @@ module road_reader
   logic       event_buffer;
   logic [3:0] event_hits_dropped;
 
-  // LINK RESET MARKS
+  // LINK RESET BALANCE
   // The reset reaches the strip side through the hit store's flush and the seed side through the flagged abort
-  // word. Between the two, the reader drains pre-reset seed words without pairing (strip side first), or holds a
-  // begin word until the flush (seed side first), so that no seed event pairs across the reset.
-  logic strip_reset_seen;
-  logic seed_reset_seen;
-  logic seed_reset;
-  logic drain;
-  logic strip_next;
-  logic seed_next;
+  // word. While more flushes than seed aborts have been seen, the reader drains pre-reset seed words without
+  // pairing. While more seed aborts have been seen, a begin word waits for the flush. A count rather than two
+  // marks keeps a second link reset that comes before the first one's seed abort in step.
+  logic       seed_reset;
+  logic       drain;
+  logic [2:0] reset_balance;    // flushes less seed aborts, two's complement, held within -3 to 3
 
-  assign drain = strip_reset_seen & ~seed_reset_seen;
-  assign strip_next = strip_reset_seen | strip_reset;
-  assign seed_next = seed_reset_seen | seed_reset;
+  assign drain = ~reset_balance[2] & (reset_balance != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strip_reset_seen <= 1'b0;
-      seed_reset_seen <= 1'b0;
-    end else begin
-      strip_reset_seen <= strip_next & ~seed_next;
-      seed_reset_seen <= seed_next & ~strip_next;
+      reset_balance <= '0;
+    end else if (strip_reset && !seed_reset && reset_balance != 3'd3) begin
+      reset_balance <= reset_balance + 3'd1;
+    end else if (seed_reset && !strip_reset && reset_balance != 3'b101) begin
+      reset_balance <= reset_balance - 3'd1;
     end
   end
 
@@ -203,11 +199,10 @@ module road_reader
   logic       pair_enable;
   logic       open_unpaired;
 
-  // The marks clear together, so at most one is set at a time.
   assign event_gap = begin_event - stored_event;
   assign event_match = event_gap == 8'd0;
   assign strip_older = ~event_match & ~event_gap[7];
-  assign pair_enable = pairing & ~strip_reset_seen & ~seed_reset_seen;
+  assign pair_enable = pairing & (reset_balance == 3'd0);
   assign take = pair_enable & stored_valid & event_match;
   assign discard = pair_enable & stored_valid & strip_older;
   assign open_unpaired = (pair_enable & stored_valid & ~event_match & ~strip_older) | (pairing & drain);
