@@ -263,8 +263,7 @@ package svt_model_pkg;
     int event_serial;
 
     // link reset
-    bit strip_reset_seen;
-    bit seed_reset_seen;
+    int reset_balance;         // flagged strip aborts less flagged seed aborts
     int reset_cluster_drops;   // cluster-unit drops up to the last flagged strip abort
     int drained_serial;        // event in which a road left open by a reset came back empty
     int roads_drained;
@@ -300,8 +299,7 @@ package svt_model_pkg;
       reader_drops = 0;
       known_cluster_drops = 0;
       event_serial = 0;
-      strip_reset_seen = 0;
-      seed_reset_seen = 0;
+      reset_balance = 0;
       reset_cluster_drops = 0;
       drained_serial = -1;
       roads_drained = 0;
@@ -392,22 +390,21 @@ package svt_model_pkg;
         cluster_drops++;
       end
       reset_cluster_drops = cluster_drops;
-      strip_reset_seen = 1;
+      reset_balance++;
       if (seed_open)
         foreach (expected[i])
           if (expected[i].event_serial == event_serial && expected[i].road_words > 0) expected[i].may_be_empty = 1;
-      if (seed_reset_seen) link_reset_done();
+      if (reset_balance == 0) link_reset_done();
     endfunction
 
     function void link_reset_done();
-      strip_reset_seen = 0;
-      seed_reset_seen = 0;
       if (reset_cluster_drops > known_cluster_drops) known_cluster_drops = reset_cluster_drops;
     endfunction
 
-    // The strip side has seen the reset and the seed words queued before it are still being read.
+    // The strip side has seen more link resets than the seed side, whose words from before them are still
+    // being read.
     function bit draining();
-      return strip_reset_seen && !seed_reset_seen;
+      return reset_balance > 0;
     endfunction
 
     // Occupied hit buffers, counted from the model's own road reader, which runs ahead of the partition's.
@@ -493,7 +490,7 @@ package svt_model_pkg;
           pairing = 0;
           break;
         end
-        if (seed_reset_seen) return 0;
+        if (reset_balance < 0) return 0;
         if (stored_events.size() == 0) return 0;
         oldest = stored_events[0];
         if (oldest.drops_before > known_cluster_drops) known_cluster_drops = oldest.drops_before;
@@ -620,8 +617,8 @@ package svt_model_pkg;
         SEED_ABORT: begin
           if (seed_open) close_seed_event(1);
           if (word[0]) begin
-            seed_reset_seen = 1;
-            if (strip_reset_seen) link_reset_done();
+            reset_balance--;
+            if (reset_balance == 0) link_reset_done();
           end
         end
         default: ;
