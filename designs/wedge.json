@@ -46,7 +46,8 @@
       "+test=link_waiting",
       "+test=link_stored",
       "+test=link_queued",
-      "+test=link_order"
+      "+test=link_order",
+      "+test=link_twice"
     ]
   },
   "spec": "doc/plan.rst",

@@ -99,6 +99,17 @@ module wedge_tb;
   longint first_strip_edge;
   longint first_seed_edge;
   longint first_cfg_edge;
+  int seed_aborts_taken;
+
+  typedef struct {
+    logic [7:0] number;
+    bit aborted;
+    bit unpaired;
+    int roads;  // road ends since the previous end word
+  } end_record_t;
+
+  end_record_t end_log[$];
+  int roads_since_end;
 
   // DRIVERS AND MONITOR
   localparam int RESET_CYCLES = 25;  // 16 link cycles, the shortest reset the top can apply
@@ -139,6 +150,8 @@ module wedge_tb;
     held_valid = 0;
     watch_latency = 0;
     release_cycle = -1;
+    seed_aborts_taken = 0;
+    roads_since_end = 0;
   end
 
   always @(negedge core_clk) begin
@@ -202,9 +215,16 @@ module wedge_tb;
         fits_checked++;
         fit_edges.push_back(cycle + 1);
       end
-      if (fit_data[89:88] == FIT_END) ends_checked++;
+      if (fit_data[89:88] == FIT_END) begin
+        ends_checked++;
+        end_log.push_back('{fit_data[7:0], fit_data[8], fit_data[9], roads_since_end});
+        roads_since_end = 0;
+      end
       if (fit_data[89:88] == FIT_EMPTY) empty_words++;
-      if (fit_last === 1'b1 && fit_data[89:88] != FIT_END) road_end_edges.push_back(cycle + 1);
+      if (fit_last === 1'b1 && fit_data[89:88] != FIT_END) begin
+        road_end_edges.push_back(cycle + 1);
+        roads_since_end++;
+      end
     end
 
     // strip port
@@ -230,6 +250,7 @@ module wedge_tb;
       model.seed_word(seed_data);
       seed_taken = 1;
       last_seed_edge = cycle + 1;
+      if (seed_data[47:45] == SEED_ABORT) seed_aborts_taken++;
       if (rst_n && first_seed_edge < 0) first_seed_edge = cycle + 1;
     end
 
@@ -1275,6 +1296,162 @@ module wedge_tb;
                      empty_words - empty_before));
   endtask
 
+  // TWO LINK RESETS
+  // The second reset's strip abort is taken and flushed while the first reset's seed abort still waits behind
+  // seeds queued at a held fit port. Event 60 is paired and open at the first reset, and event 61 is stored.
+  // Between the resets, event 62 arrives on both streams and event 63 begins on the seed stream. The new events
+  // reuse the numbers 62, 61 and 60, and the old event 62 aims its seeds at the hits of the new one, so a pairing
+  // across the resets returns fits where empty roads are due.
+  //
+  // For the cut events the run checks the aborted flag, one end word for each begin and one road end for each
+  // seed inside an event. The model adds what the drain fixes: empty roads for events 62 and 63, which open
+  // unpaired, and exact fits for the roads of event 60 that were read. Two things are left free: how many of
+  // event 60's queued seeds the road reader had taken before the flush, since those finish with fits and the
+  // later ones return empty roads, and which end word reports each dropped strip event, which is held only to
+  // cumulative bounds.
+  localparam int NEW_EVENT_PATIENCE = 3000;  // cycles from queuing the new events to their last end word
+
+  task automatic link_twice();
+    logic [47:0] seeds[$];
+    logic [47:0] new_seeds[$];
+    logic [31:0] new_strips[$];
+    track_t tracks [4];
+    track_t new_tracks [3];
+    int counts [LAYERS];
+    int strip_mark;
+    int seed_mark;
+    int end_mark;
+    int waited;
+    int expected_count;
+    logic [7:0] expected_number [6];
+    bit expected_aborted [6];
+    int expected_roads [6];
+    end_record_t record;
+    pair_setup();
+
+    // PAIRED EVENT 60 AND STORED EVENT 61
+    stim.plan_clear();
+    counts_of(counts, 2, 2, 1, 1, 1);
+    for (int t = 0; t < 4; t++) begin
+      tracks[t] = stim.centred_track(5 * t + 3);
+      stim.plan_road(tracks[t], counts, 1);
+    end
+    stim.plan_send(8'd60);
+    stim.random_event(3, 2, 10, seeds);
+    stim.plan_send(8'd61);
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, 8'd60));
+    for (int r = 0; r < 2; r++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[r]));
+    wait_idle();
+    wait_strips_taken();
+    end_mark = end_log.size();
+
+    fit_ready_percent = 0;
+    for (int r = 0; r < 20; r++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[r % 4]));
+    wait_cycles(150);
+
+    // new event 62, built first so that the old event 62 can aim at its hits
+    stim.plan_clear();
+    counts_of(counts, 1, 2, 1, 1, 2);
+    for (int t = 0; t < 3; t++) begin
+      new_tracks[t] = stim.centred_track(7 * t + 5);
+      stim.plan_road(new_tracks[t], counts, 1);
+    end
+    strip_mark = stim.strip_queue.size();
+    seed_mark = stim.seed_queue.size();
+    stim.plan_send(8'd62);
+    take_tail(strip_mark, seed_mark, new_strips, seeds);
+
+    // FIRST RESET, EVENT 62, SECOND RESET
+    stim.strip_queue.push_back(stim.strip_link_abort());
+    stim.random_event(2, 2, 10, seeds);
+    stim.plan_send(8'd62);
+    stim.strip_queue.push_back(stim.strip_link_abort());
+
+    stim.seed_queue.push_back(stim.seed_link_abort());
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, 8'd62));
+    for (int t = 0; t < 2; t++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), new_tracks[t]));
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_END, 8'd62));
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, 8'd63));
+    stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), new_tracks[2]));
+    stim.seed_queue.push_back(stim.seed_link_abort());
+
+    // The flush of a strip abort follows it through the cluster pipeline, well inside 200 cycles.
+    waited = 0;
+    while ((stim.strip_queue.size() != 0 || strip_valid) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (stim.strip_queue.size() != 0 || strip_valid) begin
+      fail("link_twice: the strip port did not take both aborts while the seed side was held");
+      finish_run();
+    end
+    wait_cycles(200);
+    if (seed_aborts_taken != 0) fail("link_twice: the first seed abort was taken before the second strip flush");
+
+    // RELEASE OF THE SEED SIDE
+    fit_ready_percent = 100;
+    waited = 0;
+    while (seed_aborts_taken < 2 && waited < NEW_EVENT_PATIENCE) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (seed_aborts_taken < 2) begin
+      fail($sformatf("link_twice: %0d of the 2 seed aborts taken %0d cycles after the seed side was let go",
+                     seed_aborts_taken, NEW_EVENT_PATIENCE));
+      finish_run();
+    end
+
+    // NEW EVENTS 62, 61 AND 60
+    foreach (new_strips[i]) stim.strip_queue.push_back(new_strips[i]);
+    new_seeds.delete();
+    for (int t = 0; t < 3; t++) new_seeds.push_back(stim.seed_word(stim.random_range(0, 39), new_tracks[t]));
+    stim.send_seed_event(8'd62, new_seeds);
+    stim.random_event(3, 2, 10, seeds);
+    stim.plan_send(8'd61);
+    stim.send_seed_event(8'd61, seeds);
+    stim.random_event(4, 2, 10, seeds);
+    stim.plan_send(8'd60);
+    stim.send_seed_event(8'd60, seeds);
+
+    expected_number = '{8'd60, 8'd62, 8'd63, 8'd62, 8'd61, 8'd60};
+    expected_aborted = '{1, 1, 1, 0, 0, 0};
+    expected_roads = '{22, 2, 1, 3, 3, 4};
+    expected_count = 6;
+    waited = 0;
+    while (end_log.size() < end_mark + expected_count && waited < NEW_EVENT_PATIENCE) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (end_log.size() < end_mark + expected_count) begin
+      fail($sformatf({"link_twice: time-out, %0d of the 3 new seed events returned an end word in %0d cycles ",
+                      "(%0d end words since the first reset, %0d expected), the road reader still waits"},
+                     end_log.size() - end_mark > 3 ? end_log.size() - end_mark - 3 : 0, NEW_EVENT_PATIENCE,
+                     end_log.size() - end_mark, expected_count));
+      finish_run();
+    end
+    wait_pair_done("two link resets");
+
+    // END WORDS AND ROAD ENDS
+    for (int e = end_mark; e < end_log.size(); e++)
+      $display("link_twice: end word of event %0d, aborted %0b, unpaired %0b, after %0d road ends", end_log[e].number,
+               end_log[e].aborted, end_log[e].unpaired, end_log[e].roads);
+    if (end_log.size() != end_mark + expected_count)
+      fail($sformatf("link_twice: %0d end words since the first reset, expected %0d", end_log.size() - end_mark,
+                     expected_count));
+    for (int e = 0; e < expected_count && end_mark + e < end_log.size(); e++) begin
+      record = end_log[end_mark + e];
+      if (record.number != expected_number[e] || record.aborted != expected_aborted[e]
+          || record.roads != expected_roads[e])
+        fail($sformatf({"link_twice: end word %0d is event %0d aborted %0b after %0d road ends, expected event %0d ",
+                        "aborted %0b after %0d"}, e, record.number, record.aborted, record.roads, expected_number[e],
+                       expected_aborted[e], expected_roads[e]));
+
+      // Events 62 and 63 are drained, and the new events pair.
+      if (e > 0 && record.unpaired != expected_aborted[e])
+        fail($sformatf("link_twice: end word %0d (event %0d) has unpaired %0b", e, record.number, record.unpaired));
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     model = new();
@@ -1308,6 +1485,7 @@ module wedge_tb;
         pair_stored(0, 0);
       end
       "link_queued": pair_queued(0);
+      "link_twice": link_twice();
       "link_order":
         for (int order = 1; order < PAIR_ORDERS; order++) begin
           pair_waiting(order);
