@@ -109,9 +109,9 @@ What each reset does:
   reader has not taken, and counts each in the strip-events-dropped field of
   its next end word. The seed event that is open or waiting for a strip event
   at the reset, and every seed event still in the seed queue, is closed with
-  the aborted flag and pairs no strip event. Their queued seeds return
-  empty-road words, and roads already read from the queue are finished (see
-  Event protocol). A configuration packet that is not complete is dropped.
+  the aborted flag. An open event keeps the strip event that it has paired,
+  and the others pair none. Their queued seeds return empty-road words, and
+  roads already read from the queue are finished (see Event protocol). A configuration packet that is not complete is dropped.
 - No port accepts a transfer while the logic behind it is in reset.
   ``stripN_ready`` and ``seed_ready`` are low while either reset or either
   seen copy is asserted. Because the pins pass a synchronizer and a ready
