@@ -57,7 +57,8 @@
       "+test=lane_map_queue +seed=13",
       "+test=lane_map_packet +seed=14",
       "+test=link_reset_waiting +seed=15",
-      "+test=link_reset_stored +seed=16"
+      "+test=link_reset_stored +seed=16",
+      "+test=link_reset_one_wedge +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -312,6 +312,7 @@ module spitfire_tb;
   longint observed_tracks = 0;
   longint observed_ends = 0;
   longint discarded = 0;
+  logic [63:0] discarded_words [$];
   realtime end_times [$];
   logic [63:0] end_seen [$];
   logic [63:0] tracks_seen [4][$];
@@ -415,6 +416,7 @@ module spitfire_tb;
     end
     if (discard) begin
       discarded++;
+      discarded_words.push_back(word);
       return;
     end
     case (word[63:62])
@@ -2279,6 +2281,138 @@ module spitfire_tb;
     end
   endtask
 
+  // LINK RESET WITH ONE WEDGE BEHIND
+  // Event m gives wedge 0 eight roads of 64 combinations, about 120 link cycles of fitting each, and the other
+  // wedges none. Wedges 1 to 3 close m at once, while wedge 0 still holds most of its seeds in its seed queue
+  // when the link resets 40 link cycles after end(m) has been taken at the pins. The queued seeds return empty
+  // roads, the roads already read finish with their own tracks, and m ends aborted in wedge 0 alone. Output is
+  // dropped from the start of m until the chip is quiet, and m's words are checked here against the
+  // prediction made before the reset. The events after it are checked in full against a fresh model.
+  localparam int HEAVY_ROADS = 8;
+
+  function automatic void heavy_roads(int roads, int light_roads);
+    new_event();
+    for (int j = 0; j < roads; j++)
+      void'(add_road(0, j % 2, '{4, 4, 4, 1, 1}, j * 8192 + 1024, j * 8192 + 7168, 0));
+    for (int w = 1; w < 4; w++)
+      for (int j = 0; j < light_roads; j++)
+        void'(add_road(w, 0, '{1, 1, 1, 1, 1}, j * 16384, j * 16384 + 16000, 0));
+  endfunction
+
+  task automatic run_link_reset_one_wedge();
+    int number;
+    longint target;
+    int released_at;
+    int tracks_before;
+    int tracks_after;
+    int ends;
+    int next;
+    top_model prediction;
+    track_expect_t roads [$];
+    logic [63:0] word;
+    logic [63:0] expected;
+    idle_percent = 0;
+    ready_percent = 100;
+    power_on();
+    configure_all(2, 72, 80);
+    light_event(3, 2);
+    wait_drained();
+
+    // event m, its strip events stored before its seeds are sent
+    discard = 1;
+    discarded_words.delete();
+    number = take_event();
+    heavy_roads(HEAVY_ROADS, 0);
+    push_strip_begins(number);
+    push_strip_body(number);
+    wait_inputs_idle();
+    wait_link(100);
+    seed_queue.push_back(seed_begin(number));
+    push_seed_body(number);
+    target = seed_count + seed_queue.size();
+    while (seed_count < target) @(posedge link_clk);
+    wait_link(40);
+
+    // set-up check
+    tracks_before = 0;
+    foreach (discarded_words[i]) begin
+      if (discarded_words[i][63:62] == 2'b01)
+        fail($sformatf("set-up: %s came before the link reset", track_text(discarded_words[i])));
+      else tracks_before++;
+    end
+    if (tracks_before > 1)
+      fail($sformatf("set-up: wedge 0 delivered %0d of its %0d roads before the link reset, at most 1 intended",
+                     tracks_before, HEAVY_ROADS));
+
+    // link reset alone
+    prediction = model;
+    link_rst_n = 1'b0;
+    #(16 * link_period);
+    link_rst_n = 1'b1;
+    released_at = discarded_words.size();
+    model = model.restart(0);
+    lane_words = '{default: 0};
+    reported_low = '{default: 0};
+    reported_high = '{default: 0};
+
+    // wait for the end word of m, then for a quiet track port
+    ends = 0;
+    for (int i = 0; i < 4000 && ends == 0; i++) begin
+      @(posedge link_clk);
+      foreach (discarded_words[k]) if (discarded_words[k][63:62] == 2'b01) ends++;
+    end
+    if (ends == 0) fail($sformatf("event %0d gave no end-of-event word within 4000 link cycles of the link reset",
+                                  number));
+    wait_quiet(400);
+    discard = 0;
+
+    // end word: aborted, with every per-wedge field clear
+    expected = {2'b01, 1'b1, 1'b0, 4'b0000, 16'h0000, 16'h0000, 16'h0000, 8'(number)};
+    ends = 0;
+    foreach (discarded_words[i]) begin
+      word = discarded_words[i];
+      if (word[63:62] != 2'b01) continue;
+      ends++;
+      if (word !== expected)
+        fail($sformatf("event %0d cut in wedge 0 alone: got %s, expected %s", number, track_text(word),
+                       track_text(expected)));
+    end
+    if (ends > 1) fail($sformatf("event %0d gave %0d end-of-event words", number, ends));
+
+    // Tracks are those of the prediction, in order, with gaps for the queued seeds that returned empty roads
+    // and for tracks lost in the flush of the track FIFO.
+    for (int i = 0; i < prediction.expected[0].size(); i++)
+      if (!prediction.expected[0][i].is_end) roads.push_back(prediction.expected[0][i]);
+    if (roads.size() != HEAVY_ROADS)
+      fail($sformatf("the model predicted %0d tracks of wedge 0 in event %0d, expected %0d", roads.size(), number,
+                     HEAVY_ROADS));
+    next = 0;
+    tracks_after = 0;
+    foreach (discarded_words[i]) begin
+      word = discarded_words[i];
+      if (word[63:62] != 2'b00) continue;
+      if (i >= released_at) tracks_after++;
+      while (next < roads.size() && roads[next].word !== word) next++;
+      if (next == roads.size()) fail($sformatf("event %0d: %s is none of the roads' tracks, or out of order",
+                                               number, track_text(word)));
+      else next++;
+    end
+    $display("event %0d: %0d tracks before the link reset, %0d after it, of %0d roads", number, tracks_before,
+             tracks_after, HEAVY_ROADS);
+    expect_case(tracks_after > 0, "a road of wedge 0 finished after the link reset");
+    expect_case(tracks_before + tracks_after < HEAVY_ROADS - 1, "queued seeds of wedge 0 cut by the link reset");
+
+    // new events, checked in full
+    ends = end_seen.size();
+    heavy_roads(HEAVY_ROADS, 2);
+    send_event(take_event());
+    light_event(3, 2);
+    light_event(2, 2);
+    wait_drained();
+    if (end_seen.size() - ends != 3)
+      fail($sformatf("%0d end-of-event words for the 3 events after the link reset", end_seen.size() - ends));
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2325,6 +2459,7 @@ module spitfire_tb;
       "lane_map_packet": run_lane_map(1);
       "link_reset_waiting": run_link_reset_waiting();
       "link_reset_stored": run_link_reset_stored();
+      "link_reset_one_wedge": run_link_reset_one_wedge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
