@@ -528,6 +528,7 @@ and each run failed on release 1.3's sources.
        pairing, closing their events aborted (plan, Resets and Event
        protocol).
      - ``+test=link_reset_waiting``, ``+test=link_reset_stored`` and
-       ``+test=reset_link`` in ``spitfire_tb``; ``+test=link_waiting``,
+       ``+test=reset_link`` and ``+test=link_reset_one_wedge`` in
+       ``spitfire_tb``; ``+test=link_waiting``,
        ``+test=link_stored``, ``+test=link_queued`` and
-       ``+test=link_order`` in ``wedge_tb``
+       ``+test=link_order`` and ``+test=link_twice`` in ``wedge_tb``
