@@ -53,12 +53,7 @@
       "+test=limits +seed=9",
       "+test=uneven +seed=10",
       "+test=latency +seed=11",
-      "+test=random +seed=12",
-      "+test=lane_map_queue +seed=13",
-      "+test=lane_map_packet +seed=14",
-      "+test=link_reset_waiting +seed=15",
-      "+test=link_reset_stored +seed=16",
-      "+test=link_reset_one_wedge +seed=17"
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

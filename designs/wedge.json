@@ -42,12 +42,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=link_waiting",
-      "+test=link_stored",
-      "+test=link_queued",
-      "+test=link_order",
-      "+test=link_twice"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2107,6 +2107,24 @@ module spitfire_tb;
     wait_link(20);
   endtask
 
+  // A scenario appended to a run starts from a drained chip and a fresh model, and powers the chip on again.
+  task automatic next_scenario();
+    wait_drained();
+    wait_link(50);
+    if (model.outstanding() != 0)
+      fail($sformatf("%0d expected words never came before the next scenario", model.outstanding()));
+    model = new();
+    bench_map = IDENTITY_MAP;
+    default_roads();
+    for (int w = 0; w < 4; w++) begin
+      reported_low[w] = 0;
+      reported_high[w] = 0;
+    end
+    tolerate_stale = 0;
+    mask_first_end = 0;
+    discard = 0;
+  endtask
+
   // LANE MAP WITH THE SEED QUEUE FULL
   // Lane 1 fills both hit buffers of wedge 1 and begins event 14, whose begin word then waits for a buffer,
   // before the map that swaps lanes 0 and 1 is written. Lanes 0, 2 and 3 then send events 10 and 11. Wedge 0
@@ -2446,20 +2464,29 @@ module spitfire_tb;
       "smoke": run_smoke();
       "workload": run_workload();
       "config": run_config();
-      "lanemap": run_lanemap();
+      "lanemap": begin
+        run_lanemap();
+        next_scenario();
+        run_lane_map(0);
+        next_scenario();
+        run_lane_map(1);
+      end
       "reset_core": run_reset_core();
-      "reset_link": run_reset_link();
+      "reset_link": begin
+        run_reset_link();
+        next_scenario();
+        run_link_reset_waiting();
+        next_scenario();
+        run_link_reset_stored();
+        next_scenario();
+        run_link_reset_one_wedge();
+      end
       "reset_both": run_reset_both();
       "backpressure": run_backpressure();
       "limits": run_limits();
       "uneven": run_uneven();
       "latency": run_latency();
       "random": run_random();
-      "lane_map_queue": run_lane_map(0);
-      "lane_map_packet": run_lane_map(1);
-      "link_reset_waiting": run_link_reset_waiting();
-      "link_reset_stored": run_link_reset_stored();
-      "link_reset_one_wedge": run_link_reset_one_wedge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1327,7 +1327,9 @@ module wedge_tb;
     bit expected_aborted [6];
     int expected_roads [6];
     end_record_t record;
+    int aborts_before;
     pair_setup();
+    aborts_before = seed_aborts_taken;
 
     // PAIRED EVENT 60 AND STORED EVENT 61
     stim.plan_clear();
@@ -1386,18 +1388,19 @@ module wedge_tb;
       finish_run();
     end
     wait_cycles(200);
-    if (seed_aborts_taken != 0) fail("link_twice: the first seed abort was taken before the second strip flush");
+    if (seed_aborts_taken != aborts_before)
+      fail("link_twice: the first seed abort was taken before the second strip flush");
 
     // RELEASE OF THE SEED SIDE
     fit_ready_percent = 100;
     waited = 0;
-    while (seed_aborts_taken < 2 && waited < NEW_EVENT_PATIENCE) begin
+    while (seed_aborts_taken - aborts_before < 2 && waited < NEW_EVENT_PATIENCE) begin
       @(negedge core_clk);
       waited++;
     end
-    if (seed_aborts_taken < 2) begin
+    if (seed_aborts_taken - aborts_before < 2) begin
       fail($sformatf("link_twice: %0d of the 2 seed aborts taken %0d cycles after the seed side was let go",
-                     seed_aborts_taken, NEW_EVENT_PATIENCE));
+                     seed_aborts_taken - aborts_before, NEW_EVENT_PATIENCE));
       finish_run();
     end
 
@@ -1477,21 +1480,20 @@ module wedge_tb;
       "limits": test_limits();
       "const_rewrite": test_const_rewrite();
       "backpressure": test_random(12, 50);
-      "reset": test_reset();
-      "random": test_random(30, 20);
-      "link_waiting": pair_waiting(0);
-      "link_stored": begin
+      "reset": begin
+        test_reset();
+        pair_waiting(0);
         pair_stored(0, 1);
         pair_stored(0, 0);
-      end
-      "link_queued": pair_queued(0);
-      "link_twice": link_twice();
-      "link_order":
+        pair_queued(0);
         for (int order = 1; order < PAIR_ORDERS; order++) begin
           pair_waiting(order);
           pair_stored(order, order % 2);
           pair_queued(order);
         end
+        link_twice();
+      end
+      "random": test_random(30, 20);
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
