@@ -511,8 +511,8 @@ and each run failed on release 1.3's sources.
        A lane between events holds only while no lane inside an event is
        stalled by its wedge, so a hold never waits on the seed stream (plan,
        strip_route).
-     - ``+test=lane_map_queue`` and ``+test=lane_map_packet`` in
-       ``spitfire_tb``
+     - ``+test=lanemap`` in ``spitfire_tb``, with the full seed queue and
+       with the packet
    * - 38
      - A link reset while every wedge waited in begin(100) for a strip event,
        or with strip events 100 and 101 stored. The abort words stood in
@@ -527,8 +527,7 @@ and each run failed on release 1.3's sources.
        the road reader drains the seed words queued before the reset without
        pairing, closing their events aborted (plan, Resets and Event
        protocol).
-     - ``+test=link_reset_waiting``, ``+test=link_reset_stored`` and
-       ``+test=reset_link`` and ``+test=link_reset_one_wedge`` in
-       ``spitfire_tb``; ``+test=link_waiting``,
-       ``+test=link_stored``, ``+test=link_queued`` and
-       ``+test=link_order`` and ``+test=link_twice`` in ``wedge_tb``
+     - ``+test=reset_link`` in ``spitfire_tb`` (both cases, each restart, and
+       an event cut in one wedge alone); ``+test=reset`` in ``wedge_tb``
+       (waiting, stored and queued events with the two aborts in either
+       order, and two link resets before the first seed abort)
