@@ -1790,3 +1790,39 @@ What was not taken
 - The best-fit selectors are gated at their instances, because the selector's
   own bench builds it without the wrapper, so their output registers still
   open with the selector (36% of cycles) rather than on a word (3%).
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults on legal input at the chip's ports and corrects
+three places where a check was weaker than the requirements. Both levels are
+laid out again from synthesis, with the outlines, floorplans and settings of
+release 1.3.
+
+- Lane map. Release 1.3 held a lane after its end word until all four lanes
+  had passed theirs. A held lane could keep a wedge from the strip event that
+  the seed stream waited for, while another lane waited for that wedge's hit
+  buffers, which only the seed stream frees. The rule of strip_route above
+  replaces it.
+- Link reset. The partitions saw a link reset only as abort words behind the
+  words already queued. A wedge waiting in begin(m) never read its abort, so
+  the old seeds paired with strip events sent after the reset, and stored
+  strip events paired with new seed events of the same numbers. Abort words
+  now carry a link-reset flag, with the effects that Resets and Event
+  protocol state.
+- Scan capture. Clocks and modes states the capture protocol under which
+  ``func`` covers capture timing, and the scan bench captures that way.
+- Synthesis works to each clock's own uncertainty (Stage margins), where it
+  gave link_clk core_clk's 0.2344 ns.
+- Checks. The size check allows 1.5 times the specification's estimates of
+  28,000 and 16,000 cells. The latency target runs from seed acceptance at the
+  pins (Throughput and latency). The crossing declaration of the strip FIFOs
+  names the top bit of their binary pointers alone, as for the seed and track
+  FIFOs.
+
+No stated figure moves. The partition gives 24 cycles from seed acceptance to
+the last fit, 3,000 and 1,000 cycles per 1,000 fits and strips, and the chip
+764 cycles per 1,000 fits, as in release 1.3. The new logic is a handful of
+flops in strip_route, the cluster unit, the hit store and the road reader.
+The top's release-to-release proof holds every module but strip_route and
+seed_split to release 1.3 (``make LEVEL=spitfire equiv-release``).
