@@ -1,8 +1,10 @@
 # KIT DECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules and a stricter copy of its antenna deck, on a
 # level's final GDS. Both take long on one core, so neither is part of
-# make signoff. make -j 2 -k decks-extra runs the two side by side.
-DECKS_DIR = $(BUILD)/decks/$(LEVEL)
+# make signoff. make -j 2 -k decks-extra runs the two side by side. The folder
+# is absolute, because the antenna deck resolves its report's path from the
+# folder of the GDS that it reads.
+DECKS_DIR = $(abspath $(BUILD))/decks/$(LEVEL)
 DECKS_GDS = $(RESULTS)/final.gds
 DECKS_DEF = $(RESULTS)/final.def
 DECKS_ALLOWED ?= signoff/decks_allowed.toml
