@@ -19,9 +19,13 @@ parser.add_argument("--title", default="Sign-off report excerpts")
 parser.add_argument("--release-log", nargs=2, action="append", default=[],
                     metavar=("CONFIGURATION", "LOG"),
                     help="log of a release run on the same build, by configuration, in run order")
+parser.add_argument("--release-build",
+                    help="build folder of the release runs, where it is not the make signoff run's")
+parser.add_argument("--release-out", help="folder that the release runs' --out named")
 parser.add_argument("--out", default="runs/signoff_excerpts.rst")
 args = parser.parse_args()
 build = Path(args.build).resolve()
+release_build = Path(args.release_build).resolve() if args.release_build else None
 
 
 def excerpt(path):
@@ -36,6 +40,10 @@ def excerpt(path):
             verdict = verdict or line.startswith("SIGNOFF")
             line = line.replace(str(build) + "/", "build/")
             line = line.replace("../" + build.name + "/", "build/")
+            if release_build:
+                line = line.replace(str(release_build) + "/", "build/")
+            if args.release_out:
+                line = line.replace(str(Path(args.release_out).resolve()) + "/", "release/")
             if len(line) > 160:
                 line = line[:157] + "..."
             kept.append("   " + line)
@@ -76,9 +84,11 @@ if args.release_log:
 Release runs
 ------------
 
-``signoff run signoff/<configuration>.toml --release`` on the same build, in
-this order.
-"""
+``signoff run signoff/<configuration>.toml --release`` on {where}, in
+this order{out}.
+""".format(where="the main build of the same sources, whose layouts equal this run's byte for byte"
+           if release_build else "the same build",
+           out=", each with its own --out folder (release/ below)" if args.release_out else "")
     for configuration, log in args.release_log:
         text += f"""
 ``{configuration}``:
