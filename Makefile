@@ -185,9 +185,9 @@ session:
 # check's by their own keys, and any other check by its name and level
 # (scan_shift_wedge). SIGNOFF_REUSE=1 keeps the build and the logs of the last
 # sign-off runs, and repeats the own checks and the verdict alone.
-# The partition has no release-to-release proof: five of its registers hold
-# other values than release 1.2's on purpose while unread, and two of them
-# reach the write pins of the hit SRAMs (plan, section Release 1.3).
+# The partition has no release-to-release proof: release 1.4 changes its
+# link-reset handling on purpose, and five of its registers already held other
+# values than release 1.2's while unread (plan, sections Release 1.3 and 1.4).
 SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
     equiv-release@spitfire stage-margins view-arcs@wedge view-arcs@spitfire bench-faults
 SIGNOFF_REUSE ?=

@@ -1,7 +1,7 @@
 Spitfire-SVT status
 ===================
 
-Spitfire-SVT has four releases:
+Spitfire-SVT has five releases:
 
 - Release 1.0.1 is commit ``3a6a4e9``, the partition and the top as frozen,
   with the port-register change. The RTL was frozen at commit ``5f27339``.
@@ -17,24 +17,29 @@ Spitfire-SVT has four releases:
   same function, clock, outline and workload, with clock gates on registers
   that held while their clocks ran and with three shared buses held at zero
   outside their writes (Spitfire-SVT specification, section Release 1.3).
+- Release 1.4 is commit ``b168561``. It mends the lane-map switch, which
+  could stop the chip, and the partitions' handling of a link reset, which
+  fitted old seeds to new hits. It states the scan capture protocol, gives
+  synthesis each clock's own uncertainty, and restores the size, latency and
+  crossing checks to the requirements (Spitfire-SVT specification, section
+  Release 1.4).
 
 No release is signed off by the specification's definition, although the
 sign-off command gives SIGNOFF PASS on every configuration of each. The
 specification counts the design as signed off when one run gives SIGNOFF
 PASS at every level and the project's own checks, which judge each target
-that the command does not measure, pass as well. Releases 1.2 and 1.3 miss
-two of those targets, the die area and the long-net RC correlation, and
-release 1.3 also misses the endpoint RC correlation by 0.035 ns at one
-partition endpoint. Each stays open in ``signoff/pending`` (see Open
-below). Releases 1.0.1 and 1.1
+that the command does not measure, pass as well. Releases 1.2 to 1.4 miss
+two of those targets, the die area and the long-net RC correlation, which
+stay open in ``signoff/pending`` (see Open below). Release 1.3 also missed
+the endpoint RC correlation, which release 1.4 meets. Releases 1.0.1 and 1.1
 missed the partition's aspect as well.
 
-The README gives the targets against the results of the release 1.3 run.
+The README gives the targets against the results of the release 1.4 run.
 
-Release 1.3 run
+Release 1.4 run
 ---------------
 
-``make signoff`` ran from a fresh clone of ``3e6b9f4``, with an empty build
+``make signoff`` ran from a fresh clone of ``00036da``, with an empty build
 folder at eight threads. It built the partition and the top from synthesis
 to GDS with fill, ran the sign-off command at both levels and ran the
 project's own checks. The run ended with
@@ -45,16 +50,25 @@ project's own checks. The run ended with
    SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
    make signoff: not signed off: failed check-targets:rc_correlation_endpoints; open die_area, rc_correlation_nets
 
-Both levels gave SIGNOFF PASS, and the targets check failed on the endpoint RC correlation (0.285 ns at one partition endpoint against 0.25 ns), which is now listed in ``signoff/pending``. ``signoff run --release`` then gave SIGNOFF PASS on the top and on the partition on that build, and ``make handoff`` collected the views of both levels in ``build/handoff/``. *Release 1.3* gives the figures against release 1.2, the power
-by group, class and unit, and the pictures. *Where release 1.2's power goes*
-gives the breakdown that the changes rest on, and *Top global route after
-release 1.2* the top's layout decisions.
+The targets check failed the endpoint correlation only because it was met
+while ``signoff/pending`` still listed it. Commit ``b168561`` removes the row,
+and ``make signoff SIGNOFF_REUSE=1`` on the same build at ``b168561`` ended
+with
 
-The power targets are sign-off goals of each level's own configuration: the
-partition's ``power_mw`` at most 26.03 mW, and the top's own share, the sum of
-its internal, switching and leakage power, at most 12.00 mW. Both come from
-the plan's estimates, which exceed a tenth of release 1.2's figures. The
-partition draws 25.63 mW and the top's own share is 9.90 mW.
+.. code-block:: text
+
+   make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets
+
+``signoff run --release`` gave SIGNOFF PASS on the partition (30 passed) and
+the top (31 passed), on the main build of the same sources, whose layouts
+equal the release run's byte for byte, and ``make handoff`` collected the
+views of both levels. *Release 1.4* gives the figures against release 1.3,
+the tests of the two mends and the pictures, and *Sign-off report excerpts,
+release 1.4* quotes the reports.
+
+The power goals of release 1.3 stay in each level's configuration: the
+partition draws 25.48 mW (goal 26.03) and the top's own share is 10.01 mW
+(goal 12.00).
 
 At this commit the ECO stage's scripts (``eco/eco.mk``, ``flow/eco.tcl``,
 ``flow/eco_finish.tcl``, ``flow/eco_cones.py``) stay in the flow for the
@@ -65,7 +79,9 @@ Earlier releases
 ----------------
 
 Each earlier release is rebuilt by checking out its commit and running
-``make signoff`` in a fresh clone. Release 1.2's run (``ec4efa1``) gave
+``make signoff`` in a fresh clone. Release 1.3's run (``3e6b9f4``) gave
+SIGNOFF PASS at both levels and on both release runs, with the die area, the
+long-net correlation and the endpoint correlation open (*Release 1.3*). Release 1.2's run (``ec4efa1``) gave
 SIGNOFF PASS at both levels and on both release runs, with the die area and
 the long-net correlation open, and its top's global routes one track over
 the adjusted capacity (*Release 1.2*, *Sign-off report excerpts, release
@@ -194,7 +210,8 @@ die:
 - the partitions' SRAM clock pins about 0.45 ns earlier, by the planned tap
 - the top's registers at 2.73 to 2.83 ns (skew 0.095 ns)
 
-The layout pictures are of release 1.2's release build, made by ``make
+The layout pictures are of release 1.4's main build, equal to its release
+build, made by ``make
 LEVEL=<level> picture-final`` from its final DEF and copied here. The picture
 of the routed top is ``images/spitfire_final.png``. The README shows a copy 1000
 pixels wide, which ``make doc/images/spitfire_final_small.png`` generates
@@ -203,7 +220,7 @@ from it.
 .. figure:: images/wedge_final.png
    :alt: Routed partition
 
-   Routed partition of release 1.2.
+   Routed partition of release 1.4.
 
 Closed
 ------
@@ -225,15 +242,24 @@ Closed
   die at 1.534:1, by the floorplan check on the release 1.2 run. The top
   keeps 295.5 um free beside its SRAM column, which the floorplan check
   holds.
+- Release 1.4. The lane-map switch no longer waits on itself, and a link
+  reset closes the partitions' waiting and queued seed events and drops their
+  stored strip events. The benches' reset and lane-map runs hold the cases,
+  and they fail on release 1.3's sources (design review, rows 37 and 38).
+  The capture protocol is stated and the scan bench follows it, synthesis
+  works to each clock's own uncertainty, and the size, latency and crossing
+  checks are those of the requirements (*Release 1.4*).
 - Release 1.3 with its power targets. ``make signoff`` from a fresh clone of ``3e6b9f4`` gave SIGNOFF PASS at both levels, with the partition at 25.63 mW (goal 26.03) and the top's own share at 9.90 mW (goal 12.00), and ``signoff run --release`` passed at both levels (*Release 1.3*).
 - Release 1.2's power taken apart by class, unit, clock gate, register and
   SRAM at both levels, with the workload's clocked and held cycles of every
   flop (*Where release 1.2's power goes*, ``make power-breakdown``).
 - The plan's section Release 1.3, reviewed by a reviewer who had no part in
   it (design review, rows 34 to 36, and the cases that held).
-- The top's synthesis netlist proved against release 1.2's RTL with clock
-  gates standing for load enables (``make LEVEL=spitfire equiv-release``, in
-  ``make signoff``), with a damaged copy of release 1.2's RTL failing it.
+- The top's synthesis netlist proved against release 1.3's RTL with clock
+  gates standing for load enables, and with strip_route and seed_split, which
+  release 1.4 changes, taken from the current tree (``make LEVEL=spitfire
+  equiv-release``, in ``make signoff``). A damaged copy of release 1.3's RTL
+  fails it.
 - Global routes without overflow at both levels, which the flow check now
   reads from the route stage's congestion reports.
 - The floorplan check's self-test requires every item that a case does not
@@ -271,7 +297,7 @@ Open
 ----
 
 Each open item is in ``signoff/pending`` with its figure from the release
-1.3 run.
+1.4 run.
 
 - Die area is 8.62 mm2 against the 7.0 mm2 allocation. The partition
   synthesizes to about 35,000 cells against the 28,000 planned, and its scan
@@ -280,44 +306,37 @@ Each open item is in ``signoff/pending`` with its figure from the release
   ``die_area_um2`` (at most 8,771,490 um2) is met. The specification's
   section Die allocation still rests on the first full pass's margins and
   needs a new derivation for the new outline.
-- RC correlation of long nets is 53.1% in the partition and 59.9% at the top
+- RC correlation of long nets is 53.6% in the partition and 59.9% at the top
   against 90%. A spacing rule for long nets reached 82.0% in the partition
   but overflowed its global route by 176 tracks, and was left out (*RC
   correlation and calibration*).
 
-- RC correlation of the 200 worst endpoints. In release 1.3's partition one
-  of them, a fit lane's row-sum register (``g_fit_lane[1].u_fit_lane.sum_row[22]``),
-  had 0.695 ns at global routing and 0.979 ns extracted, a change of 0.285 ns
-  against 0.25 ns. Release 1.2's partition had 0.085 ns, and the top has
-  0.120 ns. No change to the layout was tried.
 
 Known weaknesses
 ----------------
 
 These are not yet addressed.
 
-- The partition has no release-to-release proof. Five of its registers hold
-  other values than release 1.2's on purpose while nothing reads them (the
-  road reader's window masks, the hit store's ``commit_event``, port A's
-  ``write_address`` and ``write_data``, and the squarer's part registers), and
-  the proof finds port A's address at the hit SRAMs' pins first. A proof
-  against release 1.2's RTL with these changes patched in gave no answer in
-  1,500 s (design review, row 34). The locked benches stand for them, and
-  their output equals release 1.2's line for line.
+- The partition has no release-to-release proof. Release 1.4 changes its
+  cluster unit, hit store, road reader and fit merge on purpose, and in
+  release 1.3 five of its registers already held other values than release
+  1.2's while nothing read them, so that a proof against release 1.2's RTL
+  with those changes patched in gave no answer in 1,500 s (design review,
+  row 34). The benches stand for the partition. The top's proof holds every
+  module but strip_route and seed_split to release 1.3.
 - The power savings were measured on one workload at each level, the
   partition's full-rate fits and the chip's workload run. A strip-heavy
   workload or a stalled fit port opens the isolated buses more often and
   saves less.
-- New surviving mutants of release 1.3: at the top, the reset bypass
+- Surviving mutants of the release 1.4 run. At the top, the reset bypass
   multiplexer's pin-side input inverted (``u_core_reset_in_link``), which only
-  test mode uses and no functional bench drives, and one window-mask bit of
-  a partition stuck at 1 (``u_wedge2.u_road_reader``), which the chip bench
-  does not catch and the partition's own sample of mutants did not draw. The
-  sign-off command set
-  aside one partition mutant in the constant bank's half-bank select
-  (``tag2_word[1]`` stuck at 0) as touching only unused reads, although it
-  would zero bank words 6 and 7. The benches are locked, so none was answered
-  by a bench change.
+  test mode uses and no functional bench drives. In the partition, the road
+  reader's reading flag without its reset, and the cluster unit's
+  ``p3_flush`` without its reset. Both are cleared by the first clock edge of
+  any reset, because their clock gates stay open during reset, so no port
+  can show them. The sign-off command set aside mutants that touch only a
+  RAM's idle pins, unused reads or the order of words (one in the partition,
+  three at the top) without proof.
 - Thirteen of the partition's new gate enables take the reset port and one
   takes ``fit_ready``, both with 5.0 ns of the cycle given to the top and no
   register at the edge. On the release layout the worst of them has +0.535
@@ -352,17 +371,38 @@ These are not yet addressed.
   The unit bench catches it at the directed values. Chi-square values of the
   form 4^a(8b+7), such as 15, 2,047, 4,079 and 4,080, cannot come out of a
   fit, so only the unit bench drives them.
-- Two partition mutants survive. One is the road reader's reading flag
-  without reset, which no port shows because a synchronous reset always holds
-  a clock edge. The other is the road-buffer grant order, which changes only
-  timing that the specification does not bound. One top mutant survives, the
-  aborted bit of wedges 0 to 2, which no pin stimulus makes differ.
-- The scan bench runs without delays and from one bench clock, so both clocks
-  are in phase and every capture pulses both. It reads "both clocks stopped"
-  as both clocks low with no edge in the last core cycle. Flops whose clock
-  gate stays off after random loads are never clocked in a capture (1,882 in
-  the partition, 7,176 at the top, in 32 captures), and the X bits of the
-  first captures were not traced to their flops.
+- The scan bench runs without delays, so a race in capture cannot show in
+  it. Its protocol checks watch only the pins that it drives and the
+  partitions' ``scan_en`` and ``rst_n`` pins. One bench signal drives both
+  reset pins, so no case holds only one of them low. Shift still pulses both
+  clocks together, so the track FIFO's SRAMs can be clocked on both ports in
+  one edge while the chains shift, which touches only their contents. Flops
+  whose clock gate stays off after random loads are never clocked in a
+  capture, and the X bits of the first captures were not traced to their
+  flops.
+- The integration notes release the reset pins in test mode at least 40 ns
+  before the next clock edge. That figure is one shift period and is not
+  derived from a timed path: no mode times the reset pins' path through the
+  test-mode bypass to the clears.
+- The lane map switches only after a cycle that leaves every lane between
+  events. Under traffic in which some lane is always inside an event while
+  another lane's wedge stalls, the switch can wait as long as that traffic
+  lasts. Every word is still taken and every event answered.
+- The road reader's count of link resets holds three of either side. A
+  fourth strip-side flush before any of their seed aborts is read would
+  saturate it.
+- The FIFO write is not visible at the pins, so the top bench places it 4 link
+  cycles before the edge that raises ``track_valid``, the output crossing's
+  least. The write figure can only be too high while the crossing takes at
+  least 4 link cycles, which the bench does not check at the pins.
+- The models handle a seed word when the port takes it, ahead of the road
+  reader, so around a link reset they are exact only where no begin or end
+  word stands queued. The reset scenarios keep the seed side quiet around the
+  aborts for that reason, or leave free, and say so, how many roads of a cut
+  event finish. The lane-map model judges a stalled lane by its own count of
+  hit buffers, which runs ahead of the chip. The two-reset scenario of the
+  partition holds more seed words between the two aborts than the top can
+  produce.
 - The top bench checks the port window after a core reset at three link
   edges, where the specification allows four for a slowly resolving
   synchronizer stage, which simulation does not show. The track port's rate

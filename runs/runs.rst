@@ -354,6 +354,39 @@ release 1.1's for the retired ECO configuration (``spitfire_eco``).
      - 0
      - 0
      - 460,798
+   * - partition, release 1.4 run 1
+     - the link-reset mend, through fill and the whole sign-off with --record on the main build; failed the design check, 17 bench runs against at most 12
+     - 0 (+0.539 sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 747,399
+   * - partition, release 1.4 run 2
+     - the same layout with the new scenarios inside the existing runs, whole sign-off with --record
+     - 0 (+0.539 sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 747,399
+   * - top, release 1.4 run 1
+     - the lane-map and link-reset mends with per-clock synthesis uncertainty, through fill and the whole sign-off with --record on the main build
+     - 0 (+0.616 sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - 453,988
+   * - both levels, release 1.4
+     - ``make signoff`` from a fresh clone of ``00036da``: SIGNOFF PASS at both levels, layouts equal to the main build's; release runs passed on the main build
+     - 0 (+0.539 and +0.616 sign-off, +0.218 flat)
+     - 0
+     - +0.044 and +0.103 (sign-off), +0.044 flat
+     - 0
+     - 0
+     - 747,399 and 453,988
+
 Partition runs
 --------------
 
@@ -494,3 +527,15 @@ reset synchronizer's bypass into the new gate enables, and run 3 keeps the
 bypass as a kit cell. Run 3 passed the whole sign-off at both levels with the
 top's own share at 9.90 mW against 17.24 mW. See *Top global route after
 release 1.2* and *Release 1.3*.
+
+Release 1.4
+-----------
+
+Release 1.4 mended the lane-map switch and the partitions' handling of a link
+reset, and gave synthesis each clock's own uncertainty. Both levels routed at
+the first attempt with release 1.3's floorplans, without overflow. The first
+whole partition run failed the design check, because the new scenarios had
+been added as runs of their own and a bench may have at most 12. With the
+scenarios folded into the existing runs, the partition and the top passed the
+whole sign-off on the main build, and ``make signoff`` from a fresh clone of
+``00036da`` gave the same layouts byte for byte. See *Release 1.4*.
