@@ -471,9 +471,10 @@ Commands
      - the level's sign-off power by class, unit, clock gate, register and
        SRAM, with the workload's clocked and held cycles of every flop
    * - ``make LEVEL=spitfire equiv-release``
-     - the top's synthesis netlist proved against release 1.2's RTL, with
-       clock gates standing for load enables (``EQUIV_BASE`` names another
-       release)
+     - the top's synthesis netlist proved against release 1.3's RTL, with
+       clock gates standing for load enables and the modules of
+       ``EQUIV_BASE_CURRENT`` (strip_route and seed_split) taken from the
+       current tree (``EQUIV_BASE`` names another release)
    * - ``make LEVEL=<level> decks-extra``
      - the kit's extra DRC rules and the stricter antenna deck on the level's
        final GDS, each an hour or more on one core
