@@ -29,6 +29,7 @@ package svt_pkg;
 
   // ABORT WORDS
   localparam int LINK_RESET_BIT = 0;  // set on the abort words of a link reset, strip and seed alike
+  localparam int LINK_JOIN_BIT = 1;   // strip abort of a link reset that shares the waiting seed abort of an earlier one
 
   // FIT WORD KINDS
   localparam logic [1:0] FIT_FIT = 2'b00;

@@ -23,7 +23,8 @@ module seed_split (
   // WEDGE SEED PORTS
   output logic [3:0]       wedge_valid,
   output logic [3:0][47:0] wedge_data,
-  input  logic [3:0]       wedge_ready
+  input  logic [3:0]       wedge_ready,
+  output logic [3:0]       abort_join     // a link reset now adds no seed abort for the wedge
 );
 
   import svt_pkg::*;
@@ -66,6 +67,7 @@ module seed_split (
     for (int w = 0; w < 4; w++) begin
       load_head[w] = head_take && (is_broadcast || (is_seed && (head_wedge == w[1:0])));
       load_abort[w] = abort_pending[w] && out_free[w];
+      abort_join[w] = abort_pending[w] && !out_free[w];
     end
   end
 

@@ -43,6 +43,7 @@ module spitfire (
   logic             core_reset_in_link_n;
   logic             link_up_in_core;
   logic             link_abort;
+  logic [3:0]       abort_join;
 
   logic [3:0]       lane_valid;
   logic [3:0][31:0] lane_data;
@@ -219,6 +220,7 @@ module spitfire (
     .rst_n                (core_reset_n),
     .link_reset_in_core_n (link_reset_in_core_n),
     .link_abort           (link_abort),
+    .abort_join           (abort_join),
     .scan_en              (scan_en),
     .lane_valid           (lane_valid),
     .lane_data            (lane_data),
@@ -246,7 +248,8 @@ module spitfire (
     .track_done_wedge     (track_done_wedge),
     .wedge_valid          (seed_out_valid),
     .wedge_data           (seed_out_data),
-    .wedge_ready          (seed_out_ready)
+    .wedge_ready          (seed_out_ready),
+    .abort_join           (abort_join)
   );
 
   // CONFIGURATION

@@ -4,6 +4,7 @@ module strip_route (
   input  logic             rst_n,
   input  logic             link_reset_in_core_n,
   input  logic             link_abort,    // first cycle of a link reset seen in the core
+  input  logic [3:0]       abort_join,    // the wedge's seed abort of an earlier link reset is still waiting
   input  logic             scan_en,
 
   // LANES FROM THE CROSSINGS
@@ -76,6 +77,8 @@ module strip_route (
 
   // OUTPUT REGISTERS
   // The abort word replaces a lane word still waiting for its wedge, since the reset drops that word anyway.
+  // While the wedge's seed abort of an earlier link reset still waits in seed_split, the reset adds no seed
+  // abort, so its strip abort is marked as joined and the road reader does not count it.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       out_free[w] = !wedge_valid[w] || wedge_ready[w];
@@ -109,7 +112,7 @@ module strip_route (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= load_abort[w] ? {STRIP_ABORT, 29'd0, 1'b1} : lane_data[source_lane[w]];  // bit 0: link reset
+      word <= load_abort[w] ? {STRIP_ABORT, 28'd0, abort_join[w], 1'b1} : lane_data[source_lane[w]];
     end
 
     assign wedge_data[w] = word;

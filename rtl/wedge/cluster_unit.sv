@@ -23,6 +23,7 @@ module cluster_unit
   output logic [1:0]  command,
   output logic [7:0]  command_event,
   output logic        flush,
+  output logic        flush_joined,
   output logic        event_dropped
 );
 
@@ -240,6 +241,7 @@ module cluster_unit
   logic        p0_buffer;
   logic [1:0]  p0_command;
   logic        p0_flush;
+  logic        p0_joined;
   logic [7:0]  p0_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -261,6 +263,7 @@ module cluster_unit
     p0_divisor <= completes ? charge_merged : charge_sum;
     p0_buffer <= word_buffer;
     p0_event <= begin_event;
+    p0_joined <= word[LINK_JOIN_BIT];
   end
 
   assign p0_valid = p0_hit | (p0_command != STORE_NONE) | p0_flush;
@@ -302,6 +305,7 @@ module cluster_unit
   logic        p1_buffer;
   logic [1:0]  p1_command;
   logic        p1_flush;
+  logic        p1_joined;
   logic [7:0]  p1_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -324,6 +328,7 @@ module cluster_unit
     p1_quotient <= step43[15:14];
     p1_buffer <= p0_buffer;
     p1_event <= p0_event;
+    p1_joined <= p0_joined;
   end
 
   assign p1_valid = p1_hit | (p1_command != STORE_NONE) | p1_flush;
@@ -344,6 +349,7 @@ module cluster_unit
   logic        p2_buffer;
   logic [1:0]  p2_command;
   logic        p2_flush;
+  logic        p2_joined;
   logic [7:0]  p2_event;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -367,6 +373,7 @@ module cluster_unit
     p2_quotient <= {p1_quotient, step21[15:14]};
     p2_buffer <= p1_buffer;
     p2_event <= p1_event;
+    p2_joined <= p1_joined;
   end
 
   assign p2_valid = p2_hit | (p2_command != STORE_NONE) | p2_flush;
@@ -401,6 +408,7 @@ module cluster_unit
     write_hit <= {1'b0, centroid};
     write_buffer <= p2_buffer;
     command_event <= p2_event;
+    flush_joined <= p2_joined;
   end
 
   assign next_valid = p2_hit;

@@ -20,7 +20,8 @@ module hit_store
   input  logic [1:0]              command,
   input  logic [7:0]              command_event,
   input  logic                    flush,
-  output logic                    flushed,
+  input  logic                    flush_joined,
+  output logic                    reset_counted,
   output logic [1:0]              flush_dropped,
   output logic                    stored_valid,
   output logic                    stored_buffer,
@@ -54,6 +55,7 @@ module hit_store
   logic       commit_pending;
   logic       commit_buffer;
   logic       flush_pending;
+  logic       joined_pending;
   logic [7:0] commit_event;
   logic       stored0;
   logic       stored1;
@@ -82,10 +84,14 @@ module hit_store
     end
   end
 
+  always_ff @(posedge clk) begin
+    joined_pending <= flush_joined;
+  end
+
   // FLUSH
   // Every stored event is freed except one that the road reader takes or discards in the same cycle. A
   // discarded event is counted by the road reader.
-  assign flushed = flush_pending;
+  assign reset_counted = flush_pending & ~joined_pending;
   assign flush_dropped = flush_pending ? {1'b0, stored0} + {1'b0, stored1} - {1'b0, take | discard} : 2'd0;
 
   // The event number is taken only with a commit, and is read only while the commit is pending.

@@ -137,21 +137,24 @@ module road_reader
   // LINK RESET BALANCE
   // The reset reaches the strip side through the hit store's flush and the seed side through the flagged abort
   // word. While more flushes than seed aborts have been seen, the reader drains pre-reset seed words without
-  // pairing. While more seed aborts have been seen, a begin word waits for the flush. A count rather than two
-  // marks keeps a second link reset that comes before the first one's seed abort in step.
+  // pairing. While more seed aborts have been seen, a begin word waits for the flush. Joined flushes are not
+  // counted, since their reset shares an earlier seed abort.
+  // The top adds a seed abort only once the wedge's previous one has left seed_split, so at most ten counted
+  // flushes (the seed register, eight queue words and the waiting abort) lead, and a flush trails a seed abort
+  // by at most one. Five bits hold -16 to 15.
   logic       seed_reset;
   logic       drain;
-  logic [2:0] reset_balance;    // flushes less seed aborts, two's complement, held within -3 to 3
+  logic [4:0] reset_balance;    // counted flushes less seed aborts, two's complement
 
-  assign drain = ~reset_balance[2] & (reset_balance != 3'd0);
+  assign drain = ~reset_balance[4] & (reset_balance != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_balance <= '0;
-    end else if (strip_reset && !seed_reset && reset_balance != 3'd3) begin
-      reset_balance <= reset_balance + 3'd1;
-    end else if (seed_reset && !strip_reset && reset_balance != 3'b101) begin
-      reset_balance <= reset_balance - 3'd1;
+    end else if (strip_reset && !seed_reset) begin
+      reset_balance <= reset_balance + 5'd1;
+    end else if (seed_reset && !strip_reset) begin
+      reset_balance <= reset_balance - 5'd1;
     end
   end
 
@@ -202,7 +205,7 @@ module road_reader
   assign event_gap = begin_event - stored_event;
   assign event_match = event_gap == 8'd0;
   assign strip_older = ~event_match & ~event_gap[7];
-  assign pair_enable = pairing & (reset_balance == 3'd0);
+  assign pair_enable = pairing & (reset_balance == 5'd0);
   assign take = pair_enable & stored_valid & event_match;
   assign discard = pair_enable & stored_valid & strip_older;
   assign open_unpaired = (pair_enable & stored_valid & ~event_match & ~strip_older) | (pairing & drain);

@@ -44,6 +44,7 @@ module wedge
   logic [1:0]  store_command;
   logic [7:0]  command_event;
   logic        flush;
+  logic        flush_joined;
   logic        cluster_dropped;
 
   cluster_unit u_cluster (
@@ -68,6 +69,7 @@ module wedge
     .command          (store_command),
     .command_event    (command_event),
     .flush            (flush),
+    .flush_joined     (flush_joined),
     .event_dropped    (cluster_dropped)
   );
 
@@ -76,7 +78,7 @@ module wedge
   logic                    stored_buffer;
   logic [7:0]              stored_event;
   logic [3:0]              stored_hits_dropped;
-  logic                    flushed;
+  logic                    reset_counted;
   logic [1:0]              flush_dropped;
   logic                    take;
   logic                    discard;
@@ -111,7 +113,8 @@ module wedge
     .command             (store_command),
     .command_event       (command_event),
     .flush               (flush),
-    .flushed             (flushed),
+    .flush_joined        (flush_joined),
+    .reset_counted       (reset_counted),
     .flush_dropped       (flush_dropped),
     .stored_valid        (stored_valid),
     .stored_buffer       (stored_buffer),
@@ -191,7 +194,7 @@ module wedge
     .stored_buffer       (stored_buffer),
     .stored_event        (stored_event),
     .stored_hits_dropped (stored_hits_dropped),
-    .strip_reset         (flushed),
+    .strip_reset         (reset_counted),
     .take                (take),
     .discard             (discard),
     .lookup_buffer       (lookup_buffer),
