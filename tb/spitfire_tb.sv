@@ -723,6 +723,32 @@ module spitfire_tb;
     return 1;
   endfunction
 
+  // Fills the seed's superstrip on every layer up to eight clusters with single strips outside its window, so
+  // that the road reads all eight slots of every layer and still has one combination.
+  function automatic void fill_superstrips(int wedge, logic [47:0] seed);
+    int centre;
+    int filled;
+    bit free;
+    logic [7:0] charge [4];
+    logic [15:0] hit;
+    for (int l = 0; l < 5; l++) begin
+      centre = centre_of(wedge, l, int'($signed(seed[31:16])), int'(seed[15:0]));
+      filled = 0;
+      for (int s = (centre >> 9) << 6; s < ((centre >> 9) + 1) << 6; s++)
+        if (occupied[wedge][l][s]) filled++;
+      for (int s = (centre >> 9) << 6; s < ((centre >> 9) + 1) << 6 && filled < 8; s++) begin
+        if (s < 1 || s > 2046) continue;
+        free = !occupied[wedge][l][s - 1] && !occupied[wedge][l][s] && !occupied[wedge][l][s + 1];
+        charge[0] = 8'(stimulus.range(1, 255));
+        hit = centroid(11'(s), 1, charge);
+        if (!free || in_window(hit, 14'(centre), 16'(road_w[wedge][l]))) continue;
+        add_strips(wedge, l, s, charge, 1);
+        filled++;
+      end
+      if (filled != 8) fail($sformatf("bench filled %0d slots of layer %0d for wedge %0d", filled, l, wedge));
+    end
+  endfunction
+
   // Adds a road whose windows lie inside one superstrip on every layer, with the given number of hits per
   // layer, and returns its seed.
   function automatic logic [47:0] add_road(int wedge, int sector, int shape [5], int azimuth_low,
@@ -1939,14 +1965,19 @@ module spitfire_tb;
     worst = 0;
     worst_written = 0;
 
-    // one road of one combination at a time on an idle chip: new sector, same sector, new sector
+    // One road of one combination at a time on an idle chip: new sector, same sector and new sector with one
+    // slot read a layer, then new sector and same sector with all eight slots read.
     for (int w = 0; w < 4; w++) begin
       number = take_event();
       new_event();
       probes.delete();
-      probes.push_back(add_road(w, 1, '{1, 1, 1, 1, 1}, 0, 20000, 0));
-      probes.push_back(add_road(w, 1, '{1, 1, 1, 1, 1}, 22000, 42000, 0));
-      probes.push_back(add_road(w, 2, '{1, 1, 1, 1, 1}, 44000, 65535, 0));
+      probes.push_back(add_road(w, 1, '{1, 1, 1, 1, 1}, 0, 12000, 0));
+      probes.push_back(add_road(w, 1, '{1, 1, 1, 1, 1}, 13000, 25000, 0));
+      probes.push_back(add_road(w, 2, '{1, 1, 1, 1, 1}, 26000, 38000, 0));
+      probes.push_back(add_road(w, 3, '{1, 1, 1, 1, 1}, 39000, 51000, 0));
+      fill_superstrips(w, probes[$]);
+      probes.push_back(add_road(w, 3, '{1, 1, 1, 1, 1}, 52000, 65535, 0));
+      fill_superstrips(w, probes[$]);
       push_strip_begins(number);
       push_strip_body(number);
       seed_queue.push_back(seed_begin(number));
