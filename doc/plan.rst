@@ -111,7 +111,15 @@ What each reset does:
   at the reset, and every seed event still in the seed queue, is closed with
   the aborted flag. An open event keeps the strip event that it has paired,
   and the others pair none. Their queued seeds return empty-road words, and
-  roads already read from the queue are finished (see Event protocol). A configuration packet that is not complete is dropped.
+  roads already read from the queue are finished (see Event protocol). A
+  configuration packet that is not complete is dropped.
+- Link resets may follow each other at any spacing. A link reset that reaches
+  the core while a wedge's seed abort of an earlier one still waits in
+  seed_split adds no seed abort for that wedge, and its strip abort carries
+  the join mark. It drops and frees strip events like any flagged abort,
+  and its seed side is the waiting abort word, which stands for both resets.
+  So each wedge ends every run of resets with the same record on both sides,
+  however busy it was.
 - No port accepts a transfer while the logic behind it is in reset.
   ``stripN_ready`` and ``seed_ready`` are low while either reset or either
   seen copy is asserted. Because the pins pass a synchronizer and a ready
@@ -185,8 +193,9 @@ Strip word (32 bits, ``stripN_data``)
      - event number
 
 Kind 11 is reserved on the pins and is dropped by the top. Inside the chip,
-kind 11 on a partition's strip port is the abort word, and its bit [0] is the
-link-reset flag. A hit word with layer 5
+kind 11 on a partition's strip port is the abort word. Its bit [0] is the
+link-reset flag, and bit [1] the join mark of a link reset that shares the
+seed abort of an earlier one. A hit word with layer 5
 to 7 ends the open cluster and is dropped by the cluster unit without being
 counted.
 
@@ -228,7 +237,8 @@ The type is ``[47:45]``.
 A type 101 word on the pins is dropped like a reserved one. On a partition's
 seed port only types 000, 001, 010 and 101 occur, and bit [0] of an abort word
 is the link-reset flag. The top sends abort words only for a link reset, always
-with the flag, and always one on each port of a wedge.
+with the flag. Each wedge gets one on its strip port for every link reset and
+one on its seed port for every link reset whose strip abort is not joined.
 
 Fit word (90 bits, partition ``fit_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +370,9 @@ The road reader takes words from the seed queue in order.
 - An abort word closes the open event with the aborted flag. Roads already
   accepted are finished and their fits delivered first.
 - The two flagged abort words of a link reset may reach the road reader in
-  either order. The road reader counts the strip port's, once each has freed
-  the stored strip events, against the seed port's, as each is read. While
+  either order. The road reader counts the strip port's that are not joined,
+  once each has freed the stored strip events, against the seed port's, as
+  each is read. While
   more strip aborts have been counted, it drains the words queued before the
   reset. It pairs no strip event and never waits for one, opens every seed
   event unpaired at once (also one already waiting for a strip event), returns
@@ -370,7 +381,11 @@ The road reader takes words from the seed queue in order.
   waits and pairs nothing. So no seed sent before a link reset is fitted to
   hits sent after it, or the reverse, also when a second link reset comes
   before the first one's seed abort, and every seed that the top counts still
-  returns one road end. The count holds three link resets of either side.
+  returns one road end. The count is five bits wide. At most ten strip aborts
+  can lead, one for the abort waiting in seed_split and nine for the seed
+  register and the seed queue, and a strip abort trails its seed abort by at
+  most one, since a strip abort reaches the road reader within ten core
+  cycles and link resets stand at least 16 link cycles (25 core cycles) apart.
 
 So every seed accepted while an event is open returns exactly one road end on
 the fit port (its last fit, or an empty-road word), and every seed-stream
@@ -429,7 +444,9 @@ link reset applies a pending map at once, since every lane is then between
 events. On a link reset seen in the core, strip_route loads an abort word with
 the link-reset flag into every wedge's output register, in place of a lane
 word still waiting there, which the reset drops with the words in the
-crossing. It then discards lane words until the crossing has restarted.
+crossing. It then discards lane words until the crossing has restarted. The
+abort word carries the join mark for a wedge whose seed abort of an earlier
+link reset still waits in seed_split and is not loaded in that cycle.
 
 seed_split
 ~~~~~~~~~~
@@ -440,7 +457,10 @@ a reset never leaves a broadcast word with only some of the wedges. Configuratio
 On a link reset seen in the core, seed_split sends one abort word with the
 link-reset flag to every wedge, behind any word already in the wedge's seed
 register. That word is not replaced, because a broadcast word must reach all
-four wedges or none, and a counted seed must return a road end.
+four wedges or none, and a counted seed must return a road end. While the
+abort waits, nothing else is loaded for that wedge, and a further link reset
+adds no second abort word. The wedge's strip abort of that reset is joined
+instead (see strip_route).
 
 cfg_decode
 ~~~~~~~~~~
