@@ -52,8 +52,8 @@ equiv-selftest: equiv
 # modules that the current release changes on purpose are taken from the
 # current tree, so that the proof holds every other module to the earlier
 # release.
-EQUIV_BASE ?= 3e6b9f4
-EQUIV_BASE_CURRENT ?= rtl/top/strip_route.sv rtl/top/seed_split.sv
+EQUIV_BASE ?= b168561
+EQUIV_BASE_CURRENT ?= rtl/top/spitfire.sv rtl/top/strip_route.sv rtl/top/seed_split.sv
 EQUIV_BASE_DIR = $(RESULTS)/equiv_base
 EQUIV_BASE_LEVEL_DIR = $(patsubst %/,%,$(dir $(lastword $(RTL_FILES))))
 EQUIV_BASE_EXIT = 0
