@@ -263,7 +263,7 @@ package svt_model_pkg;
     int event_serial;
 
     // link reset
-    int reset_balance;         // flagged strip aborts less flagged seed aborts
+    int reset_balance;         // counted flagged strip aborts less flagged seed aborts
     int reset_cluster_drops;   // cluster-unit drops up to the last flagged strip abort
     int drained_serial;        // event in which a road left open by a reset came back empty
     int roads_drained;
@@ -373,7 +373,7 @@ package svt_model_pkg;
         end
         STRIP_ABORT: begin
           if (strip_open) drop_strip_event();
-          if (word[0]) strip_link_reset();
+          if (word[0]) strip_link_reset(word[1]);
         end
       endcase
       evaluate();
@@ -384,12 +384,15 @@ package svt_model_pkg;
     // Stored strip events that the road reader has not taken are freed and counted. The roads of the open seed
     // event that have not come out yet may have been taken by the road reader before the reset reached it, or
     // may still wait in the seed queue and return empty, so each of them may come back either way.
-    function void strip_link_reset();
+    // A joined abort (bit 1) shares the seed abort of an earlier reset, so it frees the stored events but is
+    // left out of the balance and starts no drain of its own.
+    function void strip_link_reset(bit joined);
       while (stored_events.size() > 0) begin
         void'(stored_events.pop_front());
         cluster_drops++;
       end
       reset_cluster_drops = cluster_drops;
+      if (joined) return;
       reset_balance++;
       if (seed_open)
         foreach (expected[i])
