@@ -283,6 +283,12 @@ package wedge_stimulus_pkg;
       return {STRIP_ABORT, 29'b0, 1'b1};
     endfunction
 
+    // A reset that comes while the seed abort of an earlier one still waits at the top also sets bit 1 (join)
+    // and adds no seed abort.
+    function logic [31:0] strip_join_abort();
+      return {STRIP_ABORT, 28'b0, 2'b11};
+    endfunction
+
     function logic [47:0] seed_link_abort();
       return {SEED_ABORT, 44'b0, 1'b1};
     endfunction

@@ -106,6 +106,8 @@ module wedge_tb;
     bit aborted;
     bit unpaired;
     int roads;  // road ends since the previous end word
+    int drops;  // strip events dropped, as reported
+    int empty_seen;  // empty-road words since the run began
   } end_record_t;
 
   end_record_t end_log[$];
@@ -217,7 +219,8 @@ module wedge_tb;
       end
       if (fit_data[89:88] == FIT_END) begin
         ends_checked++;
-        end_log.push_back('{fit_data[7:0], fit_data[8], fit_data[9], roads_since_end});
+        end_log.push_back('{fit_data[7:0], fit_data[8], fit_data[9], roads_since_end, int'(fit_data[13:10]),
+                        empty_words});
         roads_since_end = 0;
       end
       if (fit_data[89:88] == FIT_EMPTY) empty_words++;
@@ -1455,6 +1458,142 @@ module wedge_tb;
     end
   endtask
 
+  // LINK RESET BURSTS
+  // Several link resets reach the partition while its seed side is held. An open paired event of
+  // 64-combination roads has seeds queued behind a held fit port, so the seed aborts wait behind them while
+  // every strip abort is taken and flushed. A stored strip event stands in front of each strip abort and is freed
+  // by it. The first aborts are counted and each has a seed abort. The rest carry the join mark and have none,
+  // as when the top's seed abort of an earlier reset is still waiting. With cut_filling set, the last strip
+  // abort meets an event that is still filling instead, and drops it. Then the new events follow on both
+  // streams, with the numbers of the freed ones, so that a stored event that survives a flush pairs with a new
+  // seed event and returns the wrong fits. The counted aborts stay within the port rule (at most ten strip
+  // aborts ahead of their seed aborts), which allows more than the top's own sequences.
+  //
+  // The cut event must close aborted and paired after one road end for each of its seeds, and every new event
+  // must pair, not aborted, with exactly the model's fits. A reader that loses count of the resets waits for
+  // good in the first new begin word (time-out) or keeps draining (empty roads where fits are due). As in the
+  // other reset scenarios, which of the cut event's roads were taken before the first flush is left free. The
+  // model holds each end word's drop field to cumulative bounds, and the scenario's sum to a lower bound.
+  localparam int BURST_SPACING = 30;  // cycles on either side of each strip abort
+  localparam int BURST_EVENTS = 4;    // new events after the burst
+
+  task automatic link_burst(string scenario, int counted, int joined, logic [7:0] number, bit cut_filling = 0);
+    logic [47:0] seeds[$];
+    track_t tracks [2];
+    int counts [LAYERS];
+    int aborts;
+    bit filling;
+    int aborts_before;
+    int drops_before;
+    int end_mark;
+    int waited;
+    int reported;
+    int empty_before;
+    longint resumed;
+    end_record_t record;
+    pair_setup();
+    aborts = counted + joined;
+    aborts_before = seed_aborts_taken;
+
+    // CUT EVENT
+    stim.plan_clear();
+    counts_of(counts, 4, 4, 4, 1, 1);
+    for (int t = 0; t < 2; t++) begin
+      tracks[t] = stim.centred_track(9 * t + 6);
+      stim.plan_road(tracks[t], counts, 1);
+    end
+    stim.plan_send(number);
+    stim.seed_queue.push_back(stim.seed_event_word(SEED_BEGIN, number));
+    stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[0]));
+    wait_idle();
+    wait_strips_taken();
+    end_mark = end_log.size();
+    empty_before = empty_words;
+
+    fit_ready_percent = 0;
+    for (int r = 0; r < 20; r++) stim.seed_queue.push_back(stim.seed_word(stim.random_range(0, 39), tracks[r % 2]));
+    wait_cycles(150);
+
+    // STRIP ABORTS, EACH BEHIND A STORED EVENT
+    drops_before = model.cluster_drops;
+    for (int i = 0; i < aborts; i++) begin
+      filling = cut_filling && i == aborts - 1;
+      stim.random_event(2, 2, 8, seeds);
+      stim.plan_send(number + 8'(1 + i % BURST_EVENTS), filling ? 3 : 0);
+      wait_strips_taken();
+      wait_cycles(BURST_SPACING);
+      if (model.stored() != int'(!filling) || model.strip_open != filling)
+        fail($sformatf("%s: %0d strip events stored and %0d filling in front of abort %0d, expected %0d and %0d",
+                       scenario, model.stored(), model.strip_open, i, !filling, filling));
+      stim.strip_queue.push_back((i < counted) ? stim.strip_link_abort() : stim.strip_join_abort());
+      wait_strips_taken();
+      wait_cycles(BURST_SPACING);
+    end
+    if (model.cluster_drops - drops_before != aborts)
+      fail($sformatf("%s: the model dropped %0d strip events in the burst, expected %0d", scenario,
+                     model.cluster_drops - drops_before, aborts));
+    if (stim.seed_queue.size() == 0 || seed_aborts_taken != aborts_before)
+      fail($sformatf("%s: the seed side was not held behind the queued seeds", scenario));
+
+    // SEED ABORTS AND NEW EVENTS
+    repeat (counted) stim.seed_queue.push_back(stim.seed_link_abort());
+    for (int e = 0; e < BURST_EVENTS; e++) begin
+      stim.random_event(3, 2, 10, seeds);
+      stim.plan_send(number + 8'(1 + e));
+      stim.send_seed_event(number + 8'(1 + e), seeds);
+    end
+    wait_cycles(100);
+    if (seed_aborts_taken != aborts_before)
+      fail($sformatf("%s: a seed abort was taken while the fit port was held", scenario));
+
+    fit_ready_percent = 100;
+    resumed = cycle;
+    waited = 0;
+    while (end_log.size() < end_mark + 1 + BURST_EVENTS && waited < NEW_EVENT_PATIENCE) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (end_log.size() < end_mark + 1 + BURST_EVENTS) begin
+      fail($sformatf({"%s: time-out, %0d of the %0d new seed events returned an end word in %0d cycles after the ",
+                      "fit port was let go, with %0d of %0d seed aborts taken"}, scenario,
+                     end_log.size() > end_mark + 1 ? end_log.size() - end_mark - 1 : 0, BURST_EVENTS,
+                     NEW_EVENT_PATIENCE, seed_aborts_taken - aborts_before, counted));
+      finish_run();
+    end
+    $display("%s: last new event closed %0d cycles after the fit port was let go", scenario, cycle - resumed);
+    wait_pair_done(scenario);
+
+    // END WORDS, ROAD ENDS AND DROPS
+    reported = 0;
+    for (int e = end_mark; e < end_log.size(); e++) begin
+      $display("%s: end word of event %0d, aborted %0b, unpaired %0b, %0d road ends, %0d empty so far, %0d dropped",
+               scenario, end_log[e].number, end_log[e].aborted, end_log[e].unpaired, end_log[e].roads,
+               end_log[e].empty_seen - empty_before, end_log[e].drops);
+      reported += end_log[e].drops;
+    end
+    if (end_log.size() != end_mark + 1 + BURST_EVENTS)
+      fail($sformatf("%s: %0d end words since the burst, expected %0d", scenario, end_log.size() - end_mark,
+                     1 + BURST_EVENTS));
+    for (int e = 0; e <= BURST_EVENTS && end_mark + e < end_log.size(); e++) begin
+      record = end_log[end_mark + e];
+      if (record.number != number + 8'(e) || record.aborted != (e == 0) || record.unpaired
+          || record.roads != ((e == 0) ? 21 : 3))
+        fail($sformatf({"%s: end word %0d is event %0d aborted %0b unpaired %0b after %0d road ends, expected ",
+                        "event %0d aborted %0b paired after %0d"}, scenario, e, record.number, record.aborted,
+                       record.unpaired, record.roads, number + 8'(e), e == 0, (e == 0) ? 21 : 3));
+    end
+
+    // The seed queue holds eight words, so at least eight of the twenty queued seeds were drained.
+    if (end_log.size() > end_mark && end_log[end_mark].empty_seen - empty_before < 8)
+      fail($sformatf("%s: %0d of the cut event's 20 queued seeds returned empty roads, expected at least 8",
+                     scenario, end_log[end_mark].empty_seen - empty_before));
+
+    // Drops left over from the scenario before may add to the count, but none may be missing.
+    if (reported < aborts)
+      fail($sformatf("%s: %0d strip events reported dropped, at least %0d freed by the aborts", scenario, reported,
+                     aborts));
+  endtask
+
   // RUN SELECTION
   initial begin
     model = new();
@@ -1492,6 +1631,9 @@ module wedge_tb;
           pair_queued(order);
         end
         link_twice();
+        link_burst("five link resets", 5, 0, 8'd150);
+        link_burst("joined strip aborts", 1, 3, 8'd170, 1);
+        link_burst("ten link resets", 10, 0, 8'd190);
       end
       "random": test_random(30, 20);
       default: fail({"unknown test ", test_name});
