@@ -28,6 +28,12 @@ package spitfire_tb_pkg;
     endfunction
   endclass
 
+  // LINK RESET PROBES
+  // Filled by tb/spitfire_probes.sv where a run compiles it in. The sign-off bench may not look inside the chip,
+  // so it runs without them.
+  bit probes_attached = 0;
+  logic [3:0] seed_aborts_waiting [$];  // at each link_abort pulse, one bit per wedge
+
 endpackage
 
 module spitfire_tb;
@@ -222,6 +228,7 @@ module spitfire_tb;
   int idle_percent = 0;
   longint seed_count = 0;
   longint lane_words [4] = '{default: 0};  // words taken on each strip lane since the last reset
+  realtime port_taken [5] = '{default: 0};  // last transfer on each strip lane and on the seed stream
   longint unsigned input_hash = 64'hcbf2_9ce4_8422_2325;  // every word taken at the pins
   realtime last_transfer = 0;
   bit flood = 0;             // every port offers a fresh word outside any event after every transfer
@@ -253,6 +260,7 @@ module spitfire_tb;
         if (strip_valid[lane] && strip_ready[lane] === 1'b1) begin
           count_window_word();
           lane_words[lane]++;
+          port_taken[lane] = $realtime;
           hash_input({24'd0, 8'(lane), strip_data[lane]});
           last_transfer = $realtime;
           model.strip_word(lane, strip_data[lane]);
@@ -275,6 +283,7 @@ module spitfire_tb;
       if (seed_valid && seed_ready === 1'b1) begin
         count_window_word();
         seed_count++;
+        port_taken[4] = $realtime;
         hash_input({16'd4, seed_data});
         last_transfer = $realtime;
         model.seed_word(seed_data, $realtime);
@@ -304,6 +313,7 @@ module spitfire_tb;
 
   // SCOREBOARD
   bit discard = 0;          // output dropped until the chip is quiet after a link reset
+  bit discard_to_end = 0;   // or up to and including the next end-of-event word
   bit tolerate_stale = 0;   // end words of events cut by a one-domain reset may come first
   bit mask_first_end = 0;   // and the first end word's drop counts and rejected flag are not predicted
   bit held_pending = 0;
@@ -417,6 +427,10 @@ module spitfire_tb;
     if (discard) begin
       discarded++;
       discarded_words.push_back(word);
+      if (discard_to_end && word[63:62] == 2'b01) begin
+        discard = 0;
+        discard_to_end = 0;
+      end
       return;
     end
     case (word[63:62])
@@ -2123,6 +2137,7 @@ module spitfire_tb;
     tolerate_stale = 0;
     mask_first_end = 0;
     discard = 0;
+    discard_to_end = 0;
   endtask
 
   // LANE MAP WITH THE SEED QUEUE FULL
@@ -2431,6 +2446,253 @@ module spitfire_tb;
       fail($sformatf("%0d end-of-event words for the 3 events after the link reset", end_seen.size() - ends));
   endtask
 
+  // LINK RESETS IN QUICK SUCCESSION
+  // Event m gives wedge 0 roads of 64 combinations, about 192 core cycles of fitting each, until its road entries,
+  // its seed queue and its seed register in seed_split are full and the seed pin stalls. The link then resets
+  // several times within one road, so that wedge 0's seed abort of the first reset still waits in seed_split at
+  // every later one. Event m must end aborted, and the new events must pair in every wedge exactly as after a
+  // single link reset. Output is dropped from the start of m up to its end word, which is checked here together
+  // with m's tracks against the prediction made before the resets. The new events are checked in full against a
+  // model restarted after the last reset.
+  localparam int BURST_STRIP = 660;                  // superstrip 10
+  localparam int BURST_CENTRE = 8 * BURST_STRIP + 12;
+  localparam int BURST_SEEDS = 32;
+  localparam int BURST_WIDTH = 20;
+  localparam int FLOW_LIMIT = 1000;                  // link cycles a port may hold a word without a transfer
+
+  function automatic void centred_roads(int half_width);
+    logic [31:0] data [$];
+    for (int w = 0; w < 4; w++) begin
+      data.delete();
+      for (int l = 0; l < 5; l++) begin
+        road_b[w][l] = 0;
+        road_k[w][l] = 0;
+        road_w[w][l] = half_width;
+        data.push_back(32'd0);
+        data.push_back(32'd0);
+        data.push_back(32'(half_width));
+      end
+      send_packet(1, w, 0, data);
+    end
+  endfunction
+
+  // Four single-strip clusters on layers 0 to 2 and one on layers 3 and 4, all inside the window of BURST_CENTRE.
+  // The strips fall by one from word to word, so that neighbouring strips stay clusters of their own.
+  function automatic void crowded_lane_event(int lane, int number);
+    strip_queue[lane].push_back(strip_begin(number));
+    for (int layer = 0; layer < 5; layer++)
+      for (int strip = BURST_STRIP + ((layer < 3) ? 3 : 1); strip >= BURST_STRIP + ((layer < 3) ? 0 : 1); strip--)
+        strip_queue[lane].push_back(strip_hit(layer, strip, stimulus.range(1, 255)));
+    strip_queue[lane].push_back(strip_end(number));
+  endfunction
+
+  function automatic logic [47:0] crowded_seed();
+    int curvature;
+    int offset;
+    curvature = stimulus.range(-2000, 2000);
+    offset = stimulus.range(0, 3);
+    return seed_word(0, 2, curvature, 4 * BURST_CENTRE + offset);
+  endfunction
+
+  function automatic string port_name(int port);
+    if (port == 4) return "the seed stream";
+    return $sformatf("strip lane %0d", port);
+  endfunction
+
+  // Waits until every word offered at the pins is taken. A port that holds a word for FLOW_LIMIT link cycles
+  // without a transfer ends the run.
+  task automatic wait_inputs_flowing(string step);
+    realtime since;
+    realtime moved;
+    bit offered;
+    since = $realtime;
+    while (!inputs_idle()) begin
+      @(posedge link_clk);
+      for (int port = 0; port < 5; port++) begin
+        offered = (port == 4) ? seed_valid : strip_valid[port];
+        moved = (port_taken[port] > since) ? port_taken[port] : since;
+        if (offered && $realtime - moved > FLOW_LIMIT * link_period) begin
+          fail($sformatf("%s: %s took no word for %0d link cycles, %s", step, port_name(port), FLOW_LIMIT,
+                         input_text()));
+          finish_failed("run stuck");
+        end
+      end
+    end
+  endtask
+
+  task automatic link_reset_burst(int gaps [$]);
+    int resets;
+    int number;
+    int numbers [4];
+    int ends;
+    int next;
+    longint seeds_before;
+    longint target;
+    longint tracks_before;
+    int ends_before;
+    int tracks_of_m;
+    realtime released;
+    top_model prediction;
+    track_expect_t roads [$];
+    logic [63:0] word;
+    logic [63:0] expected;
+    string text;
+    resets = gaps.size() + 1;
+    wait_drained();
+    wait_link(50);
+
+    // event m, its strip events stored before its seeds are sent
+    discard = 1;
+    discard_to_end = 1;
+    discarded_words.delete();
+    number = take_event();
+    for (int lane = 0; lane < 4; lane++) crowded_lane_event(lane, number);
+    wait_inputs_idle();
+    wait_link(100);
+    seeds_before = seed_count;
+    seed_queue.push_back(seed_begin(number));
+    repeat (BURST_SEEDS) seed_queue.push_back(crowded_seed());
+
+    // set-up: the seed pin stalls, and the first reset follows a seed taken in the stall, which marks a road
+    // starting in wedge 0, so that the later resets come before the next road frees a word of its seed queue
+    for (int i = 0; i < 1000 && seed_blocked_cycles < 20; i++) @(posedge link_clk);
+    if (seed_blocked_cycles < 20)
+      fail($sformatf("set-up: the seed pin never stalled in event %0d, %0d seed words unsent", number,
+                     seed_queue.size() + int'(seed_valid)));
+    wait_link(150);
+    target = seed_count + 1;
+    for (int i = 0; i < 400 && seed_count < target; i++) @(posedge link_clk);
+    if (seed_count < target) fail("set-up: the seed pin took no word in the 400 link cycles after the first 150");
+    wait_link(4);
+    if (seed_blocked_cycles == 0) fail("set-up: the seed pin was not stalled at the first link reset");
+    foreach (discarded_words[i])
+      if (discarded_words[i][63:62] == 2'b01)
+        fail($sformatf("set-up: %s came before the link resets", track_text(discarded_words[i])));
+    text = "";
+    foreach (gaps[r]) text = {text, $sformatf(" %0d", gaps[r])};
+    $display("event %0d: %0d of %0d seeds taken and %0d tracks out before %0d link resets, gaps of%s link cycles",
+             number, seed_count - seeds_before - 1, BURST_SEEDS, discarded_words.size(), resets, text);
+
+    // link resets, the words still offered withdrawn at the first, half a link cycle from the bench's own edges
+    prediction = model;
+    seed_aborts_waiting.delete();
+    tracks_before = observed_tracks;
+    @(negedge link_clk);
+    for (int r = 0; r < resets; r++) begin
+      link_rst_n = 1'b0;
+      if (r == 0) begin
+        for (int lane = 0; lane < 4; lane++) strip_queue[lane].delete();
+        seed_queue.delete();
+        strip_valid = '0;
+        seed_valid = 1'b0;
+      end
+      #(16 * link_period);
+      link_rst_n = 1'b1;
+      if (r < resets - 1) #(gaps[r] * link_period);
+    end
+    released = $realtime;
+    model = model.restart(0);
+    lane_words = '{default: 0};
+    reported_low = '{default: 0};
+    reported_high = '{default: 0};
+    tolerate_stale = 0;
+    mask_first_end = 0;
+
+    // set-up inside the top, where the probes are compiled in
+    if (!probes_attached) begin
+      $display("event %0d: seed_split not probed, the bench runs without tb/spitfire_probes.sv", number);
+    end else if (seed_aborts_waiting.size() != resets) begin
+      fail($sformatf("set-up: %0d link_abort pulses for %0d link resets", seed_aborts_waiting.size(), resets));
+    end else begin
+      text = "";
+      foreach (seed_aborts_waiting[r]) text = {text, $sformatf(" %b", seed_aborts_waiting[r])};
+      $display("event %0d: wedges whose seed abort waited at each link_abort pulse:%s", number, text);
+      if (seed_aborts_waiting[0][0])
+        fail("set-up: wedge 0 had a seed abort waiting in seed_split at the first link reset");
+      for (int r = 1; r < resets; r++)
+        if (!seed_aborts_waiting[r][0])
+          fail($sformatf("set-up: wedge 0's seed abort no longer waited in seed_split at link reset %0d of %0d",
+                         r + 1, resets));
+    end
+
+    // new events as soon as every port is ready again
+    while (!(seed_ready === 1'b1 && strip_ready === 4'hf) && $realtime - released <= 16 * link_period)
+      @(posedge link_clk);
+    if (!(seed_ready === 1'b1 && strip_ready === 4'hf))
+      fail($sformatf("ready still low 16 link cycles after the last of %0d link resets", resets));
+    ends_before = end_seen.size();
+    restart_numbering();
+    for (int e = 0; e < 4; e++) begin
+      numbers[e] = take_event();
+      single_roads(4);
+      send_event(numbers[e]);
+    end
+    text = $sformatf("events %0d to %0d after %0d link resets", numbers[0], numbers[3], resets);
+    wait_inputs_flowing(text);
+    wait_settled(text);
+
+    // m: one end word, aborted, with every per-wedge field clear
+    expected = {2'b01, 1'b1, 1'b0, 4'b0000, 16'h0000, 16'h0000, 16'h0000, 8'(number)};
+    ends = 0;
+    foreach (discarded_words[i]) begin
+      word = discarded_words[i];
+      if (word[63:62] != 2'b01) continue;
+      ends++;
+      if (word !== expected)
+        fail($sformatf("event %0d cut by %0d link resets: got %s, expected %s", number, resets, track_text(word),
+                       track_text(expected)));
+    end
+    if (ends != 1) fail($sformatf("event %0d gave %0d end-of-event words ahead of the new events", number, ends));
+
+    // m's tracks are wedge 0's of the prediction, in order, with gaps for the queued seeds that returned empty
+    // roads and for tracks lost in the flushes of the track FIFO
+    for (int i = 0; i < prediction.expected[0].size(); i++)
+      if (!prediction.expected[0][i].is_end) roads.push_back(prediction.expected[0][i]);
+    next = 0;
+    tracks_of_m = 0;
+    foreach (discarded_words[i]) begin
+      word = discarded_words[i];
+      if (word[63:62] != 2'b00) continue;
+      tracks_of_m++;
+      while (next < roads.size() && roads[next].word !== word) next++;
+      if (next == roads.size()) fail($sformatf("event %0d: %s is none of the roads' tracks, or out of order",
+                                               number, track_text(word)));
+      else next++;
+    end
+    $display("event %0d: %0d tracks of %0d seeds taken, then the end word; %0d link resets", number, tracks_of_m,
+             roads.size(), resets);
+
+    // the new events, each paired in every wedge
+    if (end_seen.size() - ends_before != 4) begin
+      fail($sformatf("%0d end-of-event words for the 4 events after %0d link resets", end_seen.size() - ends_before,
+                     resets));
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        word = end_seen[ends_before + e];
+        if (word[7:0] != 8'(numbers[e]) || word[61] || word[59:56] != 0)
+          fail($sformatf("after %0d link resets: %s, expected event %0d paired in every wedge", resets,
+                         track_text(word), numbers[e]));
+      end
+    end
+    if (observed_tracks - tracks_before != 16)
+      fail($sformatf("%0d tracks of the 4 events after %0d link resets, expected 16", observed_tracks - tracks_before,
+                     resets));
+  endtask
+
+  task automatic run_link_reset_burst();
+    idle_percent = 0;
+    ready_percent = 100;
+    power_on();
+    configure_table(0);
+    centred_roads(BURST_WIDTH);
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 4; s++) configure_sector(w, s, 0);
+    wait_drained();
+    link_reset_burst('{3, 12});
+    link_reset_burst('{12, 6, 3});
+    link_reset_burst('{4, 12, 3, 8});
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -2480,6 +2742,8 @@ module spitfire_tb;
         run_link_reset_stored();
         next_scenario();
         run_link_reset_one_wedge();
+        next_scenario();
+        run_link_reset_burst();
       end
       "reset_both": run_reset_both();
       "backpressure": run_backpressure();
