@@ -174,3 +174,42 @@ power-trace:
 	@grep -q '^BENCH PASS$$' $(POWER_DIR)/trace.log \
 	    || { tail -5 $(POWER_DIR)/trace.log; echo "FAIL power-trace: the $(POWER_RUN) run gave no BENCH PASS"; exit 1; }
 	@echo "power-trace: $(LEVEL) run $(POWER_RUN), $$(grep -m 1 'hash' $(POWER_DIR)/trace.log)"
+
+# BENCH PROBES
+# The top's reset runs with tb/spitfire_probes.sv bound in, which checks the
+# road readers' link-reset balance and the abort words inside the chip. The
+# sign-off bench leaves the file out, since its benches may not reach into the
+# design. The selftest makes the road reader's count step by eleven on a strip
+# flush in a copy of the RTL and must see the balance check fail.
+PROBE_DIR = $(BUILD)/bench_probes
+PROBE_RUNS := reset_link reset_both
+
+# $(1) sources folder, $(2) log folder
+define probe_runs
+for run in $(PROBE_RUNS); do \
+    (cd $(1) && python3 $(CURDIR)/scripts/bench_args.py spitfire $$run > $(2)/$$run.f \
+        && $(POPPY) sim $(SIM_MODELS) -f $(2)/$$run.f $(CURDIR)/tb/spitfire_probes.sv --seed 1 -nospecify \
+            --threads $(BENCH_THREADS)) < /dev/null > $(2)/$$run.log 2>&1; \
+    echo "$$run exit $$? $$(grep -c '^BENCH PASS$$' $(2)/$$run.log) $$(grep -c 'not probed' $(2)/$$run.log)"; \
+done > $(2)/verdicts.txt
+endef
+
+.PHONY: bench-probes bench-probes-selftest
+
+bench-probes:
+	@rm -rf $(PROBE_DIR)/clean && mkdir -p $(PROBE_DIR)/clean
+	@$(call probe_runs,$(CURDIR),$(CURDIR)/$(PROBE_DIR)/clean)
+	@cat $(PROBE_DIR)/clean/verdicts.txt
+	@test "$$(awk '$$3 == 0 && $$4 == 1 && $$5 == 0' $(PROBE_DIR)/clean/verdicts.txt | wc -l)" = $(words $(PROBE_RUNS)) \
+	    || { echo "FAIL bench-probes: a run failed, gave no verdict or ran without its probes"; exit 1; }
+	@echo "PASS bench-probes: $(PROBE_RUNS) with the probes bound in"
+
+bench-probes-selftest:
+	@rm -rf $(PROBE_DIR)/bad && mkdir -p $(PROBE_DIR)/bad/logs
+	@cp -r rtl model tb designs $(PROBE_DIR)/bad/
+	@patch -s -p1 -d $(PROBE_DIR)/bad < tests/cases/probes_balance_step.patch
+	@$(call probe_runs,$(CURDIR)/$(PROBE_DIR)/bad,$(CURDIR)/$(PROBE_DIR)/bad/logs)
+	@grep -q "reset_balance is .*outside -1 to 10" $(PROBE_DIR)/bad/logs/reset_link.log \
+	    && echo "PASS bench-probes-selftest: $$(grep -m 1 -o 'wedge [0-9] road reader reset_balance is [0-9-]*' \
+	        $(PROBE_DIR)/bad/logs/reset_link.log) with the count stepping by eleven" \
+	    || { echo "FAIL bench-probes-selftest: the balance check did not fire"; tail -5 $(PROBE_DIR)/bad/logs/reset_link.log; exit 1; }
