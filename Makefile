@@ -189,7 +189,7 @@ session:
 # link-reset handling on purpose, and five of its registers already held other
 # values than release 1.2's while unread (plan, sections Release 1.3 and 1.4).
 SIGNOFF_CHECKS := xprop scan-shift@wedge scan-shift@spitfire flat-timing equiv@wedge equiv@spitfire \
-    equiv-release@spitfire stage-margins view-arcs@wedge view-arcs@spitfire bench-faults
+    equiv-release@spitfire stage-margins view-arcs@wedge view-arcs@spitfire bench-faults bench-probes
 SIGNOFF_REUSE ?=
 PENDING ?= signoff/pending
 SIGNOFF_LEVELS := wedge spitfire
