@@ -531,3 +531,23 @@ and each run failed on release 1.3's sources.
        an event cut in one wedge alone); ``+test=reset`` in ``wedge_tb``
        (waiting, stored and queued events with the two aborts in either
        order, and two link resets before the first seed abort)
+   * - 39
+     - Three link resets 3 to 12 link cycles apart while wedge 0 fitted
+       64-combination roads with its seed queue full and seed_split's
+       register for it loaded. seed_split merged the second and third resets
+       into the first one's waiting seed abort, while strip_route sent a
+       strip abort for each, so the road reader's count stayed at +1 and
+       wedge 0 drained for good. It paired none of the next events and never
+       freed its stored strip events, so lane 0 stopped. With a seed abort
+       for each reset, four resets saturated the three-bit count and wedge 0
+       waited in begin for good.
+     - high
+     - A link reset that finds the wedge's earlier seed abort still waiting
+       adds no seed abort, and its strip abort carries a join mark that the
+       road reader does not count. The count is five bits, with at most ten
+       strip aborts leading by construction (plan, Resets and Event
+       protocol).
+     - ``+test=reset_link`` in ``spitfire_tb`` (three, four and five resets
+       in that state); ``+test=reset`` in ``wedge_tb`` (five and ten counted
+       aborts behind a full seed queue, and joined aborts with one seed
+       abort); ``make bench-probes`` (the count's range inside the chip)
