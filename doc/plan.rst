@@ -1846,3 +1846,24 @@ the last fit, 3,000 and 1,000 cycles per 1,000 fits and strips, and the chip
 flops in strip_route, the cluster unit, the hit store and the road reader.
 The top's release-to-release proof holds every module but strip_route and
 seed_split to release 1.3 (``make LEVEL=spitfire equiv-release``).
+
+Release 1.5
+-----------
+
+Release 1.5 mends the partitions' record of link resets, which lost step
+when several link resets came while a wedge's seed queue was full. The top
+merged such resets into the one seed abort that was still waiting, while
+every reset sent its own strip abort, and the road reader's three-bit count
+also saturated at three. A busy wedge could then drain for good or wait in
+begin for good. The join mark and the five-bit count in Resets and Event
+protocol replace that. Both levels are laid out again from synthesis, with
+the outlines, floorplans and settings of release 1.4.
+
+The new logic is the join mark's four-stage pipe in the cluster unit, one
+flop in the hit store, two more bits in the road reader's count and four
+gates in seed_split. No stated figure moves. The partition gives 24 cycles
+from seed acceptance to the last fit, 3,000 and 1,000 cycles per 1,000 fits
+and strips, and the chip 764 cycles per 1,000 fits. The top bench's latency
+run now also sends one-combination roads that read all eight slots of every
+layer, the worst case of such a road. The top's release-to-release proof
+holds every module but spitfire, strip_route and seed_split to release 1.4.
