@@ -124,7 +124,8 @@ Partition ports
    * - ``strip_data``, ``strip_valid``, ``strip_ready``
      - 32, 1, 1
      - in, in, out
-     - strip words of one lane, with the abort word (kind 11, [0] link reset)
+     - strip words of one lane, with the abort word (kind 11, [0] link reset,
+       [1] joined to an earlier reset's seed abort)
    * - ``seed_data``, ``seed_valid``, ``seed_ready``
      - 48, 1, 1
      - in, in, out
