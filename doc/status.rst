@@ -1,7 +1,7 @@
 Spitfire-SVT status
 ===================
 
-Spitfire-SVT has five releases:
+Spitfire-SVT has six releases:
 
 - Release 1.0.1 is commit ``3a6a4e9``, the partition and the top as frozen,
   with the port-register change. The RTL was frozen at commit ``5f27339``.
@@ -23,23 +23,27 @@ Spitfire-SVT has five releases:
   synthesis each clock's own uncertainty, and restores the size, latency and
   crossing checks to the requirements (Spitfire-SVT specification, section
   Release 1.4).
+- Release 1.5 is commit ``8bc74c8``. It mends the partitions' record of link
+  resets, which lost step when several link resets came while a wedge was
+  busy, and the top bench's latency run measures the worst one-combination
+  road (Spitfire-SVT specification, section Release 1.5).
 
 No release is signed off by the specification's definition, although the
 sign-off command gives SIGNOFF PASS on every configuration of each. The
 specification counts the design as signed off when one run gives SIGNOFF
 PASS at every level and the project's own checks, which judge each target
-that the command does not measure, pass as well. Releases 1.2 to 1.4 miss
+that the command does not measure, pass as well. Releases 1.2 to 1.5 miss
 two of those targets, the die area and the long-net RC correlation, which
 stay open in ``signoff/pending`` (see Open below). Release 1.3 also missed
 the endpoint RC correlation, which release 1.4 meets. Releases 1.0.1 and 1.1
 missed the partition's aspect as well.
 
-The README gives the targets against the results of the release 1.4 run.
+The README gives the targets against the results of the release 1.5 run.
 
-Release 1.4 run
+Release 1.5 run
 ---------------
 
-``make signoff`` ran from a fresh clone of ``00036da``, with an empty build
+``make signoff`` ran from a fresh clone of ``3d8187a``, with an empty build
 folder at eight threads. It built the partition and the top from synthesis
 to GDS with fill, ran the sign-off command at both levels and ran the
 project's own checks. The run ended with
@@ -48,26 +52,19 @@ project's own checks. The run ended with
 
    SIGNOFF PASS wedge: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS spitfire: 31 passed; not applicable: frozen, rebuilt, faults
-   make signoff: not signed off: failed check-targets:rc_correlation_endpoints; open die_area, rc_correlation_nets
-
-The targets check failed the endpoint correlation only because it was met
-while ``signoff/pending`` still listed it. Commit ``b168561`` removes the row,
-and ``make signoff SIGNOFF_REUSE=1`` on the same build at ``b168561`` ended
-with
-
-.. code-block:: text
-
    make signoff: SIGNOFF PASS at every level; not signed off: open die_area, rc_correlation_nets
 
 ``signoff run --release`` gave SIGNOFF PASS on the partition (30 passed) and
 the top (31 passed), on the main build of the same sources, whose layouts
 equal the release run's byte for byte, and ``make handoff`` collected the
-views of both levels. *Release 1.4* gives the figures against release 1.3,
-the tests of the two mends and the pictures, and *Sign-off report excerpts,
-release 1.4* quotes the reports.
+views of both levels. Release 1.5 is ``8bc74c8``, whose sources differ from
+``3d8187a`` only in two scan self-test cases, which ``make signoff`` does not
+run. *Release 1.5* gives the figures against release 1.4, the tests of the
+mend and the pictures, and *Sign-off report excerpts, release 1.5* quotes
+the reports.
 
 The power goals of release 1.3 stay in each level's configuration: the
-partition draws 25.48 mW (goal 26.03) and the top's own share is 10.01 mW
+partition draws 25.51 mW (goal 26.03) and the top's own share is 9.98 mW
 (goal 12.00).
 
 At this commit the ECO stage's scripts (``eco/eco.mk``, ``flow/eco.tcl``,
@@ -79,7 +76,10 @@ Earlier releases
 ----------------
 
 Each earlier release is rebuilt by checking out its commit and running
-``make signoff`` in a fresh clone. Release 1.3's run (``3e6b9f4``) gave
+``make signoff`` in a fresh clone. Release 1.4's run (``00036da``, released
+as ``b168561``) gave SIGNOFF PASS at both levels and on both release runs,
+with the die area and the long-net correlation open (*Release 1.4*). Release
+1.3's run (``3e6b9f4``) gave
 SIGNOFF PASS at both levels and on both release runs, with the die area, the
 long-net correlation and the endpoint correlation open (*Release 1.3*). Release 1.2's run (``ec4efa1``) gave
 SIGNOFF PASS at both levels and on both release runs, with the die area and
@@ -210,7 +210,7 @@ die:
 - the partitions' SRAM clock pins about 0.45 ns earlier, by the planned tap
 - the top's registers at 2.73 to 2.83 ns (skew 0.095 ns)
 
-The layout pictures are of release 1.4's main build, equal to its release
+The layout pictures are of release 1.5's main build, equal to its release
 build, made by ``make
 LEVEL=<level> picture-final`` from its final DEF and copied here. The picture
 of the routed top is ``images/spitfire_final.png``. The README shows a copy 1000
@@ -220,7 +220,7 @@ from it.
 .. figure:: images/wedge_final.png
    :alt: Routed partition
 
-   Routed partition of release 1.4.
+   Routed partition of release 1.5.
 
 Closed
 ------
@@ -233,7 +233,7 @@ Closed
 - Reference model, partition bench and top bench, with the same stimulus in
   every simulator, coverage and mutants in CI, and the directed chi-square
   runs.
-- Six planted bench faults, each caught by every run that it names, in CI
+- Nine planted bench faults, each caught by every run that it names, in CI
   and ``make signoff`` (``make bench-faults``).
 - Constraints by mode at both levels, the generated technology set-up,
   floorplan, grid, scan, placement, clock tree, routing, GDS with fill, and
@@ -249,17 +249,27 @@ Closed
   The capture protocol is stated and the scan bench follows it, synthesis
   works to each clock's own uncertainty, and the size, latency and crossing
   checks are those of the requirements (*Release 1.4*).
+- Release 1.5. A link reset that finds a wedge's earlier seed abort still
+  waiting adds no seed abort and marks its strip abort as joined, so the
+  partitions' record of link resets holds for any number of resets at any
+  spacing. The top's and the partition's reset runs hold three to ten resets
+  while a wedge is busy and fail on release 1.4's sources, three planted
+  bench faults keep them honest, and ``make bench-probes`` checks the
+  count's range inside the chip (design review, row 39; *Release 1.5*).
+- The latency target is judged on the worst one-combination road, which
+  reads all eight slots of every layer: 45 core cycles to the FIFO write
+  against 48, and 52 to the track pins against 58.
 - Release 1.3 with its power targets. ``make signoff`` from a fresh clone of ``3e6b9f4`` gave SIGNOFF PASS at both levels, with the partition at 25.63 mW (goal 26.03) and the top's own share at 9.90 mW (goal 12.00), and ``signoff run --release`` passed at both levels (*Release 1.3*).
 - Release 1.2's power taken apart by class, unit, clock gate, register and
   SRAM at both levels, with the workload's clocked and held cycles of every
   flop (*Where release 1.2's power goes*, ``make power-breakdown``).
 - The plan's section Release 1.3, reviewed by a reviewer who had no part in
   it (design review, rows 34 to 36, and the cases that held).
-- The top's synthesis netlist proved against release 1.3's RTL with clock
-  gates standing for load enables, and with strip_route and seed_split, which
-  release 1.4 changes, taken from the current tree (``make LEVEL=spitfire
-  equiv-release``, in ``make signoff``). A damaged copy of release 1.3's RTL
-  fails it.
+- The top's synthesis netlist proved against release 1.4's RTL with clock
+  gates standing for load enables, and with spitfire, strip_route and
+  seed_split, which release 1.5 changes, taken from the current tree (``make
+  LEVEL=spitfire equiv-release``, in ``make signoff``). A damaged copy of
+  release 1.4's RTL fails it.
 - Global routes without overflow at both levels, which the flow check now
   reads from the route stage's congestion reports.
 - The floorplan check's self-test requires every item that a case does not
@@ -288,7 +298,9 @@ Closed
   correlation and the stage-margin rule are met at both levels.
 - The partition's DRC with the kit's extra rules gave 862 rules and no
   marker, on the layout of commit ``d36b9e5`` (*Partition DRC with the kit's
-  extra rules*).
+  extra rules*) and again on release 1.5's layout, where the stricter
+  antenna deck found no marker at or over a limit at either level (*Release
+  1.5*).
 - ``make handoff`` collects each level's views, set-up and reports. It was
   built from the release builds of ``3a6a4e9``, ``2a97da0`` and
   ``ec4efa1``.
@@ -297,7 +309,7 @@ Open
 ----
 
 Each open item is in ``signoff/pending`` with its figure from the release
-1.4 run.
+1.5 run.
 
 - Die area is 8.62 mm2 against the 7.0 mm2 allocation. The partition
   synthesizes to about 35,000 cells against the 28,000 planned, and its scan
@@ -306,7 +318,7 @@ Each open item is in ``signoff/pending`` with its figure from the release
   ``die_area_um2`` (at most 8,771,490 um2) is met. The specification's
   section Die allocation still rests on the first full pass's margins and
   needs a new derivation for the new outline.
-- RC correlation of long nets is 53.6% in the partition and 59.9% at the top
+- RC correlation of long nets is 51.3% in the partition and 60.5% at the top
   against 90%. A spacing rule for long nets reached 82.0% in the partition
   but overflowed its global route by 176 tracks, and was left out (*RC
   correlation and calibration*).
@@ -317,18 +329,18 @@ Known weaknesses
 
 These are not yet addressed.
 
-- The partition has no release-to-release proof. Release 1.4 changes its
-  cluster unit, hit store, road reader and fit merge on purpose, and in
+- The partition has no release-to-release proof. Releases 1.4 and 1.5
+  change its cluster unit, hit store, road reader and fit merge on purpose, and in
   release 1.3 five of its registers already held other values than release
   1.2's while nothing read them, so that a proof against release 1.2's RTL
   with those changes patched in gave no answer in 1,500 s (design review,
   row 34). The benches stand for the partition. The top's proof holds every
-  module but strip_route and seed_split to release 1.3.
+  module but spitfire, strip_route and seed_split to release 1.4.
 - The power savings were measured on one workload at each level, the
   partition's full-rate fits and the chip's workload run. A strip-heavy
   workload or a stalled fit port opens the isolated buses more often and
   saves less.
-- Surviving mutants of the release 1.4 run. At the top, the reset bypass
+- Surviving mutants of the release 1.5 run. At the top, the reset bypass
   multiplexer's pin-side input inverted (``u_core_reset_in_link``), which only
   test mode uses and no functional bench drives. In the partition, the road
   reader's reading flag without its reset, and the cluster unit's
@@ -339,8 +351,9 @@ These are not yet addressed.
   three at the top) without proof.
 - Thirteen of the partition's new gate enables take the reset port and one
   takes ``fit_ready``, both with 5.0 ns of the cycle given to the top and no
-  register at the edge. On the release layout the worst of them has +0.535
-  ns at the slow corner (``u_fit_merge.u_port_gate``).
+  register at the edge. On release 1.5's layout the worst gate enable behind
+  these ports has +0.492 ns at the slow corner (a queue gate of the fit
+  merge, from ``fit_ready``).
 
 - The ECO stage is not exercised at this commit. Its scripts still name
   ``signoff/spitfire_eco.toml`` and the best_select units, which the next
@@ -388,9 +401,20 @@ These are not yet addressed.
   events. Under traffic in which some lane is always inside an event while
   another lane's wedge stalls, the switch can wait as long as that traffic
   lasts. Every word is still taken and every event answered.
-- The road reader's count of link resets holds three of either side. A
-  fourth strip-side flush before any of their seed aborts is read would
-  saturate it.
+- The link-reset count's range of -1 to 10 rests on two arguments in the
+  plan (Event protocol): the top adds a seed abort only once the previous one
+  has left seed_split, and a strip abort reaches the road reader within ten
+  core cycles, under the 25 core cycles between two link resets. Neither is
+  proved by a tool. ``make bench-probes`` checks both inside the chip on the
+  top's reset runs, and the sign-off command's bench, which may not reach
+  into the design, runs without the probes.
+- The top's quick-reset scenario sets its reset gaps for the present timing,
+  so that the later resets find wedge 0's seed abort still waiting. With the
+  probes bound in, the run fails if they do not; without them only the
+  stalled seed pin is checked. The partition's scenarios put up to ten
+  counted strip aborts ahead while the seed queue is full of seeds, which the
+  top never sends in that state, and none interleaves counted and joined
+  aborts or sends a joined abort after its shared seed abort was read.
 - The FIFO write is not visible at the pins, so the top bench places it 4 link
   cycles before the edge that raises ``track_valid``, the output crossing's
   least. The write figure can only be too high while the crossing takes at
@@ -402,7 +426,9 @@ These are not yet addressed.
   event finish. The lane-map model judges a stalled lane by its own count of
   hit buffers, which runs ahead of the chip. The two-reset scenario of the
   partition holds more seed words between the two aborts than the top can
-  produce.
+  produce. The top's quick-reset scenario restarts the model after the
+  resets and checks the tracks of the cut event only as an ordered subset of
+  the model's.
 - The top bench checks the port window after a core reset at three link
   edges, where the specification allows four for a slowly resolving
   synchronizer stage, which simulation does not show. The track port's rate
@@ -457,6 +483,9 @@ Commands
      - four-state reset check
    * - ``make bench-faults``
      - every planted bench fault, which each run that it names must catch
+   * - ``make bench-probes``
+     - the top's reset runs with the probes inside the chip bound in (the
+       road readers' link-reset count, abort words at a link reset)
    * - ``make LEVEL=spitfire eco``
      - the ECO stage on the top's routed database, with the patches in
        ``eco/``; it stops with "no change in eco/" while there is none
@@ -471,9 +500,9 @@ Commands
      - the level's sign-off power by class, unit, clock gate, register and
        SRAM, with the workload's clocked and held cycles of every flop
    * - ``make LEVEL=spitfire equiv-release``
-     - the top's synthesis netlist proved against release 1.3's RTL, with
+     - the top's synthesis netlist proved against release 1.4's RTL, with
        clock gates standing for load enables and the modules of
-       ``EQUIV_BASE_CURRENT`` (strip_route and seed_split) taken from the
+       ``EQUIV_BASE_CURRENT`` (spitfire, strip_route and seed_split) taken from the
        current tree (``EQUIV_BASE`` names another release)
    * - ``make LEVEL=<level> decks-extra``
      - the kit's extra DRC rules and the stricter antenna deck on the level's

@@ -11,7 +11,7 @@ and partitions. Top timing rests on the partition's abstract timing views,
 except where a cell says flat. "Not run" marks a stage that the run did not reach, and "not
 recorded" a figure that was not kept. ``runs/signoff.csv`` holds the main
 figures of the last whole sign-off runs, as ``signoff run --record`` wrote
-them: those of release 1.3's record runs for the partition and the top, and
+them: those of release 1.5's record runs for the partition and the top, and
 release 1.1's for the retired ECO configuration (``spitfire_eco``).
 
 .. list-table::
@@ -386,6 +386,30 @@ release 1.1's for the retired ECO configuration (``spitfire_eco``).
      - 0
      - 0
      - 747,399 and 453,988
+   * - partition, release 1.5
+     - the joined link-reset abort, from synthesis at eight threads through fill and the whole sign-off with --record on the main build
+     - 0 (+0.370 sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 748,906
+   * - top, release 1.5
+     - the joined link-reset abort and the latency probes, through fill and the whole sign-off with --record on the main build
+     - 0 (+0.560 sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 0
+     - 0
+     - 449,652
+   * - both levels, release 1.5
+     - ``make signoff`` from a fresh clone of ``3d8187a``: SIGNOFF PASS at both levels, layouts equal to the main build's; release runs passed on the main build
+     - 0 (+0.370 and +0.560 sign-off, +0.306 flat)
+     - 0
+     - +0.030 and +0.084 (sign-off), +0.042 flat
+     - 0
+     - 0
+     - 748,906 and 449,652
 
 Partition runs
 --------------
@@ -539,3 +563,16 @@ been added as runs of their own and a bench may have at most 12. With the
 scenarios folded into the existing runs, the partition and the top passed the
 whole sign-off on the main build, and ``make signoff`` from a fresh clone of
 ``00036da`` gave the same layouts byte for byte. See *Release 1.4*.
+
+Release 1.5
+-----------
+
+Release 1.5 mended the partitions' record of link resets for resets in quick
+succession. Both levels routed at the first attempt with release 1.4's
+floorplans, without overflow. The first ``make signoff`` from a fresh clone
+failed the partition's record check, because ``runs/signoff.csv`` still held
+release 1.4's setup slack (+0.539 against +0.370 ns, more than the allowed
+0.156 ns apart), and it was stopped. The whole runs with --record on the main
+build then passed at both levels, and ``make signoff`` from a fresh clone of
+``3d8187a``, which holds the new record, gave the same layouts byte for
+byte. See *Release 1.5*.

@@ -10,32 +10,29 @@ with five hit SRAMs and one constant SRAM. The top (`spitfire`) holds the link
 crossings at 80 MHz, the configuration decoder, stream routing, beam correction
 and the track FIFO. The core runs at 128 MHz on IHP SG13G2.
 
-![Routed top of release 1.4: four partitions around the spine](doc/images/spitfire_final_small.png)
+![Routed top of release 1.5: four partitions around the spine](doc/images/spitfire_final_small.png)
 
 ## Status
 
-**Release 1.4 (commit `b168561`) is the current release. It is not signed
+**Release 1.5 (commit `8bc74c8`) is the current release. It is not signed
 off by the specification's definition, although the sign-off command gives
 SIGNOFF PASS at both levels, and `signoff run --release` passes at both
 levels.** Two targets that the project's own checks judge are missed and
 stay open in `signoff/pending`: the die area (`die_area`, 8.62 mm2 against
 the 7.0 mm2 allocation) and the long-net RC correlation
-(`rc_correlation_nets`, 53.6% in the partition and 59.9% at the top against
-90%). The endpoint RC correlation that release 1.3 missed is met. The release
-run was `make signoff` from a fresh clone of `00036da`, which differs from
-`b168561` only in the pending list and the documents, with the verdict
-repeated at `b168561` on the same build.
+(`rc_correlation_nets`, 51.3% in the partition and 60.5% at the top
+against 90%). The release run was `make signoff` from a fresh clone of
+`3d8187a`, which differs from `8bc74c8` only in the documents and in two
+scan self-test cases that `make signoff` does not run.
 
-Release 1.4 mends two faults on legal input at the chip's ports and three
-checks that were weaker than the requirements. A lane-map write no longer
-stops the chip when a lane waits for its wedge while the others wait at their
-event boundary, and a link reset now closes the seed events that were waiting
-or queued in the partitions and drops their stored strip events, so that old
-seeds are never fitted to new hits. Scan capture has a stated protocol that
-the scan bench follows, synthesis works to each clock's own uncertainty, the
-size check allows 1.5 times the specification's cell estimates, the latency
-target runs from seed acceptance at the pins, and the strip FIFOs' crossing
-declaration names only the Gray-equal top bit (plan, section Release 1.4).
+Release 1.5 mends the partitions' record of link resets. Several link resets
+in quick succession, while a wedge worked through long roads with its seed
+queue full, left that wedge pairing nothing for good or waiting for good. A
+link reset that finds the wedge's earlier seed abort still waiting now adds
+no seed abort and marks its strip abort as joined, and the road reader counts
+only unjoined ones, so the record holds for any number of resets at any
+spacing (plan, section Release 1.5). The top bench's latency run now includes
+the worst one-combination road.
 
 | release | commit | content | rebuilt by | record |
 |---|---|---|---|---|
@@ -44,6 +41,7 @@ declaration names only the Gray-equal top bit (plan, section Release 1.4).
 | 1.2 | `ec4efa1` | release 1.1's function in the sources, both levels laid out again with the partition at 1.351:1 | `git checkout ec4efa1`, then `make signoff` | [Release 1.2](runs/release_1_2.rst) |
 | 1.3 | `3e6b9f4` | release 1.2's function with clock gating and bus isolation for power | `git checkout 3e6b9f4`, then `make signoff` | [Release 1.3](runs/release_1_3.rst) |
 | 1.4 | `b168561` | the lane-map and link-reset mends, the capture protocol, per-clock synthesis uncertainty, and the size, latency and crossing checks restored | `git checkout b168561`, then `make signoff` | [Release 1.4](runs/release_1_4.rst) |
+| 1.5 | `8bc74c8` | the link-reset record for resets in quick succession | `git checkout 8bc74c8`, then `make signoff` | [Release 1.5](runs/release_1_5.rst) |
 
 Each release was rebuilt this way in a fresh clone with an empty build
 folder. `make signoff` builds every level to GDS, runs the sign-off command
@@ -53,14 +51,14 @@ eco` and its steps) stay in the flow for the next change, but no run
 exercises them at the newest commit. They ran at release 1.1 (`2a97da0`),
 and they stop with "no change in eco/" while `eco/` holds no patch.
 
-[Spitfire-SVT status](doc/status.rst) gives the release 1.4 run in full,
+[Spitfire-SVT status](doc/status.rst) gives the release 1.5 run in full,
 the earlier releases, what is closed and open, the known weaknesses and
 every make target.
 
 ## Targets and results
 
-Figures come from the release 1.4 run (`make signoff` from a fresh clone of
-`00036da`, with the verdict repeated at `b168561`). Slack is the sign-off command's, with extracted parasitics, 5%
+Figures come from the release 1.5 run (`make signoff` from a fresh clone of
+`3d8187a`). Slack is the sign-off command's, with extracted parasitics, 5%
 derates and the specification's uncertainty, setup at slow_1p08V_125C and
 hold at fast_1p32V_m40C. The top's own figures rest on the partition's
 timing views. The flat column times the whole die from every level's
@@ -70,26 +68,26 @@ of the project's own.
 
 | target | requirement | partition | top | flat die | judged by | state |
 |---|---|---|---|---|---|---|
-| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.539 ns | +0.616 ns | +0.218 ns | sign-off | met |
-| hold | met at the fast corner | +0.044 ns | +0.103 ns | +0.048 ns | sign-off | met |
-| shift, setup / hold | 25 MHz | +11.161 / +0.044 ns | +2.757 / +0.103 ns | +2.683 / +0.044 ns | sign-off | met |
+| core clock, setup | 128 MHz at slow, 1.08 V, 125 C | +0.370 ns | +0.560 ns | +0.306 ns | sign-off | met |
+| hold | met at the fast corner | +0.030 ns | +0.084 ns | +0.042 ns | sign-off | met |
+| shift, setup / hold | 25 MHz | +11.072 / +0.030 ns | +2.388 / +0.084 ns | +2.359 / +0.042 ns | sign-off | met |
 | link ports | 5.0 ns in, 5.6 ns out at 80 MHz | | inside the setup figure | | sign-off | met |
-| port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 90.6 um | | floorplan check | met |
-| static IR drop | 1.5% per level, 3% in all per rail | 0.04% | 0.21% | VDD 0.25%, VSS 0.19% | sign-off per level, targets check in all | met |
-| power | release 1.3's goals: 10% under release 1.2, and the plan's estimate | 25.48 mW, goal 26.03 (25.63 in 1.3) | own share 10.01 mW, goal 12.00 (9.90 in 1.3); 111.92 mW in all | | sign-off goals | met |
-| utilization | 62% | 62.3% | 59.7% | | floorplan check (58 to 66%) | met |
+| port registers | within 100 um of their pins | | 0 of 257 beyond, farthest 83.8 um | | floorplan check | met |
+| static IR drop | 1.5% per level, 3% in all per rail | 0.06% | 0.18% | VDD 0.25%, VSS 0.21% | sign-off per level, targets check in all | met |
+| power | release 1.3's goals: 10% under release 1.2, and the plan's estimate | 25.51 mW, goal 26.03 (25.48 in 1.4) | own share 9.98 mW, goal 12.00 (10.01 in 1.4); 112.00 mW in all | | sign-off goals | met |
+| utilization | 62% | 62.4% | 59.1% | | floorplan check (58 to 66%) | met |
 | aspect | partition about 1.3:1, top about 1.6:1, within 5% | 1.351:1 | 1.534:1 | | floorplan check | met |
 | plain channels | at most 25 um | | 10.00 um | | floorplan check | met |
 | die area | inside 7.0 mm2 | 1583 x 1172 um | 3636 x 2370 um, 8.62 mm2 | | targets check | open |
-| cells | partition about 28,000, top about 16,000 of its own | 35,083 | 14,663 own | | sign-off, at most 1.5 times (42,000 and 24,000) | met, partition over the estimate |
+| cells | partition about 28,000, top about 16,000 of its own | 34,830 | 14,612 own | | sign-off, at most 1.5 times (42,000 and 24,000) | met, partition over the estimate |
 | fit rate | at most 3,000 cycles per 1,000 fits | 3,000 | 764 for the chip | | sign-off | met |
 | strip rate | at most 1,000 cycles per 1,000 strips | 1,000 | | | sign-off | met |
-| latency | at most 48 core cycles, seed pins to track FIFO write | share at most 34, bench 24 | 39 to the FIFO write, 45 to the track pins against 50 core + 5 link cycles (58) | | targets check | met |
+| latency | at most 48 core cycles, seed pins to track FIFO write | share at most 34, bench 24 | worst one-combination road (eight slots read on every layer): 45 to the FIFO write, 52 to the track pins against 50 core + 5 link cycles (58) | | targets check | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | | sign-off | met |
 | coverage | 90% of lines and branches | 99.9% / 98.7% | 99.8% / 98.3% | | sign-off | met |
 | global-route overflow | none before detailed routing | 0 | 0 | | flow check | met |
-| RC correlation | 90% of long nets within 10% | 53.6% | 59.9% | | targets check | open |
-| RC correlation | 200 worst endpoints within 0.25 ns | 0.167 ns, 200 of 200 | 0.137 ns, 200 of 200 | | targets check | met |
+| RC correlation | 90% of long nets within 10% | 51.3% | 60.5% | | targets check | open |
+| RC correlation | 200 worst endpoints within 0.25 ns | 0.172 ns, 200 of 200 | 0.128 ns, 200 of 200 | | targets check | met |
 | stage margins | no endpoint positive with margin at global routing fails | 0 | 0 | | stage-margin check | met |
 
 ## Closed and open
@@ -106,21 +104,28 @@ Closed:
   reset closes the partitions' waiting and queued seed events and drops
   their stored strip events; the benches' lane-map and reset runs fail on
   release 1.3's sources and pass on release 1.4's
+- release 1.5's link-reset record: any number of link resets at any spacing
+  leaves every wedge pairing again; the top's reset run (three, four and five
+  resets while a wedge is busy) and the partition's reset run fail on release
+  1.4's sources and pass on release 1.5's, and the bench probes check the
+  count's range inside the chip
+- the latency target judged on the worst one-combination road, which reads
+  all eight slots of every layer
 - the scan capture protocol, which the scan bench follows, synthesis at each
   clock's own uncertainty, and the size, latency and crossing checks as the
   requirements state them
 - release 1.2's power taken apart by class, unit, gate, register and SRAM
   (`make power-breakdown`), and release 1.3's power targets met at both
   levels as sign-off goals
-- the top's release-to-release proof against release 1.3's RTL for every
-  module that release 1.4 does not change (`make LEVEL=spitfire
+- the top's release-to-release proof against release 1.4's RTL for every
+  module that release 1.5 does not change (`make LEVEL=spitfire
   equiv-release`)
 - the whole flow at both levels, from the generated technology set-up to GDS
   with fill and abstract views, and `make handoff`
 - both outlines inside their aspect bands, and global routes without
   overflow at both levels, by the floorplan and flow checks on the release run
 - SIGNOFF PASS at both levels in `make signoff` from a fresh clone, and in `signoff run --release`
-- the endpoint RC correlation, 0.167 ns in the partition and 0.137 ns at the
+- the endpoint RC correlation, 0.172 ns in the partition and 0.128 ns at the
   top against 0.25 ns
 - every target that the sign-off command does not judge, checked by
   `make signoff` itself, and met but for the two open ones
@@ -128,13 +133,13 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - die area, 8.62 mm2 against the 7.0 mm2 allocation
-- RC correlation of long nets, 53.6% in the partition and 59.9% at the top
+- RC correlation of long nets, 51.3% in the partition and 60.5% at the top
   against 90%
 
-The partition has no release-to-release proof, because release 1.4 changes
-its link-reset handling on purpose and five of its registers already held
-other values than release 1.2's in release 1.3. The benches stand for it.
-The kit's extra DRC rules passed on release 1.4's partition, and the
+The partition has no release-to-release proof, because releases 1.4 and 1.5
+change its link-reset handling on purpose and five of its registers already
+held other values than release 1.2's in release 1.3. The benches stand for
+it. The kit's extra DRC rules passed on release 1.5's partition, and the
 stricter antenna deck at both levels, with no marker at or over a limit; the
 top's extra rules were not run. The status note gives the full lists, their causes and the
 known weaknesses.
